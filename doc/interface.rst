@@ -28,24 +28,24 @@ Ports
 Channel and clocks
 ~~~~~~~~~~~~~~~~~~
 
-=====================  ===  =====  =========  ==========================================
-Port                   Dir  Width  Clock      Function
-=====================  ===  =====  =========  ==========================================
-``core_clk``           in   1      \-         core clock, 80 MHz
-``core_rst_n``         in   1      async      core reset, active low
-``ch_rx_valid``        in   1      core_clk   a word for a port is on ``ch_rx_data``
-``ch_rx_port``         in   3      core_clk   port of that word
-``ch_rx_data``         in   32     core_clk   operation or data word
-``ch_rx_parity``       in   4      core_clk   odd parity of each byte of ``ch_rx_data``
-``ch_rx_credit_valid`` in   1      core_clk   one read credit for ``ch_rx_credit_port``
-``ch_rx_credit_port``  in   3      core_clk   port of that read credit
-``ch_tx_valid``        out  1      core_clk   a read word is on ``ch_tx_data``
-``ch_tx_port``         out  3      core_clk   port of that word
-``ch_tx_data``         out  32     core_clk   read data word
-``ch_tx_parity``       out  4      core_clk   odd parity of each byte of ``ch_tx_data``
-``ch_tx_credit_valid`` out  1      core_clk   one write credit for ``ch_tx_credit_port``
-``ch_tx_credit_port``  out  3      core_clk   port of that write credit
-=====================  ===  =====  =========  ==========================================
+======================  ===  =====  =========  ==========================================
+Port                    Dir  Width  Clock      Function
+======================  ===  =====  =========  ==========================================
+``core_clk``            in   1      \-         core clock, 80 MHz
+``core_rst_n``          in   1      async      core reset, active low
+``ch_rx_valid``         in   1      core_clk   a word for a port is on ``ch_rx_data``
+``ch_rx_port``          in   3      core_clk   port of that word
+``ch_rx_data``          in   32     core_clk   operation or data word
+``ch_rx_parity``        in   4      core_clk   odd parity of each byte of ``ch_rx_data``
+``ch_rx_credit_valid``  in   1      core_clk   one read credit for ``ch_rx_credit_port``
+``ch_rx_credit_port``   in   3      core_clk   port of that read credit
+``ch_tx_valid``         out  1      core_clk   a read word is on ``ch_tx_data``
+``ch_tx_port``          out  3      core_clk   port of that word
+``ch_tx_data``          out  32     core_clk   read data word
+``ch_tx_parity``        out  4      core_clk   odd parity of each byte of ``ch_tx_data``
+``ch_tx_credit_valid``  out  1      core_clk   one write credit for ``ch_tx_credit_port``
+``ch_tx_credit_port``   out  3      core_clk   port of that write credit
+======================  ===  =====  =========  ==========================================
 
 Die ports
 ~~~~~~~~~
@@ -135,16 +135,16 @@ Die-bus cycles
 The sequencer drives at most one die-bus cycle in each stack cycle. The
 outputs in each kind of cycle are these.
 
-==============  ========  =======  =======  =======  =======  ========  ==========
-Cycle           ``ce_n``  ``cle``  ``ale``  ``we_n`` ``re_n`` ``dq_oe`` ``dq_out``
-==============  ========  =======  =======  =======  =======  ========  ==========
-idle            1         0        0        1        1        0         0
-pause           0         0        0        1        1        0         0
-command         0         1        0        0        1        1         the byte
-address         0         0        1        0        1        1         the byte
-write data      0         0        0        0        1        1         the byte
-read strobe     0         0        0        1        0        0         0
-==============  ========  =======  =======  =======  =======  ========  ==========
+===========  ======  =====  =====  ======  ======  =======  ==========
+Cycle        ce_n    cle    ale    we_n    re_n    dq_oe    dq_out
+===========  ======  =====  =====  ======  ======  =======  ==========
+idle         1       0      0      1       1       0        0
+pause        0       0      0      1       1       0        0
+command      0       1      0      0       1       1        the byte
+address      0       0      1      0       1       1        the byte
+write data   0       0      0      0       1       1        the byte
+read strobe  0       0      0      1       0       0        0
+===========  ======  =====  =====  ======  ======  =======  ==========
 
 A pause cycle is a cycle inside an operation, or between two operations
 that follow each other directly, in which no strobe is made. ``ce_n`` is 0
@@ -212,7 +212,7 @@ Write direction
 ~~~~~~~~~~~~~~~
 
 A word with ``ch_rx_valid`` = 1 in core cycle *n* is for port
-``ch_rx_port``. The controller may send a word to a port only while it
+``ch_rx_port``.         The controller may send a word to a port only while it
 holds a write credit for that port, and each word uses one credit. The
 input register takes the word at core edge *n* + 1, and the word is
 written into the port's write gearbox at edge *n* + 4, after the parity
@@ -240,7 +240,7 @@ is returned, when any of these holds at its gearbox write:
 A word whose parity is wrong is never written. It sets the port's
 ``error_flag``, adds one to its ``event_number`` and ``parity_errors``, and
 its credit is returned. It is not counted in ``dropped_words``. Only
-``ch_rx_data`` is covered by parity. ``ch_rx_port`` and the credit fields
+``ch_rx_data``          is covered by parity. ``ch_rx_port`` and the credit fields
 are not.
 
 A word for a port whose write gearbox is full (the controller sent it
@@ -259,7 +259,7 @@ the earliest.
 The bridge sends a read word of port *p* in a channel slot when a
 completed burst of *p* has words left, *p* has a read credit and *p*'s
 slot weight is above 0. ``ch_tx_valid`` = 1 carries one such word, with
-``ch_tx_port``, ``ch_tx_data`` and ``ch_tx_parity``. The read latency, from
+``ch_tx_port``,         ``ch_tx_data`` and ``ch_tx_parity``. The read latency, from
 the scheduler's grant to ``ch_tx_valid``, is exactly 6 core cycles, so a
 controller that tracks grants from its own credits can count on it.
 
@@ -416,14 +416,16 @@ Pin             Minimum   What the reset does alone
                           numbers return to 0, configuration copies to
                           their defaults. The ring domain keeps its
                           configuration and sends it again.
-``stka_rst_n``  125 ns    resets stack A's sequencers and the stack side
-                          of its gearboxes. The core and stack B run on.
+``stka_rst_n``  125 ns    resets stack A's sequencers and the stack-side
+                          control of its gearboxes (never a gearbox
+                          pointer). The core and stack B run on.
 ``stkb_rst_n``  125 ns    the same for stack B.
 ``ring_rst_n``  200 ns    returns the ring's shift register and
                           configuration to the defaults and sends the
                           defaults to every destination as an ordinary
-                          update. Status held in the other domains is
-                          unchanged.
+                          update, whose event_ack acknowledges nothing.
+                          Status held in the other domains is unchanged,
+                          and an update already in progress is finished.
 ==============  ========  ==============================================
 
 Core reset
@@ -441,8 +443,12 @@ Stack reset
 
 The stack's die outputs go to the idle values as soon as the reset is
 asserted. An operation in progress is abandoned. A read burst that was not
-committed is discarded and counted in aborted_bursts, and bursts that were
-committed are kept and sent. The words in the stack's write gearboxes are
+committed is discarded, and bursts that were committed are kept and
+sent. aborted_bursts counts each discarded burst of which at least one
+word had reached the core. A burst that was still waiting for the die, or
+whose first word had not yet been gathered, leaves no count, so the
+controller must reissue every read burst that it has not received in
+full. The words in the stack's write gearboxes are
 discarded once the stack's clock runs after the reset, and their credits
 are returned as they leave. Each port of the stack counts one event and
 sets reset_flag, so that later words are dropped until the controller

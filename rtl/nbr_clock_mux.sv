@@ -4,4 +4,12 @@ module nbr_clock_mux (
   input  logic test_mode,
   output logic clk
 );
+
+  sky130_fd_sc_hd__mux2_4 u_mux (
+    .A0(func_clk),
+    .A1(scan_clk),
+    .S (test_mode),
+    .X (clk)
+  );
+
 endmodule

@@ -4,4 +4,21 @@ module nbr_reset_sync (
   input  logic test_mode,
   output logic rst_sync_n
 );
+
+  logic meta_q;
+  logic sync_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
+
+  // scan drives the domain resets from the pin
+  assign rst_sync_n = test_mode ? rst_n : sync_q;
+
 endmodule

@@ -7,4 +7,21 @@ module nbr_sram (
   input  logic [8:0]  read_address,
   output logic [31:0] read_data
 );
+
+  logic [31:0] port0_data;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0  (clk),
+    .csb0  (~write_enable),
+    .web0  (~write_enable),
+    .wmask0(4'hF),
+    .addr0 (write_address),
+    .din0  (write_data),
+    .dout0 (port0_data),
+    .clk1  (clk),
+    .csb1  (~read_enable),
+    .addr1 (read_address),
+    .dout1 (read_data)
+  );
+
 endmodule

@@ -1,0 +1,195 @@
+Chafer-NBR design review
+========================
+
+The plan of Chafer-NBR, which the Chafer-NBR design specification carries
+forward, was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each row
+below is a fault that a case showed, with the fix taken into the design, or
+the reason for none, and the test or run that covers it.
+
+Bench runs are named by their ``test`` argument where it is fixed
+(``workload``, ``stop_restart``). The others are the weighted workload run,
+the writes run, the reset runs, the ring run, the errors run and the
+review-cases run. The flow runs are the first clock-tree run, the first
+global route and the floorplan check script in CI. The early sign-off run
+is ``signoff run --early`` in CI.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - Write credits issued at the end of the core reset only for ports
+       whose stack is out of reset find no such port, since the stack
+       levels clear several cycles later, and the bridge deadlocks. Credits
+       issued whenever a stack leaves reset give the controller twice the
+       gearbox depth after a reset in mid write burst.
+     - high
+     - ``GEARBOX_DEPTH`` credits for every port, once, after the core
+       reset. A stack reset returns only the credits of dropped and
+       discarded words, and nothing is issued when a stack leaves reset.
+     - reset runs (core reset with a stack clock stopped, stack reset in
+       mid write burst, credits equal to the depth at quiescence), message
+       model
+   * - 2
+     - The scheduler's eligible count was raised by the configured burst
+       length. A change from 512 to 16 words during a burst, or a ring
+       reset to the defaults, strands words or sends one burst's words as
+       another's.
+     - high
+     - The count rises by the words the burst wrote (write pointer minus
+       burst start), and the sequencer latches the length when each
+       operation starts.
+     - ring run (lengths changed and ring reset in mid traffic, every
+       burst checked by the scoreboard)
+   * - 3
+     - A stack reset zeroed the stack-side Gray pointers. The jump changes
+       several bits at once, the core can read it before the reset level,
+       take a stale entry with its last flag set and send an aborted burst,
+       and the write side returns credits for space never freed.
+     - high
+     - Pointers and their synchronizers are reset by the core reset only.
+       A stack reset empties the gearboxes by catching up in Gray steps,
+       and a burst commits two cycles after its last word only if the
+       level has not been seen.
+     - ``stop_restart`` run and reset runs (stack reset in each cycle of a
+       word transfer and of a burst's last word), message model
+   * - 4
+     - A word with a parity error was dropped and the port went on. In a
+       write burst the next operation word is then taken as data, and later
+       data words run as arbitrary die commands.
+     - high
+     - A parity error aborts its port as a stack reset would. The
+       operation ends, later words are dropped with their credits returned,
+       and the port reports the error until the controller acknowledges it.
+     - errors run (parity error on an operation word and on a data word,
+       no further die cycle, credits balanced)
+   * - 5
+     - A 2 KB burst fills the SRAM, so the next burst waits in the read
+       gearbox for the port's first grant. A round of seven other ports at
+       weight 15 takes over 100 cycles, far beyond the gearbox slack at
+       depth 8, and the die pauses.
+     - medium
+     - ``GEARBOX_DEPTH`` is 8 or 16. A port whose SRAM is full while its
+       gearbox holds a word is urgent and is granted ahead of the round,
+       which bounds its wait at 8 cycles against a slack of 55 cycles at
+       depth 8. The specification derives both.
+     - ``workload`` run and weighted workload run (2 KB bursts, all ports
+       starting together, equal and maximum unequal weights,
+       ``die_pause_cycles`` at 0)
+   * - 6
+     - The ring's toggle update could be lost or torn while a stack clock
+       was stopped. Two loads toggle twice and the restarted stack sees no
+       change. With a shared register, a later load can rewrite it while
+       the stack samples it.
+     - medium
+     - A request and acknowledge handshake for each destination, with a
+       held copy refreshed only while that handshake is idle and a new
+       request after the acknowledge when a load arrived meanwhile.
+     - ``stop_restart`` run (two loads while stack A is stopped, the
+       configuration used after the restart checked), ring run
+   * - 7
+     - The core tree's trunk ran from the east pin to the die centre and
+       its H-tree back east, about 3.85 mm or 4.1 ns at ss against the
+       3.5 ns limit. Each SRAM has two clock pins, so the tree has 16 macro
+       sinks, not 8.
+     - medium
+     - The tree is rooted at the centre of the core sinks, about 1.1 mm
+       west of the pin, with all 16 SRAM clock pins listed, and is
+       redesigned if the first tree exceeds 3.2 ns.
+     - first clock-tree run (insertion and skew at every corner, recorded
+       with the runs)
+   * - 8
+     - SRAM rows 90 um apart give a pitch of 506.54 um, 2.84 um off the
+       6.9 um routing grid, so the four top edges sit at four offsets and
+       two of them where global routing overflowed.
+     - medium
+     - A row pitch of 510.6 um (74 routing cells, channels of 94 um), with
+       every top edge 0.8 um above a grid line.
+     - floorplan check script in CI (macro offsets), first global route
+       (no overflow)
+   * - 9
+     - The crossing bound was written as ``set_max_delay -datapath_only``,
+       which OpenSTA rejects, so every mode's SDC would stop at the first
+       crossing.
+     - medium
+     - ``set_max_delay -ignore_clock_latency 10`` with
+       ``set_false_path -hold``.
+     - early sign-off run in CI on every landing
+   * - 10
+     - The locked instance limit of 72,000 is twice the planned 36,000, so
+       the size bar allows 108,000.
+     - medium
+     - Not adopted. The instance count is an estimate until the first
+       synthesis, and synthesis settings alone move it by half. The locked
+       value stays a ceiling, and the size is held near 36,000 by the
+       choice of ``GEARBOX_DEPTH`` and reported against the target.
+     - first synthesis run (instance count, recorded with the runs)
+
+Cases found on a second reading
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 11
+     - The registered ``dieP_re_n`` and ``dieP_we_n`` change at most once
+       per stack cycle. Used as strobes, back-to-back read cycles give one
+       falling edge for many bytes, or one byte in two cycles, half the
+       33 MB/s that the workload needs.
+     - high
+     - They are strobe enables for one cycle. The die-side PHY makes one
+       low pulse per enabled cycle.
+     - ``workload`` run (one byte per stack cycle, ``read_slot_pct``),
+       writes run, integration notes for the PHY
+   * - 12
+     - A read burst that follows its command at once can sample ready
+       before the die has gone busy (its busy delay of up to 100 ns and
+       two cycles of return path) and read stale data.
+     - high
+     - ``dieP_rb_n`` is ignored for 8 stack cycles after the last command
+       or address cycle, and the burst then waits for it high.
+     - review-cases run (die model with the full busy delay, read right
+       after the command)
+   * - 13
+     - With a stack clock stopped and an update pending, an operation can
+       start with the old burst length, and the words of a longer write
+       burst are then executed as operations.
+     - high
+     - An ``update_pending`` status bit for each destination. The
+       controller sends no operation that depends on the update until it
+       reads 0, and a burst keeps the length latched at its start.
+     - ring run, ``stop_restart`` run (length changed while stack A is
+       stopped)
+   * - 14
+     - The configuration repeated after a stack reset carries the old
+       acknowledge and can clear a new reset flag before the controller
+       has seen it, so aborted work is never reissued.
+     - high
+     - Each port has an event number in the status and an ``event_ack``
+       field in the configuration. Flags clear only when ``event_ack``
+       equals the current event number at the moment of the update.
+     - reset runs (stack reset, repeated update before the acknowledge),
+       review-cases run
+   * - 15
+     - Scan capture between domains was timed in no mode, since ``func``
+       leaves out ``scan_clk`` and ``shift`` held ``scan_en`` at 1.
+     - medium
+     - Mode ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en``
+       free, so shift and capture paths are both timed on ``scan_clk`` and
+       hold between domains is repaired there.
+     - early sign-off run in CI (both modes), sign-off timing

@@ -1,0 +1,871 @@
+Chafer-NBR design specification
+===============================
+
+Chafer-NBR is the bridge logic of the SSD bridge die. It connects one
+controller channel, clocked at 80 MHz by the channel PHY, to eight NAND die
+ports in two stacks of four. Each stack runs on its own 33 MHz clock, which
+can stop at any edge, and has its own reset. A serial register ring on a
+10 MHz clock holds the configuration and the status.
+
+The block is one flat sky130hd level, ``chafer_nbr``, with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, about 36,000 instances and a
+sign-off corner of ss, 1.60 V, 100 C. What is seen at its pins and in the
+register ring is given in the Chafer-NBR interface specification. This
+document gives the structure behind it, which the RTL, the testbench and
+the physical design follow.
+
+Overview
+--------
+
+Reads flow from the die ports on the west edge to the channel on the east
+edge, and writes the other way. The layout follows that flow.
+
+On a read, a die port's sequencer (``nbr_seq``) strobes bytes from its die
+into the port's read gearbox (``nbr_gbx_rd``), which packs them into 32-bit
+words and carries them from the stack clock to the core clock. The port's
+reassembly control (``nbr_reasm``) writes each word into the port's SRAM,
+which holds the burst until its last word has arrived. The scheduler
+(``nbr_sched``) then grants the port channel slots, and each grant reads
+one word, which the port select (``nbr_rdsel``) and the framer
+(``nbr_framer``) put on ``ch_tx_*``.
+
+On a write, the deframer (``nbr_deframer``) checks a word's parity, decodes
+its port and carries it across the macro field to the port's write gearbox
+(``nbr_gbx_wr``). The sequencer takes it on the stack clock, as an
+operation word when it is idle and as write data in a write burst. Write
+credits return through the framer, and read credits enter through the
+deframer. The register ring (``nbr_ring``) gives each clock domain its own
+copy of the configuration and collects the status.
+
+Units
+-----
+
+Unit table
+~~~~~~~~~~
+
+==================  ======  ============  ==================================  =============================================
+Unit                Copies  Domain        Placed in                           Function
+==================  ======  ============  ==================================  =============================================
+``nbr_seq``         8       stack         west band, beside its die pins      die-bus sequencer
+``nbr_gbx_wr``      8       core, stack   west band, east side                32-to-8 gearbox, core writes, stack reads
+``nbr_gbx_rd``      8       stack, core   west band, east side                8-to-32 gearbox, stack writes, core reads
+``nbr_reasm``       8       core          channels around its SRAM            SRAM pointers, commit, urgent flag, read
+                                                                              register
+``nbr_sram``        8       core          macro field                         one 512x32 SRAM, port 0 writes, port 1 reads
+``nbr_sched``       1       core          east band                           weighted round-robin grant, read credits
+``nbr_rdsel``       1       core          east edge of the field, east band   8:1 select, byte parity, two transport stages
+``nbr_framer``      1       core          east edge                           channel output register, write credits
+``nbr_deframer``    1       core          east band, west side of the field   channel input, parity, port decode, events
+``nbr_ring``        1       ring, all     north band                          shift register, configuration, updates,
+                                                                              status
+==================  ======  ============  ==================================  =============================================
+
+The wrappers ``nbr_sync`` (two flops, ``meta_q`` then ``sync_q``),
+``nbr_reset_sync``, ``nbr_clock_gate`` (one ``sdlclkp_4``) and
+``nbr_clock_mux`` (one ``mux2_4``) hold every synchronizer, clock gate and
+clock mux. The SRAM is reached only through ``nbr_sram``.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer runs the operations of the Chafer-NBR interface
+specification, Die-port operations, from registered die inputs to
+registered die outputs. It latches the port's burst length, clamped to 16
+to 512 words, when an operation starts, and fetches the next operation word
+while the current one runs. It starts no operation while its stack holds
+no configuration copy taken after its last reset, or while its stop or
+abort request is set.
+
+The byte of a read strobe in cycle *t* is in the sequencer's input register
+from edge *t* + 3 and goes to the gearbox in that cycle, so at most four
+bytes are in flight. A read strobe is made only when the gearbox has room
+for its byte and every byte in flight. A write word is sent as four bytes,
+``data[7:0]`` first, and popped with the fourth.
+
+Gearboxes
+~~~~~~~~~
+
+Both gearboxes are asynchronous FIFOs of ``GEARBOX_DEPTH`` entries (*N*
+below) with Gray pointers of log2(*N*) + 1 bits. Write entries hold 32 bits,
+read entries 33 (the word and a last-word flag taken from its fourth byte).
+Entries have no reset and each has its own ``nbr_clock_gate``.
+
+The write gearbox shows its head entry to the sequencer straight from
+storage. The read gearbox reads its head entry into a core-domain output
+register, and its read pointer steps when a word moves into that register,
+so the read gearbox holds *N* + 1 words in all.
+
+Pointers and their synchronizers are reset by the core reset only, on both
+sides, and a stack reset never moves a pointer. Each stack-side pointer is
+kept in Gray code alone, so a stack reset that clears the logic around it
+in mid-cycle can change at most one of its bits. The write gearbox also
+holds the port's stack reset level, and it pulses one credit for each entry
+that the stack side frees, at most one per core cycle, by stepping a
+credited pointer toward the synchronized read pointer.
+
+Core units
+~~~~~~~~~~
+
+``nbr_reasm`` writes each word from the read gearbox into its SRAM while
+the SRAM has space. It commits the open burst two core cycles after taking
+its last word, unless the port's abort level is seen in those cycles, and
+pops nothing while a commit is pending. A commit reports the words that
+the burst actually wrote (write pointer minus burst start), never a
+configured length.
+
+``nbr_sched`` keeps, for each port, the committed words not yet granted and
+the read credits. A port is eligible when both are above 0 and its weight
+is above 0, and it takes up to its weight in slots in each round. A port
+whose SRAM is full while its read gearbox holds a word is urgent. Urgent
+eligible ports are granted ahead of the round, in round-robin order among
+themselves, and an urgent grant uses none of the port's slots in the round.
+
+``nbr_deframer`` passes read credits to the scheduler from its input
+register, so a credit sampled at edge *n* can be used by a grant at edge
+*n* + 2. It drops the words of a blocked port and keeps the port's flags
+and event number, as given under Stack reset and clock stop. ``nbr_framer``
+keeps a count of credits owed to each port, *N* after the core reset, and
+returns one credit per cycle in round-robin order.
+
+Read path
+~~~~~~~~~
+
+The read latency is exactly 6 core cycles, from the grant register to the
+channel output register.
+
+=====  ===========================================  ==============  ===============================================
+Cycle  Register                                     Unit            Place
+=====  ===========================================  ==============  ===============================================
+0      grant, one-hot                               ``nbr_sched``   east band
+1      SRAM input capture, read pointer steps       ``nbr_reasm``   macro field (``csb1`` from the grant)
+2      SRAM read register, 32 bits                  ``nbr_reasm``   row channel north of the SRAM, beside ``dout1``
+3      8:1 select, byte parity, valid and port      ``nbr_rdsel``   east edge of the macro field
+4      transport                                    ``nbr_rdsel``   east band
+5      transport                                    ``nbr_rdsel``   east band
+6      channel output register ``ch_tx_*``          ``nbr_framer``  east edge
+=====  ===========================================  ==============  ===============================================
+
+The read register loads only in the cycle after a read, so an unread SRAM
+output never enters the pipeline. Both transport stages are kept, even
+where placement could do without one, because the controller counts slots
+against one fixed figure.
+
+Write path
+~~~~~~~~~~
+
+The write latency is 3 core cycles, one inside the specification's limit
+of 4.
+
+=====  ===========================================  ================  ===========================================
+Cycle  Register                                     Unit              Place
+=====  ===========================================  ================  ===========================================
+0      input register (edge *n* + 1)                ``nbr_deframer``  east edge
+1      parity check and one-hot port decode         ``nbr_deframer``  east band
+2      transport, 32-bit data and per-port valid    ``nbr_deframer``  west side of the macro field
+3      gearbox entry written (edge *n* + 4)         ``nbr_gbx_wr``    west band, east side
+=====  ===========================================  ================  ===========================================
+
+The gearbox write enable is formed from the transport register, the
+port's block condition and the gearbox's full flag, without a further
+register.
+
+A write burst runs without a pause while every freed entry is refilled
+before the other *N* - 1 words, which last (*N* - 1) x 121.2 ns, are used
+up. The bridge's own part of that loop is 298.4 ns.
+
+======================================================  =======
+Step                                                    ns
+======================================================  =======
+freed read pointer into the core (bound, two edges)     35.0
+credit pulse, counter, ``ch_tx_credit_*`` register      25.0
+wait behind seven other ports' credits                  87.5
+word from ``ch_rx_*`` into the gearbox (four edges)     50.0
+write pointer to the stack (bound, two stack edges)     70.6
+next strobe                                             30.3
+======================================================  =======
+
+The controller may therefore take up to 550 ns (44 core cycles) at depth
+8, or 1519.6 ns (121 core cycles) at depth 16, from a write credit to the
+word that uses it.
+
+Memories
+--------
+
+Circular buffer
+~~~~~~~~~~~~~~~
+
+Each SRAM is a circular buffer of 512 words with 10-bit pointers (9
+address bits and a wrap bit), full when the pointers differ in the wrap bit
+only. A burst of 16 to 512 words (64 B to 2 KB) fits, and one of 2 KB fills
+the SRAM exactly. While a committed burst is read out, the next one fills
+the space behind it.
+
+Read timing
+~~~~~~~~~~~
+
+The macro captures its inputs at the rising edge of cycle 1, reads on the
+falling edge and drives ``dout1`` 0.38 to 0.53 ns later in its typical
+Liberty, 0.58 ns with the 10% derate. Data reach the read register
+6.25 + 0.58 = 6.83 ns after the capture edge, which leaves
+12.5 - 6.83 - 0.4 = 5.27 ns, less the register's setup, for the route.
+``dout1`` may drive 27.6 fF at most, so the read register sits in the
+channel north of its SRAM, within about 100 um of the pins. These figures
+rest on a typical-only view and are estimates.
+
+Port separation
+~~~~~~~~~~~~~~~
+
+Port 0 only writes (``csb0`` and ``web0`` from the write enable, every mask
+bit set) and port 1 only reads. The two never address one word at the same
+edge. A word is read only after its burst is committed, two or more cycles
+after its write. A slot is written again only after the read that frees
+it, because space is computed from the registered read pointer, which
+steps at the read's capture edge.
+
+Urgent rule and its bound
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight ports reading at 33 MB/s use 8 x 4 B / 121.2 ns = 264 MB/s of the
+channel's 4 B x 80 MHz = 320 MB/s, or 82.5% of the slots. The average share
+is not enough at a 2 KB burst, which fills the SRAM. The next burst then
+waits in the read gearbox until the port's first grant frees a word, and
+the gearbox must hold out until that space reaches the sequencer.
+
+A die word arrives every 4 x 30.3 = 121.2 ns, or 9.7 core cycles. With the
+SRAM full, the sequencer can make 4 (*N* + 1) strobes of the next burst
+before it needs a word freed by a grant. Time 0 is the first strobe of the
+burst that finds the SRAM full, and the grant is at time *G*.
+
+===============================================================  =========  ==============
+Step                                                             ns         Time, ns
+===============================================================  =========  ==============
+first word packed (byte of cycle 3 in the input register at      7 x 30.3   212.1
+edge 6, word written at edge 7)
+write pointer into the core (bound, two core edges)              35.0       247.1
+output register loaded, urgent register set                      25.0       272.1, urgent
+SRAM capture, gearbox pop, read pointer step                     25.0       *G* + 25.0
+read pointer to the sequencer (bound, two stack edges) and its   100.9      *G* + 125.9
+next strobe
+===============================================================  =========  ==============
+
+The strobe at 4 (*N* + 1) x 30.3 ns needs that space, so the slack from the
+urgent onset to the latest grant is
+121.2 (*N* + 1) - 272.1 - 125.9 = 121.2 (*N* + 1) - 398.0 ns.
+
+The wait for the grant is at most 8 core cycles at any weights above 0,
+given a read credit. The grant register takes an urgent port one cycle
+after its urgent register is set, and at most seven other urgent ports
+come first, since the round-robin order among urgent ports moves past each
+port it grants.
+
+=====  =======================  ==========  ==========  ===============================
+Depth  Slack                    Wait        Margin      Wait in an ordinary round
+                                                        (7 x 15 slots, grant register)
+=====  =======================  ==========  ==========  ===============================
+8      692.8 ns, 55.4 cycles    8 cycles    47.4        106 cycles, the die pauses
+16     1662.4 ns, 133.0 cycles  8 cycles    125.0       106 cycles, 27 to spare
+=====  =======================  ==========  ==========  ===============================
+
+After its first grant the port stays urgent, since its SRAM refills at
+once while its gearbox holds words. It is then granted at least once in 8
+cycles, faster than one word in 9.7 cycles, so the gearbox does not fill
+again. A port with weight 0 is never granted, even when urgent.
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+=============  =================================  ======  ==============  ===========================================
+Clock          Pin                                Period  Setup / hold    Domain
+=============  =================================  ======  ==============  ===========================================
+``core_clk``   east edge, middle                  12.5    0.4 / 0.05      deframer, framer, scheduler, port select,
+                                                                          reassembly, SRAMs, core side of every
+                                                                          gearbox, the ring's core copy
+``stka_clk``   west edge, between die1 and die2   30.3    1.0 / 0.05      sequencers 0 to 3, stack side of their
+                                                                          gearboxes, the ring's stack A copy
+``stkb_clk``   west edge, between die5 and die6   30.3    1.0 / 0.05      the same for ports 4 to 7
+``ring_clk``   north edge                         100     3.0 / 0.05      register ring
+``scan_clk``   south edge                         50      1.0 / 0.05      every domain in mode ``shift``
+=============  =================================  ======  ==============  ===========================================
+
+Periods and uncertainties are in ns. All clocks are asynchronous to each
+other, and ``stka_clk`` and ``stkb_clk`` may stop at any edge.
+
+==========  ============================  ===============================  ==========================================
+Mode        Clocks                        Held by case analysis            Timed
+==========  ============================  ===============================  ==========================================
+``func``    core, stack A, stack B, ring  ``test_mode`` and ``scan_en``    functional paths, crossings by their
+                                          at 0                             bound, port budgets, recovery, removal
+``shift``   ``scan_clk``                  ``test_mode`` at 1               shift paths (``scan_en`` at 1) and
+                                                                           capture paths (``scan_en`` at 0)
+==========  ============================  ===============================  ==========================================
+
+In ``shift`` every domain runs on ``scan_clk``, so the paths between
+domains are same-clock paths there. Their setup is easy at 50 ns, and
+their hold is repaired in that mode against the skew between the trees.
+
+Clock muxes and gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each domain root has one ``nbr_clock_mux``, placed beside its functional
+clock pin, that passes ``scan_clk`` when ``test_mode`` is 1. Each mode
+defines its clocks on the pins, so no generated clock sits on a mux output.
+
+Every clock gate is an ``sdlclkp_4`` with ``scan_en`` on its test enable,
+so every gate is open during shift. Gearbox entries are gated through
+``nbr_clock_gate``, and synthesis infers gates for other enables of four or
+more flops, whose test enable the scan step connects to ``scan_en``. A gate
+drives its registers directly, without a leaf buffer.
+
+Clock trees
+~~~~~~~~~~~
+
+The core sinks span from the core side of the gearboxes (x about 0.6 mm)
+to the east pins (x 2.78 mm) and include the 16 SRAM clock pins, ``clk0``
+on each macro's west edge and ``clk1`` at its north-east corner, about
+1 mm apart around the macro. The balanced tree is rooted at the centre of
+these sinks, near x = 1.65 mm. A trunk of about 1.1 mm runs west from the
+core clock mux at the pin, along the channel between SRAM rows 1 and 2, to
+the root, which feeds an H-tree over the core sinks. No branch runs back
+east. The stack clocks drive compact trees over their quarters of the west
+band, the ring clock a small tree in the north band, and ``scan_clk``
+reaches the four muxes from the south edge.
+
+The core budget below is taken at ss from the cells' Liberty tables, with
+each net as a lumped load and no wire resistance, so it is an estimate.
+
+=====================================  =============  ================
+Stage                                  Load, pF       Delay, ns
+=====================================  =============  ================
+root mux ``mux2_4``                    0.02           0.44
+trunk, two ``clkbuf_16``               0.13, 0.20     0.39, 0.51
+H-tree, three ``clkbuf_16``            0.15 to 0.09   0.50, 0.41, 0.36
+``sdlclkp_4`` driving its registers    0.07           0.56
+total                                                 3.16
+=====================================  =============  ================
+
+A leaf buffer behind each gate would raise the total to 3.40 ns, which is
+why gates drive their registers directly. The stack trees need the mux,
+three buffer levels and a gate, about 2.2 ns. The limits are 3.5 ns of
+insertion delay and 0.6 ns of skew on the core, and 3.0 ns and 0.5 ns on
+each stack, at every corner and with the SRAM clock pins included. The
+core structure is redesigned if the first clock-tree run measures more
+than 3.2 ns. The measured insertion delay and skew of each tree come from
+that run.
+
+Resets
+------
+
+Reset table
+~~~~~~~~~~~
+
+Every reset is asserted asynchronously and released two edges of its clock
+after the pin rises, through its own ``nbr_reset_sync``.
+
+===========================================  ==============================  ==========================
+Logic                                        Reset by                        Synchronizer
+===========================================  ==============================  ==========================
+core domain, core side of every gearbox      ``core_rst_n``                  ``u_core_reset``
+with its pointers and synchronizers
+stack A sequencers, stack side of their      ``stka_rst_n`` or               ``u_stka_reset``
+gearboxes except pointers, stack A copy      ``core_rst_n``
+stack side pointers of stack A's gearboxes   ``core_rst_n``                  ``u_stka_pointer_reset``
+and their synchronizers
+ring input registers, shift register,        ``ring_rst_n``                  ``u_ring_reset``
+configuration registers, status
+synchronizers
+ring update state (requests, acknowledge     ``core_rst_n``                  ``u_ring_update_reset``
+and copy-valid synchronizers, pending
+flags)
+===========================================  ==============================  ==========================
+
+Stack B is reset as stack A, through ``u_stkb_reset`` and
+``u_stkb_pointer_reset``. Each synchronizer runs on the clock of the logic
+it resets. Gearbox entries, SRAM read registers, held configuration copies
+and SRAM contents have no reset. In ``test_mode`` every reset synchronizer
+is bypassed and its pin drives the resets directly.
+
+A stack reset never resets the core side of a stack's logic, since that
+would be a reset crossing inside the core domain. The stack domain instead
+drives a level that its reset sets and its flush clears, and the core
+synchronizes that level.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+The effects at the pins are in the Chafer-NBR interface specification,
+Resets. Inside the block they are these.
+
+* A core reset clears every domain but the ring's serial part and its
+  configuration, all at once. The SRAMs become empty, the credit counters
+  return to *N*, and the stack levels are set until each stack has run its
+  flush. The core's level synchronizers reset to 1, so the core counts no
+  event. The ring sees every copy-valid at 0 and sends its configuration to
+  all three destinations.
+* A stack reset clears the stack's sequencers, packing state and
+  configuration copy, and sets its ports' levels, to which the core reacts
+  as given under Stack reset and clock stop. The ring sends the stack's
+  configuration again when it sees the copy-valid at 0.
+* A ring reset clears the serial part and restores the configuration
+  registers to their defaults. It leaves the update state alone, so no
+  request in progress is withdrawn, and marks an update for every
+  destination through a two-flop synchronizer of ``u_ring_reset``'s output.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset pin must stay low until every effect that has to come before its
+release has taken place. The figures use the 10 ns
+crossing and reset-pin bound, 3 ns of reset tree from a synchronizer to its
+flops (an estimate until the first clock-tree run reports the reset nets)
+and 0.5 ns of clock to output.
+
+A stack reset must let the core see the stack's level through its
+synchronizer, stop writing the stack's gearboxes, and let the last write
+pointer reach the stack side's synchronizer before the flush can finish.
+
+=====================================================  =====  ========
+Step after ``stka_rst_n`` falls                        ns     Total ns
+=====================================================  =====  ========
+pin to ``u_stka_reset`` (bound)                        10.0   10.0
+reset tree to the level flop                           3.0    13.0
+level to the core synchronizer (bound)                 10.0   23.0
+two core edges after a late arrival                    25.0   48.0
+last gearbox write at that edge, its pointer to the    10.5   58.5
+stack synchronizer
+=====================================================  =====  ========
+
+The flush compares with the value that the pointer synchronizer took at the
+first stack edge after the pin rises, since the reset synchronizer's two
+edges run in step with the pointer synchronizer's two. The pin must
+therefore stay low for 58.5 ns, 60 ns rounded. The level stays set until
+the flush ends, so the core sees it whatever the pulse length.
+
+A core reset clears the writer, both ends of every gearbox and both ends
+of every handshake at once, so nothing has to run before its release. It
+needs the pin bound, the reset tree and the 0.37 ns clear pulse of the
+synchronizer flops at ss, 13.4 ns in all. A ring reset needs the same,
+because it leaves the update state alone and ``u_ring_reset`` holds the
+serial part for two ring edges after the pin rises.
+
+==============  ===============  =====================  =========
+Pin             Derived minimum  Specification's        Margin
+                                 minimum
+==============  ===============  =====================  =========
+``core_rst_n``  13.4 ns          125 ns                 111.6 ns
+``stka_rst_n``  60 ns            125 ns                 65 ns
+``stkb_rst_n``  60 ns            125 ns                 65 ns
+``ring_rst_n``  13.4 ns          200 ns                 186.6 ns
+==============  ===============  =====================  =========
+
+Stack reset and clock stop
+--------------------------
+
+Level
+~~~~~
+
+Each port's write gearbox holds a stack-domain level flop, which the stack
+domain reset sets asynchronously, also while the stack clock is stopped.
+The core synchronizes it with a reset value of 1. While the core sees the
+level high it drops the port's channel words and returns their credits,
+and ``nbr_reasm`` rewinds the open burst and discards the read gearbox's
+words. The cycle in which the core first sees the level high sets the
+port's ``reset_flag`` and adds one to its event number.
+
+Flush by catch-up
+~~~~~~~~~~~~~~~~~
+
+A pointer that jumped to 0 would change several Gray bits at once, and the
+core could read the jump before it saw the level. The gearboxes are
+therefore emptied by moving their read pointers forward in ordinary Gray
+steps.
+
+From its first cycle out of reset, the stack side of each write gearbox
+steps its read pointer by one entry per stack cycle up to the synchronized
+write pointer, and then clears the level. This takes at most *N* stack
+cycles, 242.4 ns at depth 8. The core returns the credit of each discarded
+word as its freed entry arrives, and the sequencer sees no word while the
+level is set. On the read side ``nbr_reasm`` pops and discards one word
+per core cycle while its abort level is set, starting one cycle after the
+abort rises so that at most one aborted burst is counted in a cycle.
+
+Commit rule
+~~~~~~~~~~~
+
+The word written into the read gearbox at the edge where the stack reset
+asserts can be corrupt, and the level can reach the core one cycle after
+that word's pointer. A burst is therefore committed two core cycles after
+its last word is taken, and only if the abort level has not been seen by
+then. Since the last word is taken at least one cycle after its pointer is
+seen, the level always arrives before the commit, and a burst is committed
+in full or discarded in full.
+
+Events and the abort handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A parity error sets ``error_flag`` and a stack reset edge ``reset_flag``,
+and each adds one to the port's event number. The event number steps by at
+most one per core cycle, so that it crosses to the ring Gray coded, and a
+reset edge that meets a parity error of the same port is counted one cycle
+later. Both flags clear when the core takes an update whose acknowledge is
+valid and whose ``event_ack`` equals the event number at that moment. An
+event in the same cycle wins.
+
+A flag aborts its port through a handshake with the sequencer. The core's
+``abort_request`` is set with either flag and cleared only when both flags
+are clear and the synchronized acknowledge is 1. It outlasts the flags
+because a stopped stack clock could otherwise miss a short request, and the
+words that the sequencer had not discarded would later run as operations.
+
+While its synchronized request is 1, the sequencer ends its operation after
+the current cycle with the die outputs idle, drops the bytes still in its
+return path, pulses ``read_clear`` once to drop the partly packed word,
+pops and discards every word of the write gearbox, starts no operation and
+sets ``abort_acknowledge``. When the request falls it clears the
+acknowledge and goes idle. The port is blocked, and ``nbr_reasm`` keeps
+discarding, while the level, a flag, the request or the synchronized
+acknowledge is 1. The core thus accepts words again only after it has seen
+the acknowledge fall, when the sequencer is taking operation words.
+
+No word lost, duplicated or reordered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A committed burst lies in the SRAM, whose pointers only the core reset
+  moves, and is sent in full and in order.
+* An uncommitted burst is removed by the rewind and the discard and never
+  reaches the channel. The controller reissues it.
+* A word in a write gearbox at the reset is discarded with its credit
+  returned, and later words are dropped with their credits returned until
+  the controller has acknowledged the event, so no data word is taken as
+  an operation word.
+* Every pointer moves forward by single Gray steps only, so no synchronizer
+  samples a value that its pointer never held.
+
+The rules of this section are model-checked by the message model
+(``make model``). What it leaves out and what it finds are recorded here
+when it has run.
+
+Clock stop
+~~~~~~~~~~
+
+A stopped stack clock freezes the stack's logic. Its Gray pointers hold,
+so the core sees no new data or space and the stack's credits stop, while
+the core and the other stack run on. On restart each synchronizer in the
+stack samples the core's pointers as they are, always a value that the
+pointer held, and the stack resumes where it stopped.
+
+A stop request makes each sequencer of the stack finish its current cycle
+and then make pause or idle cycles only. A port is quiet after three cycles
+without a strobe, when no byte is in flight, and the stack is quiescent
+when its four ports are quiet. A stack reset while the clock is stopped
+sets the die outputs idle at once, and its flush runs when the clock
+restarts.
+
+Register ring
+-------------
+
+The frame, the fields and the update rules seen by the controller are in
+the Chafer-NBR interface specification, Register ring.
+
+Update handshake
+~~~~~~~~~~~~~~~~
+
+Each destination (core, stack A, stack B) has a four-phase handshake with
+the ring and a held copy in the ring domain. The core's copy holds the
+weights, the ``event_ack`` fields and an acknowledge-valid bit, 65 bits.
+Each stack's copy holds its four burst lengths and its stop request, 41
+bits.
+
+1. When the handshake is idle (request low, synchronized acknowledge low)
+   and an update is pending, the ring refreshes the held copy from the
+   configuration registers.
+2. In the next ring cycle it raises the request if the held copy still
+   equals the configuration registers, and refreshes it again otherwise.
+3. The destination synchronizes the request, loads its copy at the rising
+   edge, sets its copy-valid flop and raises its acknowledge.
+4. The ring sees the acknowledge and drops the request, and the destination
+   then drops its acknowledge.
+
+The held copy never changes while the request is high. An update is
+pending after a ``ring_load``, after a ring reset, and while the ring sees
+a copy-valid at 0, which is how it repeats its configuration when a
+destination leaves reset. A load that arrives during a handshake is sent by
+a new request after the acknowledge, so a stopped stack delays only its own
+update. ``update_pending`` is 1 while an update is pending, while the
+request is unacknowledged and while the copy-valid is 0. For a destination
+whose clock runs, it returns to 0 about five ring cycles after the load.
+
+A ``ring_load`` sets the acknowledge-valid bit and a ring reset clears it.
+The core compares ``event_ack`` with the event numbers only on an update
+with the bit set, so the default ``event_ack`` of 0 sent after a ring reset
+never acknowledges an event numbered 0.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset must leave every destination with its previous copy or the
+complete defaults, never a mix. A ring reset that withdrew a request could
+leave a destination whose clock is stopped with a half-synchronized
+request, and that destination could load its copy at the moment the ring
+refreshes the held copy for the defaults. The update state is therefore
+reset by the core reset, synchronized to ``ring_clk``, and not by
+``ring_rst_n``. The check in step 2 stops a refresh that meets the
+asynchronous reset of the configuration registers. A core reset clears the
+destinations' sides of the handshakes together with the ring's, so no stale
+request survives it.
+
+Status
+~~~~~~
+
+Each flag and each Gray-coded counter crosses into the ring through its own
+``nbr_sync`` and is converted to binary at the capture. A stack's
+``in_reset`` is the OR of its four ports' synchronized levels, and its
+``quiescent`` the AND of their quiet bits.
+
+Crossings
+---------
+
+Every crossing is a single level or a Gray-coded value that enters the
+receiving domain through ``nbr_sync`` straight from a flop, or held data
+whose use is enabled by such a signal. Every crossing path has a data-path
+bound of 10 ns. With 0.6 ns of core skew and 0.5 ns of stack skew, the bits
+of one value arrive within 11.1 ns, under the 12.5 ns core period, so a
+synchronizer never mixes two successive Gray values. A Gray counter steps
+at most once per core cycle for the same reason.
+
+========================================  ============  ===============  ====================================
+What crosses                              From, to      Scheme           Synchronizer
+========================================  ============  ===============  ====================================
+write gearbox write pointer               core, stack   Gray             ``nbr_gbx_wr``, stack side
+write gearbox read pointer                stack, core   Gray             ``nbr_gbx_wr``, core side
+write gearbox entries, 32 x *N* bits      core, stack   held data        qualified by the write pointer
+read gearbox write pointer                stack, core   Gray             ``nbr_gbx_rd``, core side
+read gearbox read pointer                 core, stack   Gray             ``nbr_gbx_rd``, stack side
+read gearbox entries, 33 x *N* bits       stack, core   held data        qualified by the write pointer
+stack reset level, per port               stack, core   level            ``nbr_gbx_wr``, reset value 1
+stack reset level, per port               stack, ring   level            ``nbr_ring``
+abort request, per port                   core, stack   level            ``nbr_seq``
+abort acknowledge, per port               stack, core   level            ``nbr_deframer``
+quiet, per port                           stack, ring   level            ``nbr_ring``
+update request, three                     ring, dest.   four-phase       destination side of ``nbr_ring``
+update acknowledge, three                 dest., ring   four-phase       ``nbr_ring``, reset value 1
+copy-valid, three                         dest., ring   level            ``nbr_ring``
+held copies, 65, 41 and 41 bits           ring, dest.   held data        qualified by the request
+reset and error flags, per port           core, ring    level            ``nbr_ring``
+event, aborted, dropped and parity        core, ring    Gray counter     ``nbr_ring``
+counters, per port
+``core_rst_n``                            pin, all      reset            ``u_core_reset``, pointer, stack and
+                                                                         ring update reset synchronizers
+``stka_rst_n``, ``stkb_rst_n``            pin, stack    reset            ``u_stka_reset``, ``u_stkb_reset``
+``ring_rst_n``                            pin, ring     reset            ``u_ring_reset``
+========================================  ============  ===============  ====================================
+
+The die inputs are not crossings. The die-side PHY drives them on the stack
+clock, and their port budget times them.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.3 wide (west to east) by 1 tall, sized so that
+standard cells, taps and macros cover 45% of it. The cell area below is an
+estimate until the first synthesis run gives it, and the outline is fixed
+at RTL freeze from that run's figure.
+
+=========================================  =========================================
+Item                                       Figure
+=========================================  =========================================
+one SRAM                                   683.1 x 416.54 um = 0.2845 mm2
+eight SRAMs                                2.276 mm2
+cells after scan (estimate)                0.40 mm2
+core at 45%                                (2.276 + 0.40) / 0.45 = 5.947 mm2
+core width, square root of 1.3 x 5.947     2.7805 mm, 2780.7 um as 403 routing cells
+core height, width / 1.3                   2.1389 mm, 2139.0 um as 310 routing cells
+die, two routing cells of margin           2808.3 x 2166.6 um
+utilization of that core                   2.676 / 5.948 = 45.0%
+=========================================  =========================================
+
+The core edges are whole multiples of the 6.9 um global routing cell
+counted from the die origin, and the 13.8 um margin puts the core origin on
+that grid as well.
+
+Bands and macro field
+~~~~~~~~~~~~~~~~~~~~~
+
+============  =========================================================================
+Area          Contents
+============  =========================================================================
+west band     stack A logic in the north half, stack B in the south half, each port
+              beside its pins, the core side of every gearbox at the band's east side
+macro field   two columns of four SRAMs in R0, centred in the core
+east band     scheduler, port select stages, framer and deframer, by the channel pins
+north band    register ring and the read registers of SRAM row 0
+south band    write side of SRAM row 3, test pins on the edge
+============  =========================================================================
+
+Row *r*, counted from the north, holds the SRAMs of ports 2\ *r* and
+2\ *r* + 1, the even port in the west column. The columns are 124.2 um (18
+routing cells) apart, so the field is 2 x 683.1 + 124.2 = 1490.4 um wide
+and the bands are about 645 um wide.
+
+The rows are 510.6 um apart, 74 routing cells, so every SRAM's top edge
+lies at the same height above a routing-cell boundary, and the field is
+placed so that this offset is 0.8 um. Global routing overflowed above SRAM
+edges at offsets of 2.5 and 3.6 um and routed at 0.8 um, and rows 90 um
+apart (pitch 506.54 um) would put the four top edges at four different
+offsets. The field is 3 x 510.6 + 416.54 = 1948.34 um tall. In the core
+above, the top edges lie at y = 525.20, 1035.80, 1546.40 and 2057.00 um
+from the die origin. The highest is 95.8 um below the north edge of the
+core, and the lowest row starts 94.86 um above its south edge.
+
+Channels
+~~~~~~~~
+
+The channels between rows are 510.6 - 416.54 = 94.06 um tall. The SRAM
+obstructs met1 to met4, so no signal crosses a macro.
+
+=====  ===============================================================
+Edge   SRAM pins
+=====  ===============================================================
+west   ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+south  ``din0``, ``addr0[1:0]``, ``wmask0``, ``addr1[8:7]``, ``dout0``
+north  ``dout1``, ``addr1[1:0]``, ``clk1``
+east   ``addr1[6:2]``, ``csb1``
+=====  ===============================================================
+
+The channel north of an SRAM holds its read register and the one south of
+it the write data. The gap between the columns carries the east column's
+write controls and the west column's read controls, and the read address
+reaches three edges of each macro. Soft blockages keep the placer out of
+the channel mouths, where the routes turn into the bands, and a halo of
+10 um surrounds each SRAM.
+
+Pins
+~~~~
+
+=====  =====  ======================================================================
+Edge   Layer  Pins, in order
+=====  =====  ======================================================================
+west   met3   die ports 0 to 7 from north to south, each port's 23 pins together,
+              ``stka_clk`` between die1 and die2, ``stkb_clk`` between die5 and die6
+east   met3   ``ch_rx_*`` in the north half, ``core_clk`` in the middle, ``ch_tx_*``
+              in the south half
+north  met2   ``stka_rst_n`` and ``stkb_rst_n`` to the west, the ring pins in the
+              middle, ``core_rst_n`` to the east
+south  met2   ``scan_in`` and ``scan_out`` bits interleaved, ``scan_clk``,
+              ``test_mode`` and ``scan_en`` in the middle
+=====  =====  ======================================================================
+
+The west edge carries 186 pins, about 11.5 um apart, the east edge 89, the
+north edge 8 and the south edge 35.
+
+Power grid
+----------
+
+=====  ======================================  =======  =============
+Layer  Use                                     Width    Pitch per net
+=====  ======================================  =======  =============
+met1   rails along the cell rows               0.48 um  5.44 um
+met4   vertical straps                         1.6 um   27.14 um
+met5   horizontal straps to the die edge, the  1.6 um   27.2 um
+       block's supply pins
+=====  ======================================  =======  =============
+
+The met5 straps cross the SRAMs and join the met4 sides of each macro's
+``vccd1`` and ``vssd1`` rings, about 15 straps of each net per macro. The
+chip grid feeds the straps at their west and east ends.
+
+The limit is 3% of 1.60 V, 48 mV, on each rail. A met5 strap is
+0.0285 ohm/sq x 2780.7 um / 1.6 um = 49.5 ohm end to end, and the core has
+about 2139.0 / 27.2 = 78 straps of each net.
+
+* Each SRAM takes 5 mW, 3.125 mA at 1.60 V. A row of two draws 6.25 mA
+  through 15 straps, 0.42 mA each. As one load at the middle of a strap fed
+  from both ends, that drops 0.42 mA x 49.5 ohm / 4 = 5.2 mV, or 0.32%.
+* Logic spread evenly over 78 straps drops
+  *I* x 49.5 ohm / (8 x 78) = *I* x 0.079 ohm at the middle, 0.49 mV for
+  each 10 mW.
+* A met1 rail between two met4 straps is 0.125 ohm/sq x 27.14 / 0.48 =
+  7.1 ohm and carries microamperes, so its drop is in microvolts.
+
+The straps therefore drop about 5 mV plus 0.5 mV for each 10 mW of logic,
+which leaves most of the 48 mV to the vias and the SRAM rings. No strap
+carries 1 mA, against its limit of 16.3 mA. The logic power and the drop
+come from the sign-off drop check with the activity of the ``workload``
+run.
+
+Timing rules
+------------
+
+Clocks and interfaces
+~~~~~~~~~~~~~~~~~~~~~
+
+Each mode's SDC defines the clocks of its mode on their pins, with the
+uncertainties of the clock table, and counts port budgets from the mean
+clock arrival at the port registers. Every input is driven by a
+``sky130_fd_sc_hd__buf_4`` and every output loads 20 fF.
+
+===============  ==========  ===============  ===============================
+Ports            Clock       In / out delay   Left inside, less uncertainty
+===============  ==========  ===============  ===============================
+``ch_*``         core        5.6 ns           6.5 ns
+``die*``         own stack   12 ns            17.3 ns
+``ring_*``       ring        40 ns            57 ns
+``scan_*``       core        5.6 ns           6.5 ns, in ``func``
+every port       scan        20 ns            29 ns, in ``shift``
+===============  ==========  ===============  ===============================
+
+Timing is closed at ss_100C_1v60 and ff_n40C_1v95 with 5% OCV on cells and
+nets. Recovery and removal are timed on every reset flop in both modes, and
+the core reset must meet recovery from ``u_core_reset`` to most flops of
+the block in 12.1 ns.
+
+Exceptions
+~~~~~~~~~~
+
+===========================================  ==========================================================
+Exception                                    Reason
+===========================================  ==========================================================
+``test_mode`` and ``scan_en`` at 0 by case   every mux passes its functional clock, scan flops take
+analysis in ``func``                         functional data and gates follow their enables
+``test_mode`` at 1 by case analysis in       every domain runs on ``scan_clk`` with its reset
+``shift``                                    synchronizers bypassed, and ``scan_en`` stays free so that
+                                             shift and capture are both timed
+``set_max_delay -ignore_clock_latency 10``   each crossing enters through ``nbr_sync`` or as held data,
+and ``set_false_path -hold`` between each    and 10 ns with 1.1 ns of skew keeps a Gray value's bits
+pair of functional clocks                    within one core cycle
+the same bound from the reset pins           the pins are asynchronous and reach only reset
+                                             synchronizers in ``func``
+10% derate on the SRAM cells                 the SRAM has a typical Liberty only
+``set_max_transition 0.75`` on the design    no sky130hd driver meets the SRAM Liberty's 0.04 ns limit on
+                                             address and mask pins at ss, so the flow's copy of that
+                                             Liberty drops it and the SDC holds those pins like others
+===========================================  ==========================================================
+
+No other false path, multicycle path or clock group is used. OpenSTA
+rejects ``-datapath_only``, so the crossing bound is written with
+``-ignore_clock_latency``.
+
+Test
+----
+
+The design has full scan in 16 chains of equal length, shifted at 20 MHz in
+mode ``shift``. Flops become scan flops after the floorplan and are
+stitched by location after global placement, each domain in its own order,
+the largest first. Where a chain passes from one clock tree to the next it
+has a ``sky130_fd_sc_hd__dlxtn_1`` lockup latch, so that shift hold does not
+depend on the skew between the trees. No chain ends on a synchronizer's
+first stage (``meta_q``). ``scan_out`` is tied low in the RTL until the
+chains are stitched. The chain lengths come from the scan step of the first
+placement run.
+
+Every clock gate takes ``scan_en`` on its test enable. In ``test_mode``
+every reset synchronizer is bypassed, so the reset pins control the domain
+resets in capture, and they are held high during shift. The SRAMs are not
+scanned. Their outputs are unknown in capture, and the read registers load
+only after a read. A scan shift simulation through every chain is one of
+the project's own checks.
