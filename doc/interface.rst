@@ -147,10 +147,15 @@ read strobe  0       0      0      1       0       0        0
 ===========  ======  =====  =====  ======  ======  =======  ==========
 
 A pause cycle is a cycle inside an operation, or between two operations
-that follow each other directly, in which no strobe is made. ``ce_n`` is 0
-from the first cycle of an operation to its last, and stays 0 between
-operations while the next operation word is already available. It is 1 in
-every other cycle.
+that follow each other directly, in which no strobe is made. Cycles spent
+waiting for ``dieP_rb_n`` are pause cycles. ``ce_n`` is 0 from the first
+cycle of an operation to its last strobe, and stays 0 between operations
+while the next operation word is already available. It is 1 in every
+other cycle, so it rises after a read burst's last strobe while that
+strobe's bytes are still on their way. An operation started from idle
+begins one cycle after its operation word is taken, and a no-operation
+word never makes ``ce_n`` 0. Under a stop request no operation starts, so
+``ce_n`` is 1 between operations even when the next word is ready.
 
 ``dieP_we_n`` and ``dieP_re_n`` are strobe enables for one cycle, not
 strobes. The die-side PHY makes exactly one low pulse on the die's WE# or
@@ -169,8 +174,12 @@ after the last command or address cycle, because the die lowers its
 ready/busy line only after its busy delay (tWB, up to 100 ns, which is
 about 3.3 stack cycles) and the return path adds 2 cycles. After the guard
 the sequencer makes the burst's first read strobe in the first cycle after
-one in which ``dieP_rb_n`` was sampled high. Once a burst has started,
-``dieP_rb_n`` is not read until the next read burst.
+one in which ``dieP_rb_n`` was sampled high. Exactly, if the last command
+or address cycle is cycle *c*, the values of ``dieP_rb_n`` in cycles *c*
+to *c* + 7 are ignored, and a strobe follows 2 cycles after a cycle in
+which ``dieP_rb_n`` is 1, so the earliest first read strobe is in cycle
+*c* + 10. Once a burst has started, ``dieP_rb_n`` is not read until the
+next read burst.
 
 Flow control on the die bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,10 +312,15 @@ on ``ring_in`` in 393 consecutive cycles, bit 0 first, with ``ring_load`` =
 0, and then drives ``ring_load`` = 1 for one cycle (``ring_in`` is ignored
 in that cycle). The load copies bits 145:0 into the configuration
 registers and captures the status into bits 392:146. Bits 145:0 keep what
-was loaded. From the cycle after the load the controller reads the frame
-on ``ring_out``, bit 0 first, while it shifts the next frame in. A frame
-of all zeros with ``ring_load`` low reads the status without changing the
-configuration, since only a load changes it.
+was loaded. With ``ring_load`` = 1 at the pin in cycle *m*, ``ring_out``
+carries frame bit *k* in cycle *m* + 2 + *k*, and the next frame's bit 0
+may be driven on ``ring_in`` in cycle *m* + 1. So the controller reads
+the captured frame while it shifts the next one in.
+
+Status is captured only by a load, and every load also writes the
+configuration. To read the status alone, the controller loads a frame
+that repeats the current configuration. The update_pending bits that a
+load captures describe the loads before it.
 
 Multi-bit fields have their least significant bit at the lower bit number.
 
@@ -383,7 +397,11 @@ A stack's sequencers start no operation while the stack holds no copy
 taken after its last reset. The controller must not send an operation
 that depends on new settings (for example a burst with a new length)
 until the destination's update_pending bit is 0. A burst always runs with
-the burst length latched when its operation started.
+the burst length latched when its operation started. Because an
+operation that is queued in the gearbox latches the length only when it
+starts, a port's burst_length may be changed only while that port has no
+operation queued or running, and a ring reset, which restores the default
+of 512, may be made only while every port is idle.
 
 Events and their acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +417,9 @@ core takes an update whose event_ack equals the port's event_number at
 that moment. An update that repeats an older event_ack, as when the ring
 repeats its configuration after a stack reset, clears nothing. Note that
 event numbers wrap at 16, so the controller must acknowledge before 16
-further events can occur.
+further events can occur. For the same reason the default event_ack of 0,
+which a ring reset sends, acknowledges a port whose event_number is 0,
+which is only possible after a multiple of 16 events.
 
 Resets
 ------
@@ -423,9 +443,9 @@ Pin             Minimum   What the reset does alone
 ``ring_rst_n``  200 ns    returns the ring's shift register and
                           configuration to the defaults and sends the
                           defaults to every destination as an ordinary
-                          update, whose event_ack acknowledges nothing.
-                          Status held in the other domains is unchanged,
-                          and an update already in progress is finished.
+                          update. Status held in the other domains is
+                          unchanged, and a handshake already in progress
+                          is finished before the defaults are sent.
 ==============  ========  ==============================================
 
 Core reset
