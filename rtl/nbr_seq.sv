@@ -163,7 +163,9 @@ module nbr_seq #(
 
   assign in_flight = 3'(!die_re_n) + 3'(read_stage_q[0]) + 3'(read_stage_q[1]) + 3'(read_stage_q[2]);
   assign room = read_room > ROOM_BITS'(in_flight);
-  assign ready = guard_q == 4'd0 && rb_n_q;
+  // The guard is loaded one edge after the command cycle, so the command cycle
+  // itself must also hold off a read that starts right behind it.
+  assign ready = guard_q == 4'd0 && rb_n_q && !die_cle && !die_ale;
 
   // next cycle
   logic       command_cycle;

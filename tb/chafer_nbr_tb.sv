@@ -1,0 +1,1564 @@
+module chafer_nbr_tb;
+  import nbr_ref_pkg::*;
+
+  real core_period = 12.5;
+  real stack_half = 15.15;
+  string test_name = "workload";
+  int seed = 1;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic stka_clk = 1'b0;
+  logic stkb_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  bit stack_run[2] = '{1'b1, 1'b1};
+  real stack_phase[2];
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic stka_rst_n = 1'b0;
+  logic stkb_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // channel
+  logic        ch_rx_valid;
+  logic [2:0]  ch_rx_port;
+  logic [31:0] ch_rx_data;
+  logic [3:0]  ch_rx_parity;
+  logic        ch_rx_credit_valid;
+  logic [2:0]  ch_rx_credit_port;
+  logic        ch_tx_valid;
+  logic [2:0]  ch_tx_port;
+  logic [31:0] ch_tx_data;
+  logic [3:0]  ch_tx_parity;
+  logic        ch_tx_credit_valid;
+  logic [2:0]  ch_tx_credit_port;
+
+  // die ports
+  logic [7:0] die_dq_in[PORTS];
+  logic       die_rb_n[PORTS];
+  logic [7:0] die_dq_out[PORTS];
+  logic       die_dq_oe[PORTS];
+  logic       die_ce_n[PORTS];
+  logic       die_cle[PORTS];
+  logic       die_ale[PORTS];
+  logic       die_we_n[PORTS];
+  logic       die_re_n[PORTS];
+
+  // ring and test
+  logic        ring_in;
+  logic        ring_load;
+  logic        ring_out;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0000;
+  logic [15:0] scan_out;
+
+  chafer_nbr dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ch_rx_valid       (ch_rx_valid),
+    .ch_rx_port        (ch_rx_port),
+    .ch_rx_data        (ch_rx_data),
+    .ch_rx_parity      (ch_rx_parity),
+    .ch_rx_credit_valid(ch_rx_credit_valid),
+    .ch_rx_credit_port (ch_rx_credit_port),
+    .ch_tx_valid       (ch_tx_valid),
+    .ch_tx_port        (ch_tx_port),
+    .ch_tx_data        (ch_tx_data),
+    .ch_tx_parity      (ch_tx_parity),
+    .ch_tx_credit_valid(ch_tx_credit_valid),
+    .ch_tx_credit_port (ch_tx_credit_port),
+    .stka_clk          (stka_clk),
+    .stka_rst_n        (stka_rst_n),
+    .stkb_clk          (stkb_clk),
+    .stkb_rst_n        (stkb_rst_n),
+    .die0_dq_in        (die_dq_in[0]),
+    .die0_rb_n         (die_rb_n[0]),
+    .die0_dq_out       (die_dq_out[0]),
+    .die0_dq_oe        (die_dq_oe[0]),
+    .die0_ce_n         (die_ce_n[0]),
+    .die0_cle          (die_cle[0]),
+    .die0_ale          (die_ale[0]),
+    .die0_we_n         (die_we_n[0]),
+    .die0_re_n         (die_re_n[0]),
+    .die1_dq_in        (die_dq_in[1]),
+    .die1_rb_n         (die_rb_n[1]),
+    .die1_dq_out       (die_dq_out[1]),
+    .die1_dq_oe        (die_dq_oe[1]),
+    .die1_ce_n         (die_ce_n[1]),
+    .die1_cle          (die_cle[1]),
+    .die1_ale          (die_ale[1]),
+    .die1_we_n         (die_we_n[1]),
+    .die1_re_n         (die_re_n[1]),
+    .die2_dq_in        (die_dq_in[2]),
+    .die2_rb_n         (die_rb_n[2]),
+    .die2_dq_out       (die_dq_out[2]),
+    .die2_dq_oe        (die_dq_oe[2]),
+    .die2_ce_n         (die_ce_n[2]),
+    .die2_cle          (die_cle[2]),
+    .die2_ale          (die_ale[2]),
+    .die2_we_n         (die_we_n[2]),
+    .die2_re_n         (die_re_n[2]),
+    .die3_dq_in        (die_dq_in[3]),
+    .die3_rb_n         (die_rb_n[3]),
+    .die3_dq_out       (die_dq_out[3]),
+    .die3_dq_oe        (die_dq_oe[3]),
+    .die3_ce_n         (die_ce_n[3]),
+    .die3_cle          (die_cle[3]),
+    .die3_ale          (die_ale[3]),
+    .die3_we_n         (die_we_n[3]),
+    .die3_re_n         (die_re_n[3]),
+    .die4_dq_in        (die_dq_in[4]),
+    .die4_rb_n         (die_rb_n[4]),
+    .die4_dq_out       (die_dq_out[4]),
+    .die4_dq_oe        (die_dq_oe[4]),
+    .die4_ce_n         (die_ce_n[4]),
+    .die4_cle          (die_cle[4]),
+    .die4_ale          (die_ale[4]),
+    .die4_we_n         (die_we_n[4]),
+    .die4_re_n         (die_re_n[4]),
+    .die5_dq_in        (die_dq_in[5]),
+    .die5_rb_n         (die_rb_n[5]),
+    .die5_dq_out       (die_dq_out[5]),
+    .die5_dq_oe        (die_dq_oe[5]),
+    .die5_ce_n         (die_ce_n[5]),
+    .die5_cle          (die_cle[5]),
+    .die5_ale          (die_ale[5]),
+    .die5_we_n         (die_we_n[5]),
+    .die5_re_n         (die_re_n[5]),
+    .die6_dq_in        (die_dq_in[6]),
+    .die6_rb_n         (die_rb_n[6]),
+    .die6_dq_out       (die_dq_out[6]),
+    .die6_dq_oe        (die_dq_oe[6]),
+    .die6_ce_n         (die_ce_n[6]),
+    .die6_cle          (die_cle[6]),
+    .die6_ale          (die_ale[6]),
+    .die6_we_n         (die_we_n[6]),
+    .die6_re_n         (die_re_n[6]),
+    .die7_dq_in        (die_dq_in[7]),
+    .die7_rb_n         (die_rb_n[7]),
+    .die7_dq_out       (die_dq_out[7]),
+    .die7_dq_oe        (die_dq_oe[7]),
+    .die7_ce_n         (die_ce_n[7]),
+    .die7_cle          (die_cle[7]),
+    .die7_ale          (die_ale[7]),
+    .die7_we_n         (die_we_n[7]),
+    .die7_re_n         (die_re_n[7]),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_in           (ring_in),
+    .ring_load         (ring_load),
+    .ring_out          (ring_out),
+    .scan_clk          (scan_clk),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  nbr_channel_agent channel (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ch_rx_valid       (ch_rx_valid),
+    .ch_rx_port        (ch_rx_port),
+    .ch_rx_data        (ch_rx_data),
+    .ch_rx_parity      (ch_rx_parity),
+    .ch_rx_credit_valid(ch_rx_credit_valid),
+    .ch_rx_credit_port (ch_rx_credit_port),
+    .ch_tx_valid       (ch_tx_valid),
+    .ch_tx_port        (ch_tx_port),
+    .ch_tx_data        (ch_tx_data),
+    .ch_tx_parity      (ch_tx_parity),
+    .ch_tx_credit_valid(ch_tx_credit_valid),
+    .ch_tx_credit_port (ch_tx_credit_port)
+  );
+
+  nbr_ring_agent ring (
+    .ring_clk  (ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in   (ring_in),
+    .ring_load (ring_load),
+    .ring_out  (ring_out)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_die
+    nbr_die_model #(
+      .PORT(p)
+    ) die (
+      .clk        (p < 4 ? stka_clk : stkb_clk),
+      .stack_rst_n(p < 4 ? stka_rst_n : stkb_rst_n),
+      .core_rst_n (core_rst_n),
+      .dq_in      (die_dq_in[p]),
+      .rb_n       (die_rb_n[p]),
+      .dq_out     (die_dq_out[p]),
+      .dq_oe      (die_dq_oe[p]),
+      .ce_n       (die_ce_n[p]),
+      .cle        (die_cle[p]),
+      .ale        (die_ale[p]),
+      .we_n       (die_we_n[p]),
+      .re_n       (die_re_n[p])
+    );
+  end
+
+  // clock generation
+  always #(core_period / 2.0) core_clk = ~core_clk;
+  always #50.0 ring_clk = ~ring_clk;
+  always #25.0 scan_clk = ~scan_clk;
+
+  initial begin
+    #(stack_phase[0]);
+    forever begin
+      #(stack_half);
+      if (!stack_run[0]) begin
+        wait (stack_run[0]);
+        #(stack_half);
+      end
+      stka_clk = ~stka_clk;
+    end
+  end
+
+  initial begin
+    #(stack_phase[1]);
+    forever begin
+      #(stack_half);
+      if (!stack_run[1]) begin
+        wait (stack_run[1]);
+        #(stack_half);
+      end
+      stkb_clk = ~stkb_clk;
+    end
+  end
+
+  // stack flush tracking
+  int stack_count[2] = '{0, 0};
+  bit stack_clean[2] = '{1'b0, 1'b0};
+  localparam int FLUSH_CYCLES = 12;
+
+  function automatic bit stack_pin_reset(int s);
+    return (s == 0 ? stka_rst_n : stkb_rst_n) !== 1'b1 || core_rst_n !== 1'b1;
+  endfunction
+
+  function automatic void update_domains();
+    scoreboard.set_available(0, core_rst_n === 1'b1, $realtime);
+    for (int s = 0; s < 2; s++) scoreboard.set_available(s + 1, stack_run[s] && stack_clean[s], $realtime);
+  endfunction
+
+  function automatic void stack_tick(int s);
+    if (scoreboard == null) return;
+    if (stack_pin_reset(s)) begin
+      stack_count[s] = 0;
+      if (stack_clean[s]) begin
+        stack_clean[s] = 0;
+        scoreboard.flushed_since[s] = -1.0;
+      end
+    end else if (!stack_clean[s]) begin
+      stack_count[s]++;
+      if (stack_count[s] == FLUSH_CYCLES) begin
+        stack_clean[s] = 1;
+        scoreboard.flushed_since[s] = $realtime;
+        scoreboard.stack_flushed(s);
+      end
+    end
+    update_domains();
+  endfunction
+
+  always @(posedge stka_clk or negedge stka_rst_n or negedge core_rst_n) stack_tick(0);
+  always @(posedge stkb_clk or negedge stkb_rst_n or negedge core_rst_n) stack_tick(1);
+
+  // traffic generators
+  bit traffic_on[PORTS];
+  int traffic_depth[PORTS];
+  int read_percent[PORTS];
+  int command_percent[PORTS];
+  int bench_length[PORTS];
+
+  function automatic int queued_ops(int p);
+    int count = 0;
+    foreach (channel.item_index[p][i]) if (channel.item_index[p][i] == 0) count++;
+    return count;
+  endfunction
+
+  function automatic int active_ops(int p);
+    return scoreboard.live[p].size() + queued_ops(p);
+  endfunction
+
+  function automatic logic [7:0] random_command();
+    logic [7:0] value;
+    do value = 8'($urandom); while (value == 8'h30 || value == 8'h10);
+    return value;
+  endfunction
+
+  function automatic nbr_op random_op(int p);
+    int pick = $urandom_range(0, 99);
+    if (pick < read_percent[p]) return scoreboard.make_read(p, bench_length[p]);
+    if (pick < read_percent[p] + command_percent[p]) begin
+      if ($urandom_range(0, 4) == 0) return scoreboard.make_nop(p);
+      return scoreboard.make_command(p, $urandom_range(1, 3), 3'($urandom),
+                                     {random_command(), random_command(), random_command()});
+    end
+    return scoreboard.make_write(p, bench_length[p]);
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_traffic
+    initial begin
+      traffic_on[p] = 0;
+      traffic_depth[p] = 2;
+      read_percent[p] = 50;
+      command_percent[p] = 0;
+      bench_length[p] = 512;
+      forever begin
+        #100.0;
+        if (scoreboard == null || !traffic_on[p] || channel.hold[p] || channel.hold_ops[p]) continue;
+        if (active_ops(p) < traffic_depth[p]) channel.enqueue(random_op(p));
+      end
+    end
+  end
+
+  // reset pulses
+  // the pin rises 3 ns before a core edge, so the two edges of the synchronizer are the next two;
+  // a forced access is driven in the two cycles that those edges sample
+  task automatic core_reset_pulse(real length, bit access = 0);
+    #($urandom_range(1, 119) / 10.0 + 0.05);
+    core_rst_n = 1'b0;
+    scoreboard.core_reset();
+    channel.core_reset();
+    for (int p = 0; p < PORTS; p++) channel.hold[p] = 1;
+    scoreboard.reset_since[0] = $realtime;
+    scoreboard.reset_since[1] = $realtime;
+    update_domains();
+    #(length);
+    @(posedge core_clk);
+    #0.1;
+    if (access) begin
+      channel.force_port = 0;
+      channel.force_data = {3'd1, 2'd1, 3'b000, 24'h00005a};
+      channel.force_credit_port = 1;
+      channel.force_take_credit = 0;
+      channel.force_count = 2;
+    end
+    @(negedge core_clk);
+    #(core_period / 2.0 - 3.0);
+    core_rst_n = 1'b1;
+    channel.core_release();
+    update_domains();
+    fork
+      begin
+        repeat (3) @(negedge core_clk);
+        scoreboard.core_release();
+      end
+    join_none
+  endtask
+
+  // the pulse starts off the stack clock edges, where the die would sample a half-cut strobe
+  task automatic stack_reset_pulse(int s, real length);
+    #0.3;
+    if (s == 0) stka_rst_n = 1'b0;
+    else stkb_rst_n = 1'b0;
+    scoreboard.reset_since[s] = $realtime;
+    scoreboard.stack_reset(s, $realtime);
+    #(length);
+    if (stack_run[s]) @(negedge (s == 0 ? stka_clk : stkb_clk));
+    if (s == 0) stka_rst_n = 1'b1;
+    else stkb_rst_n = 1'b1;
+  endtask
+
+  // the bridge is ready for traffic after a core reset
+  task automatic wait_ready();
+    real start = $realtime;
+    wait (channel.stream_done);
+    while (!(stack_clean[0] || !stack_run[0]) || !(stack_clean[1] || !stack_run[1])) begin
+      #100.0;
+      if ($realtime - start > 20000.0) begin
+        scoreboard.fail("stacks not out of reset 20 us after the core reset");
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) channel.hold[p] = !scoreboard.accepting[p];
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    stka_rst_n = 1'b0;
+    stkb_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scoreboard.stack_reset(0, 0.0);
+    scoreboard.stack_reset(1, 0.0);
+    #300.0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    stka_rst_n = 1'b1;
+    stkb_rst_n = 1'b1;
+    core_reset_pulse(0.0);
+    wait_ready();
+  endtask
+
+  task automatic stop_clock(int s);
+    repeat ($urandom_range(1, 6)) @(s == 0 ? stka_clk : stkb_clk);
+    #0.5;
+    stack_run[s] = 0;
+    update_domains();
+  endtask
+
+  task automatic start_clock(int s);
+    stack_run[s] = 1;
+    update_domains();
+  endtask
+
+  // ring helpers
+  task automatic wait_taken(bit core, bit stka, bit stkb, real limit);
+    real start = $realtime;
+    real loaded_at;
+    ring.wait_loaded(loaded_at);
+    forever begin
+      ring.next_status();
+      if (ring.status_load_time > loaded_at &&
+          !(core && ring.status.core_update_pending) &&
+          !(stka && ring.status.stack_update_pending[0]) &&
+          !(stkb && ring.status.stack_update_pending[1]))
+        break;
+      if ($realtime - start > limit) begin
+        scoreboard.fail($sformatf("configuration not taken %0.1f us after it was set (pending core %0d A %0d B %0d)",
+                                  limit / 1000.0, ring.status.core_update_pending,
+                                  ring.status.stack_update_pending[0], ring.status.stack_update_pending[1]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_lengths(int first, int last, int length);
+    for (int p = first; p <= last; p++) ring.desired.burst_length[p] = length;
+  endtask
+
+  // the controller's own length for a port once the stack holds it
+  function automatic void adopt_lengths();
+    for (int p = 0; p < PORTS; p++) bench_length[p] = effective_length(ring.loaded.burst_length[p]);
+  endfunction
+
+  // wait until no operation word is queued or sent without having started
+  task automatic wait_started(int first, int last, real limit);
+    real start = $realtime;
+    bit quiet;
+    do begin
+      quiet = 1;
+      for (int p = first; p <= last; p++) begin
+        if (queued_ops(p) > 0) quiet = 0;
+        foreach (scoreboard.live[p][i]) if (scoreboard.live[p][i].state == OP_SENT) quiet = 0;
+      end
+      if (!quiet) #200.0;
+      if ($realtime - start > limit) begin
+        scoreboard.fail("operations did not start");
+        for (int p = first; p <= last; p++) begin
+          $display("port %0d: %0d operations queued, %0d open%s, hold %0d, credits %0d, %0d words queued", p,
+                   queued_ops(p), scoreboard.live[p].size(),
+                   scoreboard.live[p].size() > 0 ? {", first ", scoreboard.live[p][0].name()} : "",
+                   channel.hold[p], channel.credits[p], channel.queued(p));
+        end
+        break;
+      end
+    end while (!quiet);
+  endtask
+
+  task automatic wait_mid_burst(int s, real limit);
+    real start = $realtime;
+    bit found = 0;
+    while (!found) begin
+      for (int p = 4 * s; p < 4 * s + 4; p++) if (scoreboard.in_burst(p, 8)) found = 1;
+      if (!found) @(negedge (s == 0 ? stka_clk : stkb_clk));
+      if ($realtime - start > limit) begin
+        scoreboard.fail($sformatf("no burst running on stack %s", s == 0 ? "A" : "B"));
+        break;
+      end
+    end
+  endtask
+
+  // committed words of these ports have been sent, and a burst that may have been discarded sent nothing
+  task automatic wait_settled(bit [PORTS-1:0] ports);
+    real start = $realtime;
+    bit waiting = 1;
+    while (waiting) begin
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        if (!scoreboard.settled(p)) waiting = 1;
+        else if (scoreboard.bursts[p].size() > 0 && scoreboard.bursts[p][0].discardable &&
+                 $realtime - scoreboard.last_word_time[p] < 6000.0 && $realtime - start < 6000.0) waiting = 1;
+      end
+      if (waiting) #500.0;
+      if ($realtime - start > 200000.0) begin
+        scoreboard.fail($sformatf("ports %08b: committed words not sent within 200 us", ports));
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) if (ports[p]) scoreboard.settle(p);
+  endtask
+
+  // the controller acknowledges the events it reads and sends again what was lost
+  task automatic acknowledge_and_resume(bit [PORTS-1:0] ports);
+    real start = $realtime;
+    bit done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        channel.hold[p] = 1;
+        ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
+      end
+    end
+    while (!done) begin
+      ring.next_status();
+      done = !ring.status.core_update_pending;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        if (ring.status.reset_flag[p] || ring.status.error_flag[p]) done = 0;
+        if (ring.status.in_reset[stack_of(p)]) done = 0;
+        if (ring.desired.event_ack[p] != int'(4'(scoreboard.event_count[p]))) begin
+          ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
+          done = 0;
+        end
+      end
+      if (!done && $realtime - start > 400000.0) begin
+        scoreboard.fail($sformatf("events of ports %08b not cleared 400 us after the acknowledge", ports));
+        return;
+      end
+    end
+    wait_settled(ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      channel.reissue(p);
+      scoreboard.resume(p);
+      channel.hold[p] = 0;
+    end
+  endtask
+
+  // wait until every operation has finished and every committed word has been sent
+  task automatic drain(real limit);
+    real start = $realtime;
+    bit busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (channel.queued(p) > 0 || scoreboard.live[p].size() > 0 || !scoreboard.settled(p)) busy = 1;
+      end
+      if (busy) #1000.0;
+      if ($realtime - start > limit) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (channel.queued(p) > 0 || scoreboard.live[p].size() > 0 || !scoreboard.settled(p))
+            scoreboard.fail($sformatf("port %0d not drained after %0.1f us: %0d words queued, %0d operations open, %0d committed words left",
+                                      p, limit / 1000.0, channel.queued(p), scoreboard.live[p].size(),
+                                      scoreboard.committed_words(p)));
+        end
+        break;
+      end
+    end
+    wait_settled(8'hff);
+    #2000.0;
+  endtask
+
+  task automatic check_credits(string where);
+    for (int p = 0; p < PORTS; p++) begin
+      if (channel.credits[p] != channel.depth)
+        scoreboard.fail($sformatf("%s: port %0d holds %0d write credits at quiescence, gearbox depth %0d", where, p,
+                                  channel.credits[p], channel.depth));
+    end
+  endtask
+
+  function automatic longint sum_over(longint values[PORTS], int first, int last);
+    longint total = 0;
+    for (int p = first; p <= last; p++) total += values[p];
+    return total;
+  endfunction
+
+  task automatic finish();
+    scoreboard.final_check();
+    $display("ring statuses checked %0d, write credits learned %0d per port", ring.statuses, channel.depth);
+    $display("FIGURE cycles %0d", channel.cycle);
+    if (scoreboard.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", scoreboard.errors);
+    $finish;
+  endtask
+
+  // tests
+
+  function automatic void clear_window();
+    channel.window_cycles = 0;
+    for (int p = 0; p < PORTS; p++) channel.window_words[p] = 0;
+  endfunction
+
+  task automatic unrequested_stop(int s);
+    stop_clock(s);
+    #($urandom_range(300, 4000) * 1.0);
+    start_clock(s);
+  endtask
+
+  task automatic wait_quiescent(int s);
+    real start = $realtime;
+    real when;
+    ring.wait_loaded(when);
+    forever begin
+      ring.next_status();
+      if (ring.status_load_time > when && ring.status.quiescent[s]) break;
+      if ($realtime - start > 300000.0) begin
+        scoreboard.fail($sformatf("stack %s not quiescent 300 us after the stop request", s == 0 ? "A" : "B"));
+        break;
+      end
+    end
+  endtask
+
+  // eight ports stream 2 KB reads
+  task automatic test_workload(bit weighted);
+    int bursts = weighted ? 2 : 3;
+    int periods = weighted ? 1 : 2;
+    real period = 2048 * 2.0 * stack_half;
+    real window_start;
+    real window_end;
+    longint words = 0;
+    longint pauses;
+    longint gaps;
+    real percent;
+    string prefix = weighted ? "weighted_" : "";
+    start_up();
+    ring.running = 1;
+    if (weighted) begin
+      $display("case finding_5: 2 KB bursts at weights 15 and 1");
+      for (int p = 0; p < PORTS; p++) ring.desired.weight[p] = p % 2 == 0 ? 15 : 1;
+      wait_taken(1, 0, 0, 200000.0);
+    end
+    for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < bursts; b++) channel.enqueue(scoreboard.make_read(p, 512));
+    end
+    while (sum_over(channel.words_received, 0, PORTS - 1) == 0) @(negedge core_clk);
+    #1000.0;
+    window_start = $realtime;
+    clear_window();
+    channel.counting = 1;
+    #(periods * period);
+    channel.counting = 0;
+    window_end = $realtime;
+    drain(300000.0);
+    check_credits("end of workload");
+    words = sum_over(channel.window_words, 0, PORTS - 1);
+    percent = 100.0 * words / channel.window_cycles;
+    pauses = sum_over(scoreboard.pause_cycles, 0, PORTS - 1);
+    gaps = sum_over(scoreboard.gap_cycles, 0, PORTS - 1);
+    $display("read words %0d in %0d core cycles from %0.1f to %0.1f ns", words, channel.window_cycles, window_start,
+             window_end);
+    $display("FIGURE %sread_slot_pct %0.2f", prefix, percent);
+    $display("FIGURE %sdie_pause_cycles %0d", prefix, pauses);
+    $display("FIGURE %sdie_gap_cycles %0d", prefix, gaps);
+    if (!weighted) begin
+      $display("FIGURE window_start_ns %0.0f", window_start);
+      $display("FIGURE window_end_ns %0.0f", window_end);
+    end
+    if (pauses > 0) scoreboard.fail($sformatf("%0d die-bus pause cycles inside read bursts", pauses));
+    if (gaps > 0) scoreboard.fail($sformatf("%0d idle cycles between streamed read bursts", gaps));
+  endtask
+
+  // stack A stopped, restarted and reset under traffic on both stacks
+  task automatic test_stop_restart();
+    int stops = 0;
+    int resets = 0;
+    int loads_stopped = 0;
+    real window_start;
+    real window_end;
+    real when;
+    start_up();
+    ring.running = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      channel.credit_target[p] = 1000;
+      traffic_depth[p] = p < 4 ? 1 : 2;
+      read_percent[p] = p < 4 ? 45 : 50;
+      command_percent[p] = p < 4 ? 10 : 0;
+      scoreboard.metrics_on[p] = p >= 4;
+      traffic_on[p] = 1;
+    end
+    #30000.0;
+
+    // stop on request, two loads while stopped, a new burst length for ports 0 and 1
+    for (int p = 0; p < 4; p++) traffic_on[p] = 0;
+    wait_started(0, 3, 200000.0);
+    channel.hold_ops[0] = 1;
+    channel.hold_ops[1] = 1;
+    ring.desired.stka_stop = 1;
+    wait_quiescent(0);
+    scoreboard.strobes_forbidden[0] = 1;
+    window_start = $realtime;
+    stop_clock(0);
+    stops++;
+    set_lengths(0, 1, 64);
+    ring.wait_loaded(when);
+    if (!stack_run[0]) loads_stopped++;
+    set_lengths(0, 1, 32);
+    ring.desired.stka_stop = 0;
+    ring.wait_loaded(when);
+    if (!stack_run[0]) loads_stopped++;
+    #($urandom_range(500, 3000) * 1.0);
+    scoreboard.strobes_forbidden[0] = 0;
+    start_clock(0);
+    for (int p = 0; p < 4; p++) traffic_on[p] = 1;
+    fork
+      begin
+        wait_taken(0, 1, 0, 200000.0);
+        adopt_lengths();
+        channel.hold_ops[0] = 0;
+        channel.hold_ops[1] = 0;
+        $display("case stack A uses burst length %0d on ports 0 and 1 after the restart", bench_length[0]);
+      end
+    join_none
+
+    // stops without a request, mid-burst
+    repeat (4) begin
+      wait_mid_burst(0, 200000.0);
+      unrequested_stop(0);
+      stops++;
+      #($urandom_range(2000, 6000) * 1.0);
+    end
+
+    // first reset, mid-burst, at the minimum length
+    wait_mid_burst(0, 200000.0);
+    stack_reset_pulse(0, 125.0);
+    resets++;
+    #($urandom_range(0, 1000) * 1.0);
+    acknowledge_and_resume(8'h0f);
+
+    repeat (3) begin
+      wait_mid_burst(0, 200000.0);
+      unrequested_stop(0);
+      stops++;
+      #($urandom_range(2000, 6000) * 1.0);
+    end
+
+    // second stop on request
+    ring.desired.stka_stop = 1;
+    wait_quiescent(0);
+    scoreboard.strobes_forbidden[0] = 1;
+    stop_clock(0);
+    stops++;
+    #($urandom_range(1000, 4000) * 1.0);
+    start_clock(0);
+    ring.desired.stka_stop = 0;
+    ring.wait_loaded(when);
+    scoreboard.strobes_forbidden[0] = 0;
+
+    wait_mid_burst(0, 200000.0);
+    unrequested_stop(0);
+    stops++;
+
+    // second reset
+    wait_mid_burst(0, 200000.0);
+    stack_reset_pulse(0, 125.0);
+    resets++;
+    window_end = $realtime;
+    #($urandom_range(0, 1000) * 1.0);
+    acknowledge_and_resume(8'h0f);
+
+    #20000.0;
+    for (int p = 0; p < PORTS; p++) traffic_on[p] = 0;
+    drain(400000.0);
+    check_credits("end of stop_restart");
+    scoreboard.final_check();
+    $display("FIGURE stka_clock_stops %0d", stops);
+    $display("FIGURE stka_resets %0d", resets);
+    $display("FIGURE stka_loads_while_stopped %0d", loads_stopped);
+    $display("FIGURE stop_restart_core_cycles %0d", int'((window_end - window_start) / core_period));
+    $display("FIGURE stop_restart_word_errors %0d", scoreboard.word_errors + scoreboard.die_mismatches);
+    $display("FIGURE stkb_pause_cycles %0d", sum_over(scoreboard.pause_cycles, 4, 7));
+    $display("FIGURE stkb_gap_cycles %0d", sum_over(scoreboard.gap_cycles, 4, 7));
+    $display("stack A bursts received %0d, discarded %0d; stack B bursts received %0d",
+             sum_over(scoreboard.bursts_received, 0, 3), sum_over(scoreboard.bursts_discarded, 0, 3),
+             sum_over(scoreboard.bursts_received, 4, 7));
+    if (loads_stopped < 2) scoreboard.fail("fewer than two ring loads while stack A was stopped");
+    if (sum_over(scoreboard.pause_cycles, 4, 7) > 0) scoreboard.fail("stack B paused while stack A stopped or reset");
+    if (sum_over(scoreboard.gap_cycles, 4, 7) > 0) scoreboard.fail("stack B idle between streamed bursts");
+  endtask
+
+  task automatic program_sequence(int p, int length);
+    channel.enqueue(scoreboard.make_command(p, 3, 3'b110, {8'($urandom), 8'($urandom), 8'h80}));
+    channel.enqueue(scoreboard.make_write(p, length));
+    channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h000010));
+  endtask
+
+  task automatic page_read(int p, int length);
+    channel.enqueue(scoreboard.make_command(p, 3, 3'b110, {8'($urandom), 8'($urandom), 8'h00}));
+    channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h000030));
+    channel.enqueue(scoreboard.make_read(p, length));
+  endtask
+
+  task automatic wait_die_done(nbr_op op, real limit);
+    real start = $realtime;
+    while (op.state == OP_QUEUED || op.state == OP_SENT || op.state == OP_RUNNING) begin
+      #200.0;
+      if ($realtime - start > limit) begin
+        scoreboard.fail($sformatf("%s not finished on the die after %0.1f us", op.name(), limit / 1000.0));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int p);
+    while (channel.queued(p) > 0) #100.0;
+  endtask
+
+  // writes, commands and no-operations on every port at the channel's full rate
+  task automatic test_writes();
+    int lengths[PORTS] = '{16, 24, 37, 64, 100, 128, 200, 512};
+    longint bytes;
+    start_up();
+    ring.running = 1;
+    for (int p = 0; p < PORTS; p++) ring.desired.burst_length[p] = lengths[p];
+    wait_taken(0, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
+    $display("case writes on all ports at one word per channel cycle");
+    for (int p = 0; p < PORTS; p++) begin
+      int words = 0;
+      for (int count = 0; count <= 3; count++) begin
+        channel.enqueue(scoreboard.make_command(p, count, 3'($urandom), {random_command(), random_command(),
+                                                                          random_command()}));
+      end
+      channel.enqueue(scoreboard.make_nop(p));
+      channel.enqueue(scoreboard.make_nop(p));
+      while (words < 500) begin
+        program_sequence(p, bench_length[p]);
+        words += bench_length[p];
+      end
+      page_read(p, bench_length[p]);
+    end
+    drain(400000.0);
+    check_credits("end of writes");
+    bytes = sum_over(scoreboard.die_bytes_written, 0, PORTS - 1);
+    $display("FIGURE die_write_bytes %0d", bytes);
+    $display("FIGURE channel_words_sent %0d", channel.words_sent);
+  endtask
+
+  // parity errors, ports in reset, zero credits, zero weights, shortest and longest bursts
+  task automatic test_errors();
+    int lengths[PORTS] = '{64, 64, 16, 512, 512, 16, 16, 512};
+    nbr_op op;
+    nbr_op first;
+    real start;
+    start_up();
+    ring.running = 1;
+    for (int p = 0; p < PORTS; p++) ring.desired.burst_length[p] = lengths[p];
+    wait_taken(0, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) channel.credit_target[p] = p == 2 ? 0 : 1000;
+
+    $display("case parity error on an operation word");
+    op = scoreboard.make_command(0, 2, 3'b010, 24'h001205);
+    channel.corrupt_serial = op.serial;
+    channel.corrupt_index = 0;
+    channel.enqueue(op);
+    channel.enqueue(scoreboard.make_command(0, 1, 3'b000, 24'h0000ee));
+    channel.enqueue(scoreboard.make_write(0, 64));
+    wait_sent(0);
+    #3000.0;
+    acknowledge_and_resume(8'h01);
+
+    $display("case parity error on a data word of a write burst");
+    op = scoreboard.make_write(1, 64);
+    channel.corrupt_serial = op.serial;
+    channel.corrupt_index = 21;
+    channel.enqueue(op);
+    channel.enqueue(scoreboard.make_command(1, 2, 3'b000, 24'h003344));
+    channel.enqueue(scoreboard.make_read(1, 64));
+    wait_sent(1);
+    #3000.0;
+    acknowledge_and_resume(8'h02);
+
+    $display("case parity error during a read burst");
+    first = scoreboard.make_read(4, 512);
+    channel.enqueue(first);
+    while (first.cycles_seen < 400) #200.0;
+    op = scoreboard.make_nop(4);
+    channel.corrupt_serial = op.serial;
+    channel.corrupt_index = 0;
+    channel.enqueue(op);
+    wait_sent(4);
+    #3000.0;
+    acknowledge_and_resume(8'h10);
+
+    $display("case parity error in the first words of a read burst");
+    first = scoreboard.make_read(7, 512);
+    channel.enqueue(first);
+    while (first.cycles_seen == 0) #200.0;
+    op = scoreboard.make_nop(7);
+    channel.corrupt_serial = op.serial;
+    channel.corrupt_index = 0;
+    channel.enqueue(op);
+    wait_sent(7);
+    #3000.0;
+    acknowledge_and_resume(8'h80);
+
+    $display("case words for ports whose stack is in reset");
+    stkb_rst_n = 1'b0;
+    scoreboard.reset_since[1] = $realtime;
+    scoreboard.stack_reset(1, $realtime);
+    #200.0;
+    for (int i = 0; i < 3; i++) begin
+      channel.enqueue(scoreboard.make_command(5, 1, 3'b000, 24'h0000a1));
+      channel.enqueue(scoreboard.make_write(6, 16));
+    end
+    wait_sent(5);
+    wait_sent(6);
+    #2000.0;
+    @(negedge stkb_clk);
+    stkb_rst_n = 1'b1;
+    acknowledge_and_resume(8'hf0);
+
+    $display("case a word sent without a credit to a full write gearbox");
+    stop_clock(0);
+    for (int i = 0; i < 2 * channel.depth; i++) channel.enqueue(scoreboard.make_command(0, 1, 3'b000, 24'h000066));
+    while (channel.credits[0] > 0) #100.0;
+    #1000.0;
+    channel.force_port = 0;
+    channel.force_data = {3'd1, 2'd1, 3'b000, 24'h000099};
+    channel.force_take_credit = 0;
+    channel.force_count = 1;
+    scoreboard.forced_drop(0);
+    #1000.0;
+    start_clock(0);
+    wait_sent(0);
+
+    $display("case zero read credits");
+    op = scoreboard.make_read(2, 16);
+    channel.enqueue(op);
+    wait_die_done(op, 100000.0);
+    #5000.0;
+    if (channel.words_received[2] != 0)
+      scoreboard.fail($sformatf("port 2 sent %0d read words with no read credit", channel.words_received[2]));
+    channel.credit_budget[2] = channel.credits_given[2] + 5;
+    channel.credit_target[2] = 1000;
+    #3000.0;
+    if (channel.words_received[2] != 5)
+      scoreboard.fail($sformatf("port 2 sent %0d read words for 5 read credits", channel.words_received[2]));
+    channel.credit_budget[2] = -1;
+
+    $display("case zero weight, also while the port is urgent");
+    ring.desired.weight[3] = 0;
+    wait_taken(1, 0, 0, 200000.0);
+    scoreboard.metrics_on[3] = 0;
+    first = scoreboard.make_read(3, 512);
+    channel.enqueue(first);
+    op = scoreboard.make_read(3, 512);
+    channel.enqueue(op);
+    wait_die_done(first, 200000.0);
+    #10000.0;
+    if (op.cycles_seen == 0 || op.cycles_seen > 4 * (channel.depth + 2))
+      scoreboard.fail($sformatf("port 3 at weight 0 with a full SRAM made %0d strobes of its next burst", op.cycles_seen));
+    if (channel.words_received[3] != 0)
+      scoreboard.fail($sformatf("port 3 at weight 0 sent %0d read words", channel.words_received[3]));
+    ring.desired.weight[3] = 1;
+
+    $display("case bursts of 16 and 512 words");
+    for (int p = 4; p < PORTS; p++) begin
+      read_percent[p] = 50;
+      command_percent[p] = 10;
+      traffic_depth[p] = 2;
+      traffic_on[p] = 1;
+    end
+    traffic_on[2] = 1;
+    #70000.0;
+    for (int p = 0; p < PORTS; p++) traffic_on[p] = 0;
+    drain(400000.0);
+    check_credits("end of errors");
+  endtask
+
+  // a write burst of exactly the new length, followed by a command that marks its end
+  task automatic marked_write(int p, int length);
+    channel.enqueue(scoreboard.make_write(p, length));
+    channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h0000e7));
+  endtask
+
+  // one directed case for each review finding and for the interface cases
+  task automatic test_review();
+    nbr_op op;
+    real when;
+    longint pauses;
+    start_up();
+    ring.running = 1;
+    for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
+
+    $display("case finding_1: core reset with stack A stopped, then a stack reset in a write burst");
+    #2000.0;
+    stop_clock(0);
+    core_reset_pulse(125.0);
+    wait_ready();
+    #3000.0;
+    start_clock(0);
+    wait (stack_clean[0]);
+    for (int p = 0; p < 4; p++) channel.hold[p] = !scoreboard.accepting[p];
+    op = scoreboard.make_write(0, bench_length[0]);
+    channel.enqueue(op);
+    channel.enqueue(scoreboard.make_read(1, bench_length[1]));
+    while (op.cycles_seen < 300) #200.0;
+    stack_reset_pulse(0, 125.0);
+    acknowledge_and_resume(8'h0f);
+    drain(400000.0);
+    check_credits("finding_1");
+
+    $display("case finding_2: burst length 512 to 16 while bursts run, then a ring reset to the defaults");
+    channel.enqueue(scoreboard.make_read(2, bench_length[2]));
+    channel.enqueue(scoreboard.make_write(3, bench_length[3]));
+    wait_started(2, 3, 100000.0);
+    while (!scoreboard.in_burst(2, 400)) #200.0;
+    set_lengths(2, 5, 16);
+    for (int p = 2; p <= 5; p++) channel.hold_ops[p] = 1;
+    wait_taken(0, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 2; p <= 5; p++) channel.hold_ops[p] = 0;
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 2; p <= 5; p++) begin
+        channel.enqueue(scoreboard.make_read(p, 16));
+        channel.enqueue(scoreboard.make_write(p, 16));
+      end
+    end
+    drain(400000.0);
+    op = scoreboard.make_read(4, 16);
+    channel.enqueue(op);
+    channel.enqueue(scoreboard.make_read(5, 16));
+    while (!scoreboard.in_burst(4, 20)) #20.0;
+    ring_reset_mid_traffic();
+    for (int p = 0; p < PORTS; p++) channel.enqueue(scoreboard.make_read(p, bench_length[p]));
+    drain(400000.0);
+
+    $display("case finding_3: stack B reset at the last word of one burst and in a word of another");
+    set_lengths(4, 7, 16);
+    for (int p = 4; p < 8; p++) channel.hold_ops[p] = 1;
+    wait_taken(0, 0, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 4; p < 8; p++) channel.hold_ops[p] = 0;
+    op = scoreboard.make_read(6, 16);
+    channel.enqueue(op);
+    #150.0;
+    channel.enqueue(scoreboard.make_read(7, 16));
+    while (op.cycles_seen < 64) @(negedge stkb_clk);
+    #($urandom_range(0, 120) * 1.0);
+    stack_reset_pulse(1, 125.0);
+    acknowledge_and_resume(8'hf0);
+    drain(400000.0);
+
+    $display("case finding_4: parity error on a data word of a write burst");
+    op = scoreboard.make_write(1, bench_length[1]);
+    channel.corrupt_serial = op.serial;
+    channel.corrupt_index = 100;
+    channel.enqueue(op);
+    channel.enqueue(scoreboard.make_command(1, 3, 3'b110, 24'h020180));
+    channel.enqueue(scoreboard.make_read(1, bench_length[1]));
+    wait_sent(1);
+    #3000.0;
+    acknowledge_and_resume(8'h02);
+    drain(400000.0);
+    check_credits("finding_4");
+
+    $display("case finding_6: two ring loads while stack A is stopped");
+    stop_clock(0);
+    ring.desired.stka_stop = 1;
+    ring.desired.burst_length[0] = 100;
+    ring.wait_loaded(when);
+    ring.desired.stka_stop = 0;
+    ring.desired.burst_length[0] = 48;
+    ring.wait_loaded(when);
+    if (stack_run[0]) scoreboard.fail("stack A clock ran during the two loads");
+    channel.hold_ops[0] = 1;
+    ring.next_status();
+    if (ring.status.stack_update_pending[0] !== 1'b1)
+      scoreboard.fail("stka_update_pending is 0 while stack A is stopped with a load pending");
+    start_clock(0);
+    wait_taken(0, 1, 0, 200000.0);
+    adopt_lengths();
+    channel.hold_ops[0] = 0;
+    marked_write(0, 48);
+    channel.enqueue(scoreboard.make_read(0, 48));
+    drain(400000.0);
+
+    $display("case a: strobe enables give one byte per enabled cycle at the full rate");
+    set_lengths(5, 5, 64);
+    channel.hold_ops[5] = 1;
+    wait_taken(0, 0, 1, 200000.0);
+    adopt_lengths();
+    channel.hold_ops[5] = 0;
+    pauses = scoreboard.pause_cycles[5];
+    channel.enqueue(scoreboard.make_write(5, 64));
+    channel.enqueue(scoreboard.make_read(5, 64));
+    channel.enqueue(scoreboard.make_write(5, 64));
+    drain(100000.0);
+    if (scoreboard.pause_cycles[5] != pauses)
+      scoreboard.fail($sformatf("port 5 paused %0d cycles in bursts at the full rate", scoreboard.pause_cycles[5] - pauses));
+
+    $display("case b: read burst after a page read with a busy delay of 100 ns");
+    g_die[6].die.set_busy(100.0, 100.0, 60.0, 900.0);
+    for (int i = 0; i < 3; i++) begin
+      g_die[6].die.expect_prompt_start();
+      page_read(6, 16);
+      drain(100000.0);
+    end
+    g_die[6].die.set_busy(0.0, 100.0, 150.0, 1500.0);
+    $display("case b: read burst right after a command that leaves the die ready");
+    channel.enqueue(scoreboard.make_command(6, 1, 3'b000, 24'h0000e7));
+    channel.enqueue(scoreboard.make_read(6, bench_length[6]));
+    drain(100000.0);
+
+    $display("case c: burst length change while stack A is stopped, write burst after the update");
+    stop_clock(0);
+    ring.desired.burst_length[1] = 40;
+    channel.hold_ops[1] = 1;
+    ring.wait_loaded(when);
+    ring.next_status();
+    if (ring.status.stack_update_pending[0] !== 1'b1)
+      scoreboard.fail("stka_update_pending is 0 while stack A is stopped with a new burst length");
+    #($urandom_range(1000, 5000) * 1.0);
+    start_clock(0);
+    wait_taken(0, 1, 0, 200000.0);
+    adopt_lengths();
+    channel.hold_ops[1] = 0;
+    marked_write(1, 40);
+    drain(100000.0);
+
+    $display("case d: second stack reset during a write burst after the first was acknowledged");
+    stack_reset_pulse(1, 125.0);
+    acknowledge_and_resume(8'hf0);
+    op = scoreboard.make_write(4, bench_length[4]);
+    channel.enqueue(op);
+    while (op.cycles_seen < 2 * bench_length[4]) @(negedge stkb_clk);
+    stack_reset_pulse(1, 125.0);
+    wait_sent(4);
+    ring.next_status();
+    ring.next_status();
+    if (ring.status.reset_flag[4] !== 1'b1)
+      scoreboard.fail("port 4 reset_flag cleared by the ring's repeated update after the second reset");
+    acknowledge_and_resume(8'hf0);
+    drain(400000.0);
+    check_credits("end of review");
+  endtask
+
+  // ring reset with the controller's words all started; the defaults reach every destination
+  task automatic ring_reset_mid_traffic();
+    ring.running = 0;
+    wait (!ring.busy);
+    #($urandom_range(0, 99) * 1.0);
+    ring_rst_n = 1'b0;
+    ring.reset_state();
+    for (int p = 0; p < PORTS; p++) channel.hold_ops[p] = 1;
+    repeat (2) begin
+      @(negedge ring_clk);
+      if (ring_out !== 1'b0) scoreboard.fail("ring_out not 0 in ring reset");
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring.busy = 1;
+    for (int i = 0; i < 3; i++) begin
+      if (ring_out !== 1'b0) scoreboard.fail($sformatf("ring_out not 0 in cycle %0d after the ring reset", i));
+      ring.ring_in = 1'b1;
+      ring.ring_load = i < 2;
+      @(negedge ring_clk);
+    end
+    ring.ring_in = 1'b0;
+    ring.ring_load = 1'b0;
+    ring.busy = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ring.desired.burst_length[p] = 512;
+      ring.desired.weight[p] = 1;
+      ring.desired.event_ack[p] = 0;
+    end
+    ring.desired.stka_stop = 0;
+    ring.desired.stkb_stop = 0;
+    // the status cannot be read without a load, and a load would resend; the update is given 10 us
+    #10000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      bench_length[p] = 512;
+      channel.hold_ops[p] = 0;
+    end
+    ring.running = 1;
+  endtask
+
+  task automatic traffic_all(bit on);
+    for (int p = 0; p < PORTS; p++) traffic_on[p] = on;
+  endtask
+
+  // each reset alone, all together, and from random states
+  task automatic test_resets();
+    nbr_op op;
+    start_up();
+    ring.running = 1;
+    set_lengths(0, 7, 64);
+    wait_taken(0, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) begin
+      channel.credit_target[p] = 1000;
+      read_percent[p] = 50;
+      command_percent[p] = 10;
+    end
+    traffic_all(1);
+    #15000.0;
+
+    $display("case core reset alone, with words and a read credit in the two cycles after it");
+    channel.credit_target[1] = 0;
+    core_reset_pulse(125.0, 1);
+    wait_ready();
+    traffic_on[1] = 0;
+    #2000.0;
+    op = scoreboard.make_read(1, 64);
+    channel.enqueue(op);
+    wait_die_done(op, 100000.0);
+    #4000.0;
+    if (channel.words_received[1] != 0)
+      scoreboard.fail("port 1 sent a read word on a read credit given in the core reset synchronizer's cycles");
+    channel.credit_target[1] = 1000;
+    traffic_on[1] = 1;
+    #10000.0;
+
+    for (int s = 0; s < 2; s++) begin
+      $display("case stack %s reset alone, with a word in the first cycle after it", s == 0 ? "A" : "B");
+      channel.hold[4 * s + 1] = 1;
+      while (channel.credits[4 * s + 1] == 0) #100.0;
+      wait_mid_burst(s, 200000.0);
+      stack_reset_pulse(s, 125.0);
+      channel.force_port = 4 * s + 1;
+      channel.force_data = {3'd1, 2'd1, 3'b000, 24'h0000a5};
+      channel.force_count = 1;
+      channel.force_take_credit = 1;
+      scoreboard.forced_drop(4 * s + 1);
+      #($urandom_range(0, 1000) * 1.0);
+      acknowledge_and_resume(s == 0 ? 8'h0f : 8'hf0);
+      #10000.0;
+    end
+
+    $display("case ring reset alone");
+    traffic_all(0);
+    wait_started(0, 7, 600000.0);
+    ring_reset_mid_traffic();
+    traffic_all(1);
+    #15000.0;
+
+    $display("case all resets together");
+    traffic_all(0);
+    wait_started(0, 7, 600000.0);
+    ring.running = 0;
+    wait (!ring.busy);
+    all_resets(125.0, 125.0, 125.0, 200.0, 0.0, 0.0, 0.0);
+    traffic_all(1);
+    #15000.0;
+
+    for (int round = 0; round < 3; round++) begin
+      int subset = $urandom_range(1, 15);
+      $display("case resets %04b (ring, stack B, stack A, core) from a random state", subset);
+      #($urandom_range(3000, 20000) * 1.0);
+      if (subset[3]) begin
+        traffic_all(0);
+        wait_started(0, 7, 600000.0);
+        ring.running = 0;
+        wait (!ring.busy);
+      end
+      all_resets(subset[0] ? 125.0 + $urandom_range(0, 125) : 0.0,
+                 subset[1] ? 125.0 + $urandom_range(0, 125) : 0.0,
+                 subset[2] ? 125.0 + $urandom_range(0, 125) : 0.0,
+                 subset[3] ? 200.0 + $urandom_range(0, 200) : 0.0,
+                 $urandom_range(0, 100) * 1.0, $urandom_range(0, 100) * 1.0, $urandom_range(0, 100) * 1.0);
+      traffic_all(1);
+    end
+    #10000.0;
+    traffic_all(0);
+    drain(400000.0);
+    check_credits("end of resets");
+  endtask
+
+  // resets of any domains at the given lengths (0 leaves a domain alone), stack resets delayed as given;
+  // a stack reset that meets a core reset ends no later than the core reset
+  task automatic all_resets(real core, real stka, real stkb, real ring_length, real delay_a, real delay_b,
+                            real delay_ring);
+    real lengths[2] = '{stka, stkb};
+    real delays[2] = '{delay_a, delay_b};
+    bit [PORTS-1:0] acknowledge = '0;
+    if (core > 0) begin
+      for (int s = 0; s < 2; s++) begin
+        if (lengths[s] > 0 && delays[s] + lengths[s] > core) lengths[s] = core - delays[s];
+        if (lengths[s] > 0 && lengths[s] < 125.0) begin
+          delays[s] = 0.0;
+          lengths[s] = 125.0;
+        end
+      end
+    end
+    fork
+      if (core > 0) core_reset_pulse(core);
+      if (lengths[0] > 0) begin
+        #(delays[0]);
+        stack_reset_pulse(0, lengths[0]);
+      end
+      if (lengths[1] > 0) begin
+        #(delays[1]);
+        stack_reset_pulse(1, lengths[1]);
+      end
+      if (ring_length > 0) begin
+        #(delay_ring);
+        ring_rst_n = 1'b0;
+        ring.reset_state();
+        #(ring_length);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    if (core > 0) wait_ready();
+    // the defaults cannot be seen taken without a load, which would resend them; they are given 10 us
+    if (ring_length > 0) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ring.desired.burst_length[p] = 512;
+        ring.desired.weight[p] = 1;
+        ring.desired.event_ack[p] = 0;
+        bench_length[p] = 512;
+      end
+      ring.desired.stka_stop = 0;
+      ring.desired.stkb_stop = 0;
+      #10000.0;
+      ring.running = 1;
+    end
+    for (int p = 0; p < PORTS; p++) if (scoreboard.reset_flag[p] || scoreboard.error_flag[p]) acknowledge[p] = 1;
+    if (acknowledge != 0) acknowledge_and_resume(acknowledge);
+  endtask
+
+  // a stack reset swept over the last words of a burst and the transfer of its last word
+  int sweep_committed[int];
+  int sweep_discarded[int];
+
+  task automatic test_reset_sweep();
+    start_up();
+    ring.running = 1;
+    set_lengths(0, 7, 16);
+    wait_taken(0, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
+    $display("case stack reset in each cycle of a word transfer and of a burst's last word");
+    fork
+      for (int i = 0; i < 8; i++) sweep_iteration(0, -60.0 + 50.0 * i);
+      for (int i = 0; i < 16; i++) sweep_iteration(1, -47.5 + 25.0 * i);
+    join
+    foreach (sweep_committed[bin])
+      $display("reset %0.1f ns after the last strobe: %0d bursts committed", bin * 12.5, sweep_committed[bin]);
+    foreach (sweep_discarded[bin])
+      $display("reset %0.1f ns after the last strobe: %0d bursts discarded", bin * 12.5, sweep_discarded[bin]);
+    drain(400000.0);
+    check_credits("end of reset_sweep");
+  endtask
+
+  // four bursts a little apart; the reset lands at the offset from the first one's last strobe
+  task automatic sweep_iteration(int s, real offset);
+    nbr_op ops[4];
+    real reset_time;
+    real when;
+    bit [PORTS-1:0] ports = s == 0 ? 8'h0f : 8'hf0;
+    for (int k = 0; k < 4; k++) begin
+      ops[k] = scoreboard.make_read(4 * s + k, 16);
+      channel.enqueue(ops[k]);
+      #160.0;
+    end
+    while (ops[0].cycles_seen < 61 && ops[0].state != OP_DEAD) @(negedge (s == 0 ? stka_clk : stkb_clk));
+    #(3 * 2.0 * stack_half + offset);
+    reset_time = $realtime;
+    for (int p = 4 * s; p < 4 * s + 4; p++) channel.hold[p] = 1;
+    stack_reset_pulse(s, 125.0);
+    for (int p = 4 * s; p < 4 * s + 4; p++) ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
+    ring.wait_loaded(when);
+    #2000.0;
+    wait_settled(ports);
+    for (int k = 0; k < 4; k++) begin
+      int bin;
+      if (ops[k].cycles_seen == ops[k].total_cycles()) begin
+        bin = int'((reset_time - ops[k].last_cycle_time) / 12.5);
+        if (ops[k].state == OP_DONE) sweep_committed[bin]++;
+        else sweep_discarded[bin]++;
+      end
+    end
+    for (int p = 4 * s; p < 4 * s + 4; p++) begin
+      channel.reissue(p);
+      scoreboard.resume(p);
+      channel.hold[p] = 0;
+    end
+  endtask
+
+  function automatic nbr_config random_config();
+    nbr_config pattern = new();
+    for (int p = 0; p < PORTS; p++) begin
+      pattern.burst_length[p] = $urandom_range(0, 1023);
+      pattern.weight[p] = $urandom_range(0, 15);
+      pattern.event_ack[p] = $urandom_range(0, 15);
+    end
+    pattern.stka_stop = 1'($urandom);
+    pattern.stkb_stop = 1'($urandom);
+    return pattern;
+  endfunction
+
+  // the register ring: fields, limits, update handshakes, weights, changes under traffic and its reset
+  task automatic test_ring();
+    nbr_config pattern;
+    nbr_config defaults = new();
+    int lengths[PORTS] = '{5, 0, 1000, 33, 16, 15, 1023, 40};
+    int weights[PORTS] = '{1, 2, 3, 4, 5, 6, 7, 8};
+    int counts[PORTS];
+    longint base[PORTS];
+    longint first_total;
+    real when;
+    start_up();
+
+    $display("case every configuration field written and read back");
+    ring.frame(random_config(), 1);
+    pattern = new();
+    for (int p = 0; p < PORTS; p++) begin
+      pattern.burst_length[p] = 1023;
+      pattern.weight[p] = 15;
+      pattern.event_ack[p] = 15;
+    end
+    pattern.stka_stop = 1;
+    pattern.stkb_stop = 1;
+    ring.frame(pattern, 1);
+    pattern = new();
+    for (int p = 0; p < PORTS; p++) begin
+      pattern.burst_length[p] = 0;
+      pattern.weight[p] = 0;
+      pattern.event_ack[p] = 0;
+    end
+    ring.frame(pattern, 1);
+    ring.frame(random_config(), 1);
+    $display("case a frame shifted without a load");
+    ring.frame(random_config(), 0);
+    ring.frame(defaults, 1);
+    ring.frame(defaults, 1);
+    ring.desired = defaults.clone();
+    ring.running = 1;
+
+    $display("case burst lengths below 16 and above 512");
+    for (int p = 0; p < PORTS; p++) ring.desired.burst_length[p] = lengths[p];
+    wait_taken(0, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) begin
+      channel.credit_target[p] = 1000;
+      traffic_depth[p] = 1;
+      read_percent[p] = 50;
+      command_percent[p] = 20;
+    end
+    traffic_all(1);
+    #15000.0;
+    traffic_all(0);
+    drain(400000.0);
+
+    $display("case update_pending while stack A is stopped, and a stack reset while stopped");
+    stop_clock(0);
+    for (int p = 0; p < 4; p++) channel.hold_ops[p] = 1;
+    set_lengths(0, 3, 24);
+    ring.wait_loaded(when);
+    ring.next_status();
+    if (ring.status.stack_update_pending[0] !== 1'b1 || ring.status.stack_update_pending[1] !== 1'b0 ||
+        ring.status.core_update_pending !== 1'b0)
+      scoreboard.fail($sformatf("update_pending core %0d A %0d B %0d with stack A stopped after a load",
+                                ring.status.core_update_pending, ring.status.stack_update_pending[0],
+                                ring.status.stack_update_pending[1]));
+    stack_reset_pulse(0, 125.0);
+    ring.next_status();
+    if (ring.status.in_reset[0] !== 1'b1 || ring.status.stack_update_pending[0] !== 1'b1)
+      scoreboard.fail($sformatf("stack A reset while stopped: stka_in_reset %0d, stka_update_pending %0d",
+                                ring.status.in_reset[0], ring.status.stack_update_pending[0]));
+    #($urandom_range(1000, 5000) * 1.0);
+    start_clock(0);
+    acknowledge_and_resume(8'h0f);
+    wait_taken(0, 1, 0, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < 4; p++) channel.hold_ops[p] = 0;
+
+    $display("case slot weights 1 to 8");
+    for (int p = 0; p < PORTS; p++) begin
+      ring.desired.burst_length[p] = 128;
+      ring.desired.weight[p] = weights[p];
+    end
+    wait_taken(1, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) begin
+      channel.credit_target[p] = 200;
+      base[p] = channel.words_received[p];
+    end
+    #15000.0;
+    for (int p = 0; p < PORTS; p++) channel.enqueue(scoreboard.make_read(p, 128));
+    first_total = sum_over(channel.words_received, 0, PORTS - 1);
+    while (sum_over(channel.words_received, 0, PORTS - 1) < first_total + 40) @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) base[p] = channel.words_received[p];
+    while (sum_over(channel.words_received, 0, PORTS - 1) < first_total + 40 + 144) @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      counts[p] = int'(channel.words_received[p] - base[p]);
+      if (counts[p] < 3 * weights[p] - 1 || counts[p] > 5 * weights[p] + 1)
+        scoreboard.fail($sformatf("port %0d at weight %0d took %0d of 144 slots (expected %0d)", p, weights[p],
+                                  counts[p], 4 * weights[p]));
+    end
+    $display("slots of ports 0 to 7 in 144: %0d %0d %0d %0d %0d %0d %0d %0d", counts[0], counts[1], counts[2],
+             counts[3], counts[4], counts[5], counts[6], counts[7]);
+    for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
+    drain(400000.0);
+
+    $display("case burst lengths and weights changed while bursts run");
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_depth[p] = 2;
+      command_percent[p] = 5;
+    end
+    traffic_all(1);
+    for (int round = 0; round < 3; round++) begin
+      int length = round == 0 ? 20 : round == 1 ? 300 : 64;
+      #($urandom_range(5000, 15000) * 1.0);
+      for (int p = 0; p < PORTS; p++) ring.desired.weight[p] = $urandom_range(1, 15);
+      traffic_all(0);
+      wait_started(0, 7, 600000.0);
+      for (int p = 0; p < PORTS; p++) channel.hold_ops[p] = 1;
+      set_lengths(0, 7, length);
+      traffic_all(1);
+      wait_taken(1, 1, 1, 200000.0);
+      adopt_lengths();
+      for (int p = 0; p < PORTS; p++) channel.hold_ops[p] = 0;
+    end
+    #10000.0;
+
+    $display("case ring reset under traffic");
+    traffic_all(0);
+    wait_started(0, 7, 600000.0);
+    ring_reset_mid_traffic();
+    traffic_all(1);
+    #20000.0;
+    traffic_all(0);
+    drain(400000.0);
+    check_credits("end of ring");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload(0);
+      "workload_weighted": test_workload(1);
+      "stop_restart": test_stop_restart();
+      "writes": test_writes();
+      "errors": test_errors();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "ring": test_ring();
+      "review": test_review();
+      default: scoreboard.fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  real watchdog_ns = 3.0e6;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    stack_phase[0] = $urandom_range(0, 30000) / 1000.0;
+    stack_phase[1] = $urandom_range(0, 30000) / 1000.0;
+    scoreboard = new();
+    scoreboard.core_period = core_period;
+    void'($value$plusargs("trace=%d", scoreboard.trace_port));
+    $display("test %s, seed %0d, core period %0.2f ns", test_name, seed, core_period);
+    run_test();
+    finish();
+  end
+
+  initial begin
+    #(watchdog_ns);
+    scoreboard.fail($sformatf("watchdog: test %s still running at %0.1f us", test_name, watchdog_ns / 1000.0));
+    finish();
+  end
+
+endmodule

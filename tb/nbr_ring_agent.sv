@@ -1,0 +1,147 @@
+module nbr_ring_agent (
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  output logic ring_in,
+  output logic ring_load,
+  input  logic ring_out
+);
+  import nbr_ref_pkg::*;
+
+  nbr_config desired = new();
+  nbr_config loaded = new();
+  nbr_config previous_loaded = new();
+  nbr_status status = new();
+  nbr_prediction early;
+  nbr_prediction late;
+  logic [FRAME_BITS-1:0] frame_out;
+  bit running = 0;
+  bit busy = 0;
+  bit capture_valid = 0;
+  bit status_valid = 0;
+  int loads = 0;
+  int statuses = 0;
+  realtime load_time = 0.0;
+  realtime previous_load_time = 0.0;
+  realtime status_load_time = 0.0;
+  event status_read;
+  event load_done;
+  logic [FRAME_BITS-1:0] sent_bits;
+  logic [FRAME_BITS-1:0] through_bits;
+  bit through_valid = 0;
+  realtime last_drive = -1000.0;
+  nbr_prediction early_for_check;
+
+  initial begin
+    ring_in = 0;
+    ring_load = 0;
+  end
+
+  // one frame: shift the configuration in while the last capture comes out, then load or not
+  // each bit is taken from the configuration as it is when the bit goes out
+  task automatic frame(input nbr_config config_in, input bit load);
+    logic [CONFIG_BITS-1:0] bits;
+    nbr_config shifted = new();
+    bit was_capture;
+    bit was_through;
+    logic extra_bit;
+    busy = 1;
+    @(negedge ring_clk);
+    // a frame that does not follow the last one at once sees a shifted register
+    if ($realtime - last_drive > 150.0) begin
+      capture_valid = 0;
+      through_valid = 0;
+    end
+    was_capture = capture_valid;
+    was_through = through_valid;
+    for (int i = 0; i <= FRAME_BITS; i++) begin
+      if (i > 0) @(negedge ring_clk);
+      if (i >= 1) frame_out[i-1] = ring_out;
+      if (i == FRAME_BITS - 20 && scoreboard != null) early = scoreboard.predict();
+      if (i < CONFIG_BITS) begin
+        logic [CONFIG_BITS-1:0] now_bits = config_in.pack();
+        bits[i] = now_bits[i];
+      end
+      if (i < FRAME_BITS) begin
+        ring_in = i < CONFIG_BITS ? bits[i] : 1'($urandom);
+        sent_bits[i] = ring_in;
+        ring_load = 0;
+      end else begin
+        ring_in = 1'($urandom);
+        ring_load = load;
+        extra_bit = ring_in;
+      end
+      last_drive = $realtime;
+    end
+    if (was_capture) begin
+      status.unpack(frame_out);
+      status_valid = 1;
+      status_load_time = load_time;
+      statuses++;
+      if (frame_out[CONFIG_BITS-1:0] !== loaded.pack())
+        scoreboard.fail($sformatf("ring: configuration read back %037h, loaded %037h", frame_out[CONFIG_BITS-1:0],
+                                  loaded.pack()));
+      if (late != null && early_for_check != null) begin
+        scoreboard.check_status(status, early_for_check, late, $sformatf("ring status of load %0d", loads));
+        scoreboard.check_domains(status, $sformatf("ring status of load %0d", loads));
+      end
+    end
+    if (was_through && frame_out !== through_bits)
+      scoreboard.fail($sformatf("ring: a frame shifted without a load came out as %099h, shifted in %099h", frame_out,
+                                through_bits));
+    early_for_check = early;
+    capture_valid = load;
+    through_valid = !load;
+    // without a load the last cycle shifts one more bit, so bit 0 falls out
+    through_bits = {extra_bit, sent_bits[FRAME_BITS-1:1]};
+    if (load) begin
+      late = scoreboard != null ? scoreboard.predict() : null;
+      previous_loaded = loaded;
+      shifted.unpack(bits);
+      loaded = shifted;
+      previous_load_time = load_time;
+      load_time = $realtime;
+      loads++;
+      if (scoreboard != null) scoreboard.ring_loaded(loaded, load_time);
+      ->load_done;
+    end
+    busy = 0;
+    if (was_capture) ->status_read;
+  endtask
+
+  // between frames the ring shifts zeros
+  always @(negedge ring_clk) begin
+    #1.0;
+    if (!busy && $realtime - last_drive > 50.0) begin
+      ring_in = 0;
+      ring_load = 0;
+    end
+  end
+
+  always begin
+    wait (running);
+    frame(desired, 1);
+  end
+
+  // wait for a status captured by a load that came after this call
+  task automatic next_status();
+    realtime start = $realtime;
+    do @(status_read); while (status_load_time <= start);
+  endtask
+
+  // wait until the configuration as it is now has been loaded
+  task automatic wait_loaded(output realtime when);
+    logic [CONFIG_BITS-1:0] want = desired.pack();
+    while (loaded.pack() !== want) @(load_done);
+    when = load_time;
+  endtask
+
+  function automatic void reset_state();
+    capture_valid = 0;
+    through_valid = 0;
+    status_valid = 0;
+    loaded.set_defaults();
+    early_for_check = null;
+    late = null;
+  endfunction
+
+endmodule
