@@ -249,6 +249,7 @@ module chafer_nbr_tb;
     if (scoreboard == null) return;
     if (stack_pin_reset(s)) begin
       stack_count[s] = 0;
+      scoreboard.copy_lost(s + 1, $realtime);
       if (stack_clean[s]) begin
         stack_clean[s] = 0;
         scoreboard.flushed_since[s] = -1.0;
@@ -571,6 +572,8 @@ module chafer_nbr_tb;
   task automatic finish();
     scoreboard.final_check();
     $display("ring statuses checked %0d, write credits learned %0d per port", ring.statuses, channel.depth);
+    $display("ring_out checked in %0d cycles, ce_n between operations %0d times, first strobes after the guard %0d times",
+             ring.out_checks, scoreboard.ce_gap_checks, scoreboard.prompt_checks);
     $display("FIGURE cycles %0d", channel.cycle);
     if (scoreboard.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", scoreboard.errors);
@@ -619,6 +622,16 @@ module chafer_nbr_tb;
     start_up();
     ring.running = 1;
     if (weighted) begin
+      for (int p = 0; p < PORTS; p++) scoreboard.metrics_on[p] = 0;
+      slot_shares(0);
+      slot_shares(1);
+      urgent_order();
+      for (int p = 0; p < PORTS; p++) begin
+        scoreboard.metrics_on[p] = 1;
+        scoreboard.pause_cycles[p] = 0;
+        scoreboard.gap_cycles[p] = 0;
+        scoreboard.previous_burst[p] = null;
+      end
       $display("case finding_5: 2 KB bursts at weights 15 and 1");
       for (int p = 0; p < PORTS; p++) ring.desired.weight[p] = p % 2 == 0 ? 15 : 1;
       wait_taken(1, 0, 0, 200000.0);
@@ -627,7 +640,9 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < bursts; b++) channel.enqueue(scoreboard.make_read(p, 512));
     end
-    while (sum_over(channel.words_received, 0, PORTS - 1) == 0) @(negedge core_clk);
+    words = sum_over(channel.words_received, 0, PORTS - 1);
+    while (sum_over(channel.words_received, 0, PORTS - 1) == words) @(negedge core_clk);
+    words = 0;
     #1000.0;
     window_start = $realtime;
     clear_window();
@@ -652,6 +667,108 @@ module chafer_nbr_tb;
     end
     if (pauses > 0) scoreboard.fail($sformatf("%0d die-bus pause cycles inside read bursts", pauses));
     if (gaps > 0) scoreboard.fail($sformatf("%0d idle cycles between streamed read bursts", gaps));
+  endtask
+
+  // every port holds a committed burst and 200 read credits, and all are eligible in each round.
+  // in 10 rounds a port takes 10 times its weight, give or take one round's share at the ends of the
+  // window, and in all exactly its credits. the second pattern sets the weight bits that the first clears.
+  task automatic slot_shares(bit inverse);
+    int weights[PORTS];
+    int total = 0;
+    longint base[PORTS];
+    longint first;
+    real start;
+    nbr_op ops[PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      weights[p] = inverse ? 14 - p : p + 1;
+      total += weights[p];
+      ring.desired.weight[p] = weights[p];
+      ring.desired.burst_length[p] = 256;
+    end
+    $display("case slot shares at weights %0d to %0d with exact read credits", weights[0], weights[7]);
+    wait_taken(1, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = channel.words_received[p];
+      channel.credit_target[p] = 1000;
+      channel.credit_budget[p] = channel.credits_given[p] + 200;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ops[p] = scoreboard.make_read(p, 256);
+      channel.enqueue(ops[p]);
+    end
+    start = $realtime;
+    forever begin
+      bit all = 1;
+      for (int p = 0; p < PORTS; p++) if (channel.words_received[p] == base[p]) all = 0;
+      if (all) break;
+      @(negedge core_clk);
+      if ($realtime - start > 200000.0) begin
+        scoreboard.fail("slot shares: not every port sent a word within 200 us");
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) base[p] = channel.words_received[p];
+    first = sum_over(channel.words_received, 0, PORTS - 1);
+    while (sum_over(channel.words_received, 0, PORTS - 1) < first + 10 * total) @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      longint taken = channel.words_received[p] - base[p];
+      if (taken < 9 * weights[p] - 1 || taken > 11 * weights[p] + 1)
+        scoreboard.fail($sformatf("port %0d at weight %0d took %0d of %0d slots (expected %0d)", p, weights[p], taken,
+                                  10 * total, 10 * weights[p]));
+    end
+    #20000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (channel.credits_given[p] != channel.credit_budget[p] || channel.words_received[p] != channel.credits_given[p])
+        scoreboard.fail($sformatf("port %0d sent %0d read words for %0d read credits", p, channel.words_received[p],
+                                  channel.credits_given[p]));
+      channel.credit_budget[p] += 56;
+    end
+    drain(200000.0);
+  endtask
+
+  // at weight 0 every SRAM fills and every read gearbox behind it, except on port 5, which gets one
+  // burst only. when the weights return to 1 the seven urgent ports take turns ahead of port 5.
+  task automatic urgent_order();
+    real when;
+    longint first;
+    $display("case urgent ports in round-robin order ahead of the round");
+    for (int p = 0; p < PORTS; p++) begin
+      ring.desired.weight[p] = 0;
+      ring.desired.burst_length[p] = 512;
+    end
+    wait_taken(1, 1, 1, 200000.0);
+    adopt_lengths();
+    for (int p = 0; p < PORTS; p++) begin
+      channel.enqueue(scoreboard.make_read(p, 512));
+      if (p != 5) channel.enqueue(scoreboard.make_read(p, 512));
+    end
+    for (int p = 0; p < PORTS; p++) channel.credit_budget[p] = -1;
+    first = sum_over(channel.words_received, 0, PORTS - 1);
+    wait_started(0, 7, 200000.0);
+    #100000.0;
+    if (sum_over(channel.words_received, 0, PORTS - 1) != first)
+      scoreboard.fail("read words sent at weight 0");
+    // the weights must change in one load, so the frame starts after they are set
+    ring.running = 0;
+    wait (!ring.busy);
+    for (int p = 0; p < PORTS; p++) ring.desired.weight[p] = 1;
+    channel.order_log.delete();
+    channel.order_logging = 1;
+    ring.running = 1;
+    ring.wait_loaded(when);
+    while (channel.order_log.size() < 28) @(negedge core_clk);
+    channel.order_logging = 0;
+    for (int i = 0; i < 28; i++) begin
+      if (channel.order_log[i] == 5)
+        scoreboard.fail($sformatf("port 5 granted in slot %0d while seven ports were urgent", i));
+      for (int j = i + 1; j < i + 7 && j < 28; j++) begin
+        if (channel.order_log[i] == channel.order_log[j])
+          scoreboard.fail($sformatf("urgent port %0d granted in slots %0d and %0d with six others urgent", channel.order_log[i],
+                                    i, j));
+      end
+    end
+    drain(400000.0);
   endtask
 
   // stack A stopped, restarted and reset under traffic on both stacks
@@ -682,6 +799,14 @@ module chafer_nbr_tb;
     ring.desired.stka_stop = 1;
     wait_quiescent(0);
     scoreboard.strobes_forbidden[0] = 1;
+
+    $display("case an operation word waiting under the stop request");
+    channel.enqueue(scoreboard.make_command(2, 1, 3'b000, 24'h0000e7));
+    wait_sent(2);
+    repeat (24) begin
+      @(negedge stka_clk);
+      if (die_ce_n[2] !== 1'b1) scoreboard.fail("port 2: ce_n 0 under a stop request with its operation word waiting");
+    end
     window_start = $realtime;
     stop_clock(0);
     stops++;
@@ -834,6 +959,7 @@ module chafer_nbr_tb;
   // parity errors, ports in reset, zero credits, zero weights, shortest and longest bursts
   task automatic test_errors();
     int lengths[PORTS] = '{64, 64, 16, 512, 512, 16, 16, 512};
+    int full_ports[2] = '{0, 7};
     nbr_op op;
     nbr_op first;
     real start;
@@ -906,19 +1032,28 @@ module chafer_nbr_tb;
     stkb_rst_n = 1'b1;
     acknowledge_and_resume(8'hf0);
 
-    $display("case a word sent without a credit to a full write gearbox");
+    $display("case a word sent without a credit to a full write gearbox, on ports 0 and 7");
     stop_clock(0);
-    for (int i = 0; i < 2 * channel.depth; i++) channel.enqueue(scoreboard.make_command(0, 1, 3'b000, 24'h000066));
-    while (channel.credits[0] > 0) #100.0;
+    stop_clock(1);
+    for (int i = 0; i < 2 * channel.depth; i++) begin
+      channel.enqueue(scoreboard.make_command(0, 1, 3'b000, 24'h000066));
+      channel.enqueue(scoreboard.make_command(7, 1, 3'b000, 24'h000067));
+    end
+    while (channel.credits[0] > 0 || channel.credits[7] > 0) #100.0;
     #1000.0;
-    channel.force_port = 0;
-    channel.force_data = {3'd1, 2'd1, 3'b000, 24'h000099};
-    channel.force_take_credit = 0;
-    channel.force_count = 1;
-    scoreboard.forced_drop(0);
+    foreach (full_ports[i]) begin
+      channel.force_port = full_ports[i];
+      channel.force_data = {3'd1, 2'd1, 3'b000, 24'h000099};
+      channel.force_take_credit = 0;
+      channel.force_count = 1;
+      scoreboard.forced_drop(full_ports[i]);
+      #500.0;
+    end
     #1000.0;
     start_clock(0);
+    start_clock(1);
     wait_sent(0);
+    wait_sent(7);
 
     $display("case zero read credits");
     op = scoreboard.make_read(2, 16);
@@ -960,6 +1095,25 @@ module chafer_nbr_tb;
     traffic_on[2] = 1;
     #70000.0;
     for (int p = 0; p < PORTS; p++) traffic_on[p] = 0;
+    drain(400000.0);
+    check_credits("end of errors");
+
+    $display("case event_number of port 6 wrapped to 0, acknowledged by the defaults of a ring reset");
+    while (scoreboard.event_count[6] % 16 != 0 || !scoreboard.error_flag[6]) begin
+      op = scoreboard.make_nop(6);
+      channel.corrupt_serial = op.serial;
+      channel.corrupt_index = 0;
+      channel.enqueue(op);
+      wait_sent(6);
+      #200.0;
+    end
+    wait_started(0, 7, 100000.0);
+    ring_reset_mid_traffic();
+    if (ring.status.error_flag[6] !== 1'b0 || ring.status.event_number[6] !== 0)
+      scoreboard.fail($sformatf("port 6 after the ring reset: error_flag %0d, event_number %0d (expected 0 and 0)",
+                                ring.status.error_flag[6], ring.status.event_number[6]));
+    acknowledge_and_resume(8'h40);
+    channel.enqueue(scoreboard.make_read(6, 512));
     drain(400000.0);
     check_credits("end of errors");
   endtask
@@ -1163,13 +1317,27 @@ module chafer_nbr_tb;
     end
     ring.desired.stka_stop = 0;
     ring.desired.stkb_stop = 0;
-    // the status cannot be read without a load, and a load would resend; the update is given 10 us
-    #10000.0;
+    read_after_ring_reset();
     for (int p = 0; p < PORTS; p++) begin
       bench_length[p] = 512;
       channel.hold_ops[p] = 0;
     end
+  endtask
+
+  // the status is read by a load that repeats the defaults. its update_pending bits describe the
+  // reset's own update, and the load waits 4 us to give every destination time to take it.
+  task automatic read_after_ring_reset();
+    bit running[3];
+    #4000.0;
+    for (int d = 0; d < 3; d++) running[d] = scoreboard.available[d] && scoreboard.available_since[d] <= $realtime - 3000.0;
     ring.running = 1;
+    ring.next_status();
+    for (int d = 0; d < 3; d++) begin
+      bit pending = d == 0 ? ring.status.core_update_pending : ring.status.stack_update_pending[d-1];
+      if (running[d] && pending)
+        scoreboard.fail($sformatf("%s has not taken the defaults that the ring reset sent",
+                                  d == 0 ? "core" : d == 1 ? "stack A" : "stack B"));
+    end
   endtask
 
   task automatic traffic_all(bit on);
@@ -1299,7 +1467,6 @@ module chafer_nbr_tb;
       end
     join
     if (core > 0) wait_ready();
-    // the defaults cannot be seen taken without a load, which would resend them; they are given 10 us
     if (ring_length > 0) begin
       for (int p = 0; p < PORTS; p++) begin
         ring.desired.burst_length[p] = 512;
@@ -1309,8 +1476,7 @@ module chafer_nbr_tb;
       end
       ring.desired.stka_stop = 0;
       ring.desired.stkb_stop = 0;
-      #10000.0;
-      ring.running = 1;
+      read_after_ring_reset();
     end
     for (int p = 0; p < PORTS; p++) if (scoreboard.reset_flag[p] || scoreboard.error_flag[p]) acknowledge[p] = 1;
     if (acknowledge != 0) acknowledge_and_resume(acknowledge);
@@ -1491,6 +1657,27 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
     drain(400000.0);
 
+    $display("case a burst length used 5 us after its load, before the next load replaces it");
+    for (int p = 0; p < PORTS; p++) channel.hold_ops[p] = 1;
+    ring.desired.burst_length[0] = 20;
+    ring.desired.burst_length[4] = 20;
+    ring.wait_loaded(when);
+    ring.desired.burst_length[0] = 28;
+    ring.desired.burst_length[4] = 28;
+    // a running destination takes a load within a few ring cycles, so 5 us is ample
+    #5000.0;
+    channel.hold_ops[0] = 0;
+    channel.hold_ops[4] = 0;
+    marked_write(0, 20);
+    marked_write(4, 20);
+    drain(100000.0);
+    wait_taken(0, 1, 1, 200000.0);
+    adopt_lengths();
+    marked_write(0, 28);
+    marked_write(4, 28);
+    drain(100000.0);
+    for (int p = 0; p < PORTS; p++) channel.hold_ops[p] = 0;
+
     $display("case burst lengths and weights changed while bursts run");
     for (int p = 0; p < PORTS; p++) begin
       traffic_depth[p] = 2;
@@ -1521,6 +1708,34 @@ module chafer_nbr_tb;
     traffic_all(0);
     drain(400000.0);
     check_credits("end of ring");
+
+    $display("case the ring on scan_clk in test mode, with its reset taken from the pin");
+    ring.running = 0;
+    wait (!ring.busy);
+    ring.busy = 1;
+    ring.monitor_on = 0;
+    test_mode = 1'b1;
+    ring_scan_shift();
+  endtask
+
+  // a bit driven in scan cycle n leaves in cycle n + 394, counted from the cycle the reset pin rises
+  task automatic ring_scan_shift();
+    bit sent[$];
+    @(negedge scan_clk);
+    ring_rst_n = 1'b0;
+    ring.ring_in = 1'b0;
+    ring.ring_load = 1'b0;
+    @(negedge scan_clk);
+    if (ring_out !== 1'b0) scoreboard.fail("ring_out not 0 in a ring reset in test mode");
+    ring_rst_n = 1'b1;
+    for (int n = 0; n < FRAME_BITS + 200; n++) begin
+      sent.push_back(1'($urandom));
+      ring.ring_in = sent[n];
+      @(negedge scan_clk);
+      if (n + 1 >= FRAME_BITS + 1 && ring_out !== sent[n + 1 - (FRAME_BITS + 1)])
+        scoreboard.fail($sformatf("test mode: ring_out %b in scan cycle %0d, bit %0d shifted in was %b", ring_out, n + 1,
+                                  n + 1 - (FRAME_BITS + 1), sent[n + 1 - (FRAME_BITS + 1)]));
+    end
   endtask
 
   task automatic run_test();

@@ -38,6 +38,8 @@ module nbr_channel_agent (
   longint words_received[PORTS];
   longint window_words[PORTS];
   bit counting = 0;
+  bit order_logging = 0;
+  int order_log[$];
   longint window_cycles = 0;
   int credit_round_robin = 0;
 
@@ -200,6 +202,7 @@ module nbr_channel_agent (
         port = ch_tx_port;
         words_received[port]++;
         if (counting) window_words[port]++;
+        if (order_logging) order_log.push_back(port);
         if (words_received[port] > credits_given[port])
           scoreboard.fail($sformatf("port %0d: read word %0d sent with %0d read credits given", port,
                                     words_received[port], credits_given[port]));

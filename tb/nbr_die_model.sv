@@ -30,7 +30,12 @@ module nbr_die_model #(
   longint guard_violations = 0;
   bit strobe_seen_since_command = 1;
   bit check_first_strobe = 0;
-  longint first_strobe_limit = 0;
+
+  // first read strobe after a command: ready is the first cycle from c + RB_GUARD with rb_n at 1
+  longint ready_cycle = -1;
+  bit waited_low = 0;
+  bit waited_clean = 0;
+  int stop_loads_at_command = 0;
   logic [7:0] pipe_first;
   logic [7:0] pipe_second;
   cycle_kind_e kind;
@@ -73,12 +78,14 @@ module nbr_die_model #(
     busy_max = low_max;
   endfunction
 
-  // the next read burst after a command must start within a few cycles of the die being ready
+  // the next read burst after a command must be waiting for the die when it is ready
   function automatic void expect_prompt_start();
     check_first_strobe = 1;
   endfunction
 
+  // a reset abandons the operation, and a read after it is judged by its own command
   always @(negedge stack_rst_n or negedge core_rst_n) begin
+    strobe_seen_since_command = 1;
     #0.1;
     if (scoreboard != null && classify() != CYCLE_IDLE)
       scoreboard.fail($sformatf("die %0d: outputs not idle at once in reset (%s)", PORT, pins()));
@@ -107,6 +114,18 @@ module nbr_die_model #(
       if (kind == CYCLE_COMMAND || kind == CYCLE_ADDRESS) begin
         last_command_cycle = cycle;
         strobe_seen_since_command = 0;
+        ready_cycle = -1;
+        waited_low = 1;
+        waited_clean = 1;
+        stop_loads_at_command = scoreboard.stop_loads[stack_of(PORT)];
+      end else if (!strobe_seen_since_command) begin
+        if (kind == CYCLE_IDLE) waited_low = 0;
+        if (kind == CYCLE_WRITE) strobe_seen_since_command = 1;
+        // the read must be able to strobe in the cycle after the die was seen ready
+        if (ready_cycle >= 0 && cycle == ready_cycle + 1 &&
+            (!scoreboard.read_room_sure(PORT) || !scoreboard.stop_free(stack_of(PORT)) ||
+             scoreboard.stop_loads[stack_of(PORT)] != stop_loads_at_command || scoreboard.kill_at[PORT] >= 0))
+          waited_clean = 0;
       end
 
       if (kind == CYCLE_READ) begin
@@ -116,14 +135,19 @@ module nbr_die_model #(
         if (now - half_period < ready_time || busy_start >= 0)
           scoreboard.fail($sformatf("die %0d: read strobe while the die is busy", PORT));
         if (!strobe_seen_since_command) begin
-          if (cycle - last_command_cycle <= RB_GUARD) begin
+          if (ready_cycle < 0 || cycle < ready_cycle + 2) begin
             guard_violations++;
-            scoreboard.fail($sformatf("die %0d: read strobe %0d cycles after the last command cycle", PORT,
-                                      cycle - last_command_cycle));
+            scoreboard.fail($sformatf("die %0d: first read strobe %0d cycles after the last command cycle, rb_n first 1 from the guard's end %0d cycles after it",
+                                      PORT, cycle - last_command_cycle, ready_cycle < 0 ? -1 : ready_cycle - last_command_cycle));
+          end else if (waited_low && waited_clean && cycle >= ready_cycle + 2) begin
+            scoreboard.prompt_checks++;
+            if (cycle != ready_cycle + 2)
+              scoreboard.fail($sformatf("die %0d: first read strobe %0d cycles after rb_n was 1 with the burst waiting (exactly 2)",
+                                        PORT, cycle - ready_cycle));
+          end else if (check_first_strobe) begin
+            scoreboard.fail($sformatf("die %0d: read burst not waiting for the die when it became ready (%s)", PORT,
+                                      waited_low ? "flow control or a stop request" : "ce_n rose"));
           end
-          if (check_first_strobe && cycle > first_strobe_limit)
-            scoreboard.fail($sformatf("die %0d: first read strobe %0d cycles after the die was ready", PORT,
-                                      cycle - first_strobe_limit + 3));
           check_first_strobe = 0;
           strobe_seen_since_command = 1;
         end
@@ -143,9 +167,8 @@ module nbr_die_model #(
       rb_n = 1'b1;
       busy_start = -1.0;
       ready_time = now;
-      first_strobe_limit = cycle + 3;
-      if (first_strobe_limit < last_command_cycle + RB_GUARD + 4) first_strobe_limit = last_command_cycle + RB_GUARD + 4;
     end
+    if (ready_cycle < 0 && cycle >= last_command_cycle + RB_GUARD && rb_n === 1'b1) ready_cycle = cycle;
   end
 
 endmodule

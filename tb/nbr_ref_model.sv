@@ -14,6 +14,15 @@ package nbr_ref_pkg;
   // parity error was sent, to cover the deframe, the crossing to the stack and the current byte
   localparam realtime ABORT_REACH = 200.0;
 
+  // the first word of a read burst has surely reached the core once the stack clock has made
+  // 4 edges after the word's fourth strobe in cycle t (byte on dq_in in t + 2, input register at
+  // edge t + 3, gearbox write at edge t + 4) and 4 core cycles have then passed for the two
+  // synchronizer edges of the write pointer and the output register. a burst aborted later than
+  // that must be counted in aborted_bursts, one with fewer than 4 strobes must not, and any other
+  // may be.
+  localparam int WORD_STACK_EDGES = 4;
+  localparam int WORD_CORE_CYCLES = 4;
+
   typedef enum int {
     CYCLE_IDLE,
     CYCLE_PAUSE,
@@ -252,6 +261,8 @@ package nbr_ref_pkg;
     realtime complete_time;
     bit discardable;
     int words_sent;
+    longint fourth_strobe_cycle = -1;
+    realtime gathered_time = -1.0;
 
     function logic [31:0] word(int index);
       return {bytes[4*index+3], bytes[4*index+2], bytes[4*index+1], bytes[4*index]};
@@ -312,6 +323,8 @@ package nbr_ref_pkg;
     realtime abort_time[PORTS];
     int trace_port = -1;
     realtime last_send[PORTS];
+    nbr_op last_finished[PORTS];
+    realtime nop_times[PORTS][$];
     longint last_strobe_cycle[PORTS];
     longint ce_violations;
     bit checked;
@@ -325,6 +338,22 @@ package nbr_ref_pkg;
     realtime flushed_since[2];
     realtime reset_since[2];
     bit strobes_forbidden[2];
+    realtime cycle_times[PORTS][8];
+    bit next_available[PORTS];
+    longint ce_gap_checks;
+    longint prompt_checks;
+
+    // stop requests as loaded, and stack cycles left until a release has surely been taken
+    bit stop_set[2];
+    int stop_loads[2];
+    int stop_settle[2];
+
+    // update intervals between loads, for the update_pending that the next load captures
+    realtime update_time;
+    realtime best_stretch[3];
+    bit seen_available[3];
+    bit surely_taken[3];
+    bit possibly_taken[3];
     nbr_domains domains_at_load;
     nbr_domains domains_before;
     nbr_config config_at_load;
@@ -461,6 +490,8 @@ package nbr_ref_pkg;
       if (index == 0) begin
         if (op.kind == OP_NOP) begin
           op.state = OP_DONE;
+          nop_times[port].push_back(now);
+          if (nop_times[port].size() > 4) void'(nop_times[port].pop_front());
         end else begin
           op.state = OP_SENT;
           live[port].push_back(op);
@@ -477,24 +508,25 @@ package nbr_ref_pkg;
     // an event ends every operation that the port had been sent
     function void kill_live(int port, realtime now);
       nbr_op op;
-      int unstarted_reads = 0;
       if (kill_at[port] >= 0) now = abort_time[port];
       kill_at[port] = -1.0;
       for (int i = 0; i < live[port].size(); i++) begin
         op = live[port][i];
-        if (op.kind == OP_READ && op.state == OP_SENT && i < 2) unstarted_reads++;
         op.state = OP_DEAD;
         dead[port].push_back(op);
       end
       live[port].delete();
-      aborted_hi[port] += unstarted_reads;
       for (int i = bursts[port].size() - 1; i >= 0; i--) begin
         nbr_burst burst = bursts[port][i];
         if (burst.state == BURST_FILLING) begin
-          note($sformatf("port %0d: %s aborted after %0d of %0d strobes", port, burst.op.name(), burst.bytes.size(),
-                         4 * burst.length));
-          aborted_lo[port]++;
-          aborted_hi[port]++;
+          bit surely = burst.gathered_time >= 0 && burst.gathered_time + WORD_CORE_CYCLES * core_period <= now;
+          string count = "may count";
+          if (surely) count = "counts";
+          else if (burst.bytes.size() < 4) count = "no count";
+          note($sformatf("port %0d: %s aborted after %0d of %0d strobes, %s", port, burst.op.name(), burst.bytes.size(),
+                         4 * burst.length, count));
+          if (burst.bytes.size() >= 4) aborted_hi[port]++;
+          if (surely) aborted_lo[port]++;
           bursts[port].delete(i);
           if (burst.op.state != OP_DEAD) begin
             burst.op.state = OP_DEAD;
@@ -534,6 +566,7 @@ package nbr_ref_pkg;
 
     function void core_reset();
       core_in_reset = 1;
+      for (int d = 0; d < 3; d++) copy_lost(d, $realtime);
       for (int p = 0; p < PORTS; p++) begin
         foreach (live[p][i]) live[p][i].state = OP_DEAD;
         live[p].delete();
@@ -591,7 +624,21 @@ package nbr_ref_pkg;
     // die side, once in every stack cycle of a port
     function void die_cycle(int port, cycle_kind_e kind, logic [7:0] value, realtime now);
       nbr_op op;
+      bit available_before;
       cycle_number[port]++;
+      cycle_times[port][cycle_number[port] % 8] = now;
+      if (port % 4 == 0 && stop_settle[stack_of(port)] > 0) stop_settle[stack_of(port)]--;
+      available_before = next_available[port];
+      next_available[port] = 0;
+      if (available_before && kind == CYCLE_IDLE)
+        fail($sformatf("port %0d: ce_n rose after %s although the next operation word was waiting", port,
+                       previous_op_name(port)));
+      if (bursts[port].size() > 0) begin
+        nbr_burst newest = bursts[port][bursts[port].size() - 1];
+        if (newest.state == BURST_FILLING && newest.gathered_time < 0 && newest.fourth_strobe_cycle >= 0 &&
+            cycle_number[port] >= newest.fourth_strobe_cycle + WORD_STACK_EDGES)
+          newest.gathered_time = now;
+      end
       if (kill_at[port] >= 0 && now > kill_at[port]) kill_live(port, now);
       if (kind == CYCLE_IDLE || kind == CYCLE_PAUSE) begin
         if (live[port].size() > 0) begin
@@ -601,10 +648,11 @@ package nbr_ref_pkg;
             ce_violations++;
             fail($sformatf("port %0d: ce_n high inside %s after %0d of its cycles", port, op.name(), op.cycles_seen));
           end
-        end else if (kind == CYCLE_PAUSE && cycle_number[port] > last_strobe_cycle[port] + 16 &&
-                     now > last_send[port] + 2000.0) begin
+        end else if (kind == CYCLE_PAUSE) begin
           ce_violations++;
-          if (ce_violations < 5) fail($sformatf("port %0d: ce_n low with no operation", port));
+          if (ce_violations < 5)
+            fail($sformatf("port %0d: ce_n low with no operation word sent, %0d cycles after the last strobe", port,
+                           cycle_number[port] - last_strobe_cycle[port]));
         end
         return;
       end
@@ -645,7 +693,9 @@ package nbr_ref_pkg;
         end
       end
       if (kind == CYCLE_READ) begin
-        bursts[port][bursts[port].size() - 1].bytes.push_back(value);
+        nbr_burst newest = bursts[port][bursts[port].size() - 1];
+        newest.bytes.push_back(value);
+        if (newest.bytes.size() == 4) newest.fourth_strobe_cycle = cycle_number[port];
         die_strobes[port]++;
       end
       if (kind == CYCLE_WRITE) die_bytes_written[port]++;
@@ -654,6 +704,9 @@ package nbr_ref_pkg;
       op.last_cycle_number = cycle_number[port];
       if (op.cycles_seen == op.total_cycles()) begin
         void'(live[port].pop_front());
+        last_finished[port] = op;
+        next_available[port] = next_waiting(port, op.sent_time);
+        if (next_available[port]) ce_gap_checks++;
         if (op.kind == OP_READ) begin
           nbr_burst burst = bursts[port][bursts[port].size() - 1];
           burst.state = BURST_COMPLETE;
@@ -664,6 +717,37 @@ package nbr_ref_pkg;
         end
         previous_burst[port] = op.is_burst() ? op : null;
       end
+    endfunction
+
+    // the next operation word has crossed to the stack 3 of its cycles before this one, so ce_n stays 0
+    function bit next_waiting(int port, realtime after);
+      nbr_op next;
+      int stack = stack_of(port);
+      if (live[port].size() == 0 || cycle_number[port] < 8) return 0;
+      next = live[port][0];
+      if (next.state != OP_SENT || kill_at[port] >= 0 || stack_in_reset[stack] || !stop_free(stack)) return 0;
+      // a no-operation word between the two never holds ce_n at 0
+      foreach (nop_times[port][i]) if (nop_times[port][i] > after && nop_times[port][i] <= next.sent_time) return 0;
+      return next.sent_time + 5 * core_period <= cycle_times[port][(cycle_number[port] - 3) % 8];
+    endfunction
+
+    function string previous_op_name(int port);
+      return last_finished[port] == null ? "an operation" : last_finished[port].name();
+    endfunction
+
+    function bit stop_free(int stack);
+      return !stop_set[stack] && stop_settle[stack] == 0;
+    endfunction
+
+    // with the port's held words well below the SRAM, the read gearbox is empty
+    function bit read_room_sure(int port);
+      int held = 0;
+      if (depth == 0) return 0;
+      foreach (bursts[port][b]) begin
+        if (bursts[port][b].state == BURST_COMPLETE) held += bursts[port][b].length - bursts[port][b].words_sent;
+        else held += bursts[port][b].bytes.size() / 4;
+      end
+      return held + 2 * (depth + 1) + 4 <= 512;
     endfunction
 
     // a burst that follows a burst with its words long in the bridge starts in the next cycle
@@ -809,8 +893,55 @@ package nbr_ref_pkg;
     function void set_available(int domain, bit on, realtime now);
       if (on == available[domain]) return;
       available[domain] = on;
-      if (on) available_since[domain] = now;
-      else unavailable_since[domain] = now;
+      if (on) begin
+        available_since[domain] = now;
+        seen_available[domain] = 1;
+      end else begin
+        unavailable_since[domain] = now;
+        close_stretch(domain, now);
+      end
+    endfunction
+
+    function void close_stretch(int domain, realtime now);
+      realtime start = available_since[domain] > update_time ? available_since[domain] : update_time;
+      if (available[domain] && now - start > best_stretch[domain]) best_stretch[domain] = now - start;
+    endfunction
+
+    // a reset of the destination loses its copy, so what it took before no longer counts
+    function void copy_lost(int domain, realtime now);
+      best_stretch[domain] = 0.0;
+      seen_available[domain] = 0;
+    endfunction
+
+    // a load or a ring reset: close the interval that the next captured update_pending describes
+    function void update_event(realtime now);
+      for (int d = 0; d < 3; d++) begin
+        if (available[d]) close_stretch(d, now);
+        surely_taken[d] = best_stretch[d] >= 3000.0;
+        possibly_taken[d] = seen_available[d] || available[d];
+        best_stretch[d] = 0.0;
+        seen_available[d] = available[d];
+      end
+      update_time = now;
+    endfunction
+
+    function void stop_loaded(int stack, bit stop);
+      if (stop) begin
+        stop_set[stack] = 1;
+        stop_loads[stack]++;
+      end else if (stop_set[stack]) begin
+        stop_set[stack] = 0;
+        stop_settle[stack] = 300;
+      end
+    endfunction
+
+    // the defaults that a ring reset sends carry event_ack 0 for every port
+    function void ring_reset(realtime now);
+      update_event(now);
+      for (int s = 0; s < 2; s++) stop_loaded(s, 0);
+      if (available[0]) begin
+        for (int p = 0; p < PORTS; p++) acknowledge(p, 0, now);
+      end
     endfunction
 
     function nbr_domains snapshot_domains();
@@ -836,6 +967,8 @@ package nbr_ref_pkg;
       domains_at_load = snapshot_domains();
       config_at_load = loaded;
       load_time = now;
+      update_event(now);
+      for (int st = 0; st < 2; st++) stop_loaded(st, loaded.stop(st));
       if (available[0]) begin
         for (int p = 0; p < PORTS; p++) acknowledge(p, loaded.event_ack[p], now);
       end
@@ -849,13 +982,14 @@ package nbr_ref_pkg;
       pending[0] = status.core_update_pending;
       pending[1] = status.stack_update_pending[0];
       pending[2] = status.stack_update_pending[1];
+      // the bits describe the loads before the capturing one
       for (int d = 0; d < 3; d++) begin
-        if (at.available[d] && at.available_since[d] <= load_time - 3000.0 && pending[d] !== 1'b0)
-          fail($sformatf("%s: update_pending of %s is 1 although it has run since %0.1f ns", where,
-                         d == 0 ? "core" : d == 1 ? "stack A" : "stack B", at.available_since[d]));
-        if (!at.available[d] && at.unavailable_since[d] <= previous_load_time - 500.0 && pending[d] !== 1'b1)
-          fail($sformatf("%s: update_pending of %s is 0 although it has not run since %0.1f ns", where,
-                         d == 0 ? "core" : d == 1 ? "stack A" : "stack B", at.unavailable_since[d]));
+        if (surely_taken[d] && pending[d] !== 1'b0)
+          fail($sformatf("%s: update_pending of %s is 1 although it ran 3 us after the load before", where,
+                         d == 0 ? "core" : d == 1 ? "stack A" : "stack B"));
+        if (!possibly_taken[d] && pending[d] !== 1'b1)
+          fail($sformatf("%s: update_pending of %s is 0 although it has not run since the load before", where,
+                         d == 0 ? "core" : d == 1 ? "stack A" : "stack B"));
       end
       for (int s = 0; s < 2; s++) begin
         if (at.flushed_since[s] < 0 && at.reset_since[s] <= load_time - 500.0 && status.in_reset[s] !== 1'b1)

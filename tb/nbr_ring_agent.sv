@@ -108,6 +108,58 @@ module nbr_ring_agent (
     if (was_capture) ->status_read;
   endtask
 
+  // the shift register as the pins show it. a reset leaves the default configuration in bits 145:0,
+  // and the input registers then give one shift of an unknown bit.
+  bit [FRAME_BITS-1:0] register_model;
+  bit [FRAME_BITS-1:0] register_known;
+  bit sampled_in;
+  bit sampled_known;
+  bit sampled_load;
+  int release_edges = 0;
+  bit expected_out = 1'b0;
+  bit expected_known = 1'b1;
+  bit monitor_on = 1;
+  longint out_checks = 0;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      nbr_config defaults = new();
+      register_model = '0;
+      register_known = '0;
+      register_model[CONFIG_BITS-1:0] = defaults.pack();
+      register_known[CONFIG_BITS-1:0] = '1;
+      sampled_known = 0;
+      sampled_load = 0;
+      release_edges = 0;
+      expected_out = 1'b0;
+      expected_known = 1'b1;
+    end else if (release_edges < 2) begin
+      release_edges++;
+      expected_out = 1'b0;
+      expected_known = 1'b1;
+    end else begin
+      if (sampled_load) begin
+        register_known[FRAME_BITS-1:CONFIG_BITS] = '0;
+      end else begin
+        register_model = {sampled_in, register_model[FRAME_BITS-1:1]};
+        register_known = {sampled_known, register_known[FRAME_BITS-1:1]};
+      end
+      sampled_in = ring_in;
+      sampled_known = 1;
+      sampled_load = ring_load;
+      expected_out = register_model[0];
+      expected_known = register_known[0];
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (scoreboard != null && monitor_on && expected_known) begin
+      out_checks++;
+      if (ring_out !== expected_out)
+        scoreboard.fail($sformatf("ring_out %b, the shift register's bit 0 is %b", ring_out, expected_out));
+    end
+  end
+
   // between frames the ring shifts zeros
   always @(negedge ring_clk) begin
     #1.0;
@@ -136,6 +188,7 @@ module nbr_ring_agent (
   endtask
 
   function automatic void reset_state();
+    if (scoreboard != null) scoreboard.ring_reset($realtime);
     capture_valid = 0;
     through_valid = 0;
     status_valid = 0;
