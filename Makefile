@@ -1,0 +1,120 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT PYTHON_EXE
+
+DESIGN := chafer_nbr
+VARIANT ?= base
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+BUILD := build
+KIT := $(BUILD)/flow/macros
+WORK := $(abspath $(BUILD)/flow)
+RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/$(VARIANT)
+REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/$(VARIANT)
+STAMPS := $(WORK)/stamps/$(VARIANT)
+OPENROAD := openroad -no_init -threads 8 -exit
+SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(abspath $(KIT)/$(SRAM)_TT_1p8V_25C.lib)
+SLOW_LIBS = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+FAST_LIBS = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+
+# RTL_FILES and FLOW_SDC can name other sources, and GEARBOX_DEPTH overrides the RTL's default.
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC ?= constraints/flow.sdc
+GEARBOX_DEPTH ?=
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+  RTL_FILES="$(abspath $(RTL_FILES))" FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  $(if $(GEARBOX_DEPTH),GEARBOX_DEPTH=$(GEARBOX_DEPTH))
+
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.tcl $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+FLOORPLAN_INPUTS = flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_stitch.tcl flow/legalize.tcl
+
+# A stage runs again when the hash of its inputs differs from its stamp.
+# $(1) stage, $(2) hashed files, $(3) stamp of the stage before, $(4) product, $(5) recipe
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { sha256sum $(2); cat $(3) /dev/null; echo "$(GEARBOX_DEPTH) $(VARIANT)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(5); \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: kit synth floorplan place model timing image check-floorplan check-floorplan-fault check-flow clean
+
+# run-time copies of the SRAM views
+kit: $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+
+# Input pins get a gate area, because the LEF has no antenna data and the
+# router would otherwise leave long nets into the SRAM unprotected.
+$(KIT)/$(SRAM).lef: $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(KIT)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# The 0.04 ns limit on address and mask pins stops repair_design at ss.
+# The SDC sets the limit that the flow repairs to.
+$(KIT)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(KIT)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+synth: kit
+	$(call run_stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,$(ORFS) clean_synth && $(ORFS) synth)
+	@grep -E "cells$$|Chip area" $(REPORTS)/synth_stat.txt | tail -2
+
+floorplan: synth
+	$(call run_stage,floorplan,$(RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS),$(STAMPS)/synth,$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),$(STAMPS)/floorplan,$(RESULTS)/3_place.odb,$(ORFS) do-place)
+
+model:
+	$(MAKE) -C model
+
+check-floorplan: place
+	RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/3_place.odb SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
+	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
+
+check-flow: place
+	REPORTS_DIR=$(REPORTS) ODB=$(RESULTS)/3_place.odb SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB="$(SLOW_LIBS)" $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(REPORTS)/check_flow.log
+
+# The damaged copy must fail the check on each of its faults, or the target fails.
+check-floorplan-fault: place
+	RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/3_place.odb DAMAGED=$(RESULTS)/3_place_damaged.odb \
+	  $(OPENROAD) tests/cases/damage_floorplan.tcl
+	-RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/3_place_damaged.odb SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(REPORTS)/check_floorplan_fault.log 2>&1
+	@for rule in orientation top_offset sram_supplies pin_sides scan_connected; do \
+	  grep "^FAIL $$rule:" $(REPORTS)/check_floorplan_fault.log || \
+	    { echo "check_floorplan missed the damage to $$rule"; exit 1; }; \
+	done
+
+# slack by path group and corner after global and after detailed placement
+timing: place
+	@for stage in 3_3_place_gp 3_5_place_dp; do \
+	  echo "$$stage"; \
+	  ODB=$(RESULTS)/$$stage.odb SDC=$(FLOW_SDC) PATHS=$(REPORTS)/$$stage.paths.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    $(OPENROAD) flow/report_timing.tcl 2>&1 | grep -v "^\[" | tee $(REPORTS)/$$stage.timing.txt; \
+	done
+
+image: place
+	ODB=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/3_place.boxes $(OPENROAD) flow/image.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(REPORTS)/3_place.boxes $(REPORTS)/3_place.png
+
+clean:
+	rm -rf $(BUILD)/flow

@@ -1,0 +1,22 @@
+# clock tree
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again on the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(FLOW_SDC)
+
+# global route
+# The stock antenna repair runs without a ratio margin, so it is skipped for the one in POST_GLOBAL_ROUTE_TCL.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# fill and GDS
+# The platform's .lyt streams DEF fill to no layer of the kit. The run-time copy maps it to the
+# metal fill layers (datatype 28), as the PDK's Magic rules read them.
+export USE_FILL = 1
+override export KLAYOUT_TECH_FILE = $(ROOT_DIR)/build/flow/platform/sky130hd.lyt
+
+# Where an input selects the clock ahead of a -reference_pin, as test_mode does at the clock
+# muxes, report_checks -from never ends, so the stock metrics are left out after placement.
+do-4_1_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-6_1_fill do-6_report: export SKIP_REPORT_METRICS = 1
