@@ -7,12 +7,11 @@ working concrete cases through it and recomputing its budgets. Each row
 below is a fault that a case showed, with the fix taken into the design, or
 the reason for none, and the test or run that covers it.
 
-Bench runs are named by their ``test`` argument where it is fixed
-(``workload``, ``stop_restart``). The others are the weighted workload run,
-the writes run, the reset runs, the ring run, the errors run and the
-review-cases run. The flow runs are the first clock-tree run, the first
-global route and the floorplan check script in CI. The early sign-off run
-is ``signoff run --early`` in CI.
+Bench runs are named by their ``test`` argument, and a case of the
+``review`` run by the label it prints. The message and pipeline models are
+those of the Chafer-NBR protocol models. The flow runs are the first
+clock-tree run, the first global route and the floorplan check script in
+CI. The early sign-off run is ``signoff run --early`` in CI.
 
 Findings on the plan
 --------------------
@@ -36,9 +35,9 @@ Findings on the plan
      - ``GEARBOX_DEPTH`` credits for every port, once, after the core
        reset. A stack reset returns only the credits of dropped and
        discarded words, and nothing is issued when a stack leaves reset.
-     - reset runs (core reset with a stack clock stopped, stack reset in
-       mid write burst, credits equal to the depth at quiescence), message
-       model
+     - ``review`` case finding_1 (core reset with a stack clock stopped,
+       stack reset in mid write burst, credits equal to the depth at
+       quiescence), message model
    * - 2
      - The scheduler's eligible count was raised by the configured burst
        length. A change from 512 to 16 words during a burst, or a ring
@@ -48,8 +47,9 @@ Findings on the plan
      - The count rises by the words the burst wrote (write pointer minus
        burst start), and the sequencer latches the length when each
        operation starts.
-     - ring run (lengths changed and ring reset in mid traffic, every
-       burst checked by the scoreboard)
+     - ``review`` case finding_2 and ``ring`` (lengths changed and ring
+       reset in mid traffic, every burst checked by the scoreboard),
+       pipeline model
    * - 3
      - A stack reset zeroed the stack-side Gray pointers. The jump changes
        several bits at once, the core can read it before the reset level,
@@ -60,8 +60,9 @@ Findings on the plan
        A stack reset empties the gearboxes by catching up in Gray steps,
        and a burst commits two cycles after its last word only if the
        level has not been seen.
-     - ``stop_restart`` run and reset runs (stack reset in each cycle of a
-       word transfer and of a burst's last word), message model
+     - ``reset_sweep`` (stack reset in each cycle of a word transfer and of
+       a burst's last word), ``review`` case finding_3, ``stop_restart``,
+       message model
    * - 4
      - A word with a parity error was dropped and the port went on. In a
        write burst the next operation word is then taken as data, and later
@@ -70,20 +71,20 @@ Findings on the plan
      - A parity error aborts its port as a stack reset would. The
        operation ends, later words are dropped with their credits returned,
        and the port reports the error until the controller acknowledges it.
-     - errors run (parity error on an operation word and on a data word,
-       no further die cycle, credits balanced)
+     - ``errors`` (parity error on an operation word and on a data word,
+       no further die cycle, credits balanced), ``review`` case finding_4
    * - 5
      - A 2 KB burst fills the SRAM, so the next burst waits in the read
        gearbox for the port's first grant. A round of seven other ports at
        weight 15 takes over 100 cycles, far beyond the gearbox slack at
        depth 8, and the die pauses.
      - medium
-     - ``GEARBOX_DEPTH`` is 8 or 16. A port whose SRAM is full while its
-       gearbox holds a word is urgent and is granted ahead of the round,
-       which bounds its wait at 8 cycles against a slack of 55 cycles at
-       depth 8. The specification derives both.
-     - ``workload`` run and weighted workload run (2 KB bursts, all ports
-       starting together, equal and maximum unequal weights,
+     - A port whose SRAM is full while its gearbox holds a word is urgent
+       and is granted ahead of the round, which bounds its wait at 8
+       cycles against a slack of 133 cycles at the chosen depth of 16. The
+       specification derives both.
+     - ``workload`` and ``workload_weighted`` (case finding_5: 2 KB
+       bursts, all ports starting together, weights 15 and 1,
        ``die_pause_cycles`` at 0)
    * - 6
      - The ring's toggle update could be lost or torn while a stack clock
@@ -94,8 +95,9 @@ Findings on the plan
      - A request and acknowledge handshake for each destination, with a
        held copy refreshed only while that handshake is idle and a new
        request after the acknowledge when a load arrived meanwhile.
-     - ``stop_restart`` run (two loads while stack A is stopped, the
-       configuration used after the restart checked), ring run
+     - ``stop_restart`` and ``review`` case finding_6 (two loads while
+       stack A is stopped, the configuration used after the restart
+       checked), ``ring``
    * - 7
      - The core tree's trunk ran from the east pin to the die centre and
        its H-tree back east, about 3.85 mm or 4.1 ns at ss against the
@@ -128,11 +130,12 @@ Findings on the plan
      - The locked instance limit of 72,000 is twice the planned 36,000, so
        the size bar allows 108,000.
      - medium
-     - Not adopted. The instance count is an estimate until the first
+     - Not adopted. The instance count was an estimate until trial
        synthesis, and synthesis settings alone move it by half. The locked
        value stays a ceiling, and the size is held near 36,000 by the
-       choice of ``GEARBOX_DEPTH`` and reported against the target.
-     - first synthesis run (instance count, recorded with the runs)
+       choice of ``GEARBOX_DEPTH``. Trial synthesis gave 26,473 cells at
+       depth 8 and 37,932 at depth 16, so 16 was chosen.
+     - run record Placement of the first netlist (Netlist size)
 
 Cases found on a second reading
 -------------------------------
@@ -154,17 +157,19 @@ Cases found on a second reading
      - high
      - They are strobe enables for one cycle. The die-side PHY makes one
        low pulse per enabled cycle.
-     - ``workload`` run (one byte per stack cycle, ``read_slot_pct``),
-       writes run, integration notes for the PHY
+     - ``review`` case a (the die model takes one byte per enabled cycle,
+       no pause at the full rate), ``workload``
    * - 12
      - A read burst that follows its command at once can sample ready
        before the die has gone busy (its busy delay of up to 100 ns and
        two cycles of return path) and read stale data.
      - high
      - ``dieP_rb_n`` is ignored for 8 stack cycles after the last command
-       or address cycle, and the burst then waits for it high.
-     - review-cases run (die model with the full busy delay, read right
-       after the command)
+       or address cycle, and the burst then waits for it high. The guard
+       register loads one edge after the command cycle, so the command
+       cycle itself also holds a read off.
+     - ``review`` case b. It failed before the last rule was added to
+       ``nbr_seq``: a read right behind a command strobed after one cycle.
    * - 13
      - With a stack clock stopped and an update pending, an operation can
        start with the old burst length, and the words of a longer write
@@ -173,8 +178,7 @@ Cases found on a second reading
      - An ``update_pending`` status bit for each destination. The
        controller sends no operation that depends on the update until it
        reads 0, and a burst keeps the length latched at its start.
-     - ring run, ``stop_restart`` run (length changed while stack A is
-       stopped)
+     - ``review`` case c, ``ring``
    * - 14
      - The configuration repeated after a stack reset carries the old
        acknowledge and can clear a new reset flag before the controller
@@ -183,13 +187,58 @@ Cases found on a second reading
      - Each port has an event number in the status and an ``event_ack``
        field in the configuration. Flags clear only when ``event_ack``
        equals the current event number at the moment of the update.
-     - reset runs (stack reset, repeated update before the acknowledge),
-       review-cases run
+     - ``review`` case d, ``errors`` (event number wrapped to 0 and
+       acknowledged by a ring reset)
    * - 15
      - Scan capture between domains was timed in no mode, since ``func``
        leaves out ``scan_clk`` and ``shift`` held ``scan_en`` at 1.
      - medium
      - Mode ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en``
-       free, so shift and capture paths are both timed on ``scan_clk`` and
-       hold between domains is repaired there.
-     - early sign-off run in CI (both modes), sign-off timing
+       free, so shift and capture paths are both timed on ``scan_clk``.
+     - mode ``shift`` (``constraints/shift.sdc``), judged by the full
+       sign-off timing run
+
+Hazards found while the RTL was written
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 16
+     - A parity error sets its port's flag and the controller acknowledges
+       it while the stack clock is stopped. A request that fell with the
+       flag never reaches the sequencer, and after the restart the words
+       queued in the write gearbox run as operations.
+     - high
+     - The core holds ``abort_request`` until it has seen the
+       acknowledge at 1, and blocks the port until it has seen it at 0.
+     - message model. No bench run stops a clock over a parity error.
+   * - 17
+     - A ring reset withdraws a request that the first synchronizer stage
+       of a stopped stack already holds. On the restart the stale 1
+       reaches the stack while the ring refreshes the held copy for the
+       defaults, and the stack loads a mix of two copies. A leftover
+       acknowledge also answers the ring's next request, which the
+       destination then never takes.
+     - high
+     - The ring's acknowledge synchronizers reset to 1, and a destination
+       takes its copy only after its synchronized request has been 1 at
+       two successive edges.
+     - ``ring`` and ``resets`` (ring reset under traffic and from random
+       states). No bench run stops a clock across a ring reset.
+   * - 18
+     - A read byte still in the sequencer's return path when an abort
+       begins reaches the read gearbox after ``read_clear``, starts a new
+       word with a byte of the abandoned burst, and shifts every later
+       word of the port by one byte.
+     - high
+     - The sequencer empties its return path in the first cycle of the
+       abort and pulses ``read_clear`` in the next, after its last byte.
+     - ``errors`` (parity error during a read burst and in its first
+       words)

@@ -23,11 +23,12 @@ south  met2   35     ``scan_in`` and ``scan_out`` bits interleaved, ``scan_clk``
                      ``test_mode`` and ``scan_en`` in the middle
 =====  =====  =====  ======================================================================
 
-Every input is registered at the boundary and every output comes from a
-register. The block is timed with a ``sky130_fd_sc_hd__buf_4`` driving each
-input and 20 fF on each output, which stands for a few hundred micrometres
-of chip wire. A stronger load or a weaker driver must be checked at the
-chip level.
+Every input is registered at the boundary and every output but
+``scan_out`` comes from a register. Each ``scan_out`` bit is gated with
+``test_mode``, so it is 0 in functional operation. The block is timed with
+a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on each output,
+which stands for a few hundred micrometres of chip wire. A stronger load
+or a weaker driver must be checked at the chip level.
 
 ======================  ==========  =========================================
 Pins                    Clock       Budget outside the block, in and out
@@ -110,19 +111,19 @@ Controller
 Channel
 ~~~~~~~
 
-* After the core reset the bridge issues ``GEARBOX_DEPTH`` write credits for
-  every port, once. The controller starts from these, sends a word to a
-  port only while it holds a credit for it, and keeps its own counts
-  across stack resets, since no credit is issued when a stack leaves reset.
+* After the core reset the bridge issues ``GEARBOX_DEPTH`` (16) write
+  credits for every port, once. The controller starts from these, sends a
+  word to a port only while it holds a credit for it, and keeps its own
+  counts across stack resets, since no credit is issued when a stack
+  leaves reset.
 * The controller sends a read credit for each word that it can take, up to
   1023 outstanding for a port. A reading port should always hold a credit,
   because a port without one is not granted and its die pauses once its
   gearbox is full.
 * Read words appear exactly 6 core cycles after their grant, and the words
   of one port in the order the die returned them.
-* At depth 8 the controller may take up to 44 core cycles from a write
-  credit to the word that uses it before a write burst pauses, and 121 at
-  depth 16.
+* The controller may take up to 130 core cycles from a write credit to
+  the word that uses it before a write burst pauses.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -140,7 +141,9 @@ Register ring
   bytes had not yet formed a word, is lost without being counted, so the
   controller reissues every read burst of the port that it has not received
   in full.
-* The default ``event_ack`` sent after a ring reset acknowledges nothing.
+* The default ``event_ack`` of 0 that a ring reset sends acknowledges a
+  port whose event number has wrapped to 0 after a multiple of 16 events,
+  so the controller reads the status again after a ring reset.
 
 Stack reset
 ~~~~~~~~~~~

@@ -10,10 +10,12 @@ Conventions
 -----------
 
 Every input is sampled by a register at the rising edge of its clock, and
-every output is driven by a register. No input reaches an output
-combinationally. Cycle *n* of a clock is the period that begins with its
-rising edge *n*. An output "in cycle *n*" is launched by edge *n*. An input
-"in cycle *n*" is the value that edge *n* + 1 samples.
+every output but ``scan_out`` is driven by a register. No input reaches an
+output combinationally, except that each ``scan_out`` bit is the AND of its
+chain's last flop and ``test_mode``. Cycle *n* of a clock is the period
+that begins with its rising edge *n*. An output "in cycle *n*" is launched
+by edge *n*. An input "in cycle *n*" is the value that edge *n* + 1
+samples.
 
 ``GEARBOX_DEPTH`` (the parameter of ``chafer_nbr``) is the number of 32-bit
 entries in each gearbox. ``N`` is used for it below.
@@ -92,7 +94,7 @@ Port                Dir  Width  Clock      Function
 ``test_mode``       in   1      static     every domain on ``scan_clk``, resets bypassed
 ``scan_en``         in   1      scan_clk   shift enable
 ``scan_in``         in   16     scan_clk   scan chain inputs
-``scan_out``        out  16     scan_clk   scan chain outputs
+``scan_out``        out  16     scan_clk   scan chain outputs, 0 while ``test_mode`` is 0
 ==================  ===  =====  =========  ===================================
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation.
@@ -152,10 +154,11 @@ waiting for ``dieP_rb_n`` are pause cycles. ``ce_n`` is 0 from the first
 cycle of an operation to its last strobe, and stays 0 between operations
 while the next operation word is already available. It is 1 in every
 other cycle, so it rises after a read burst's last strobe while that
-strobe's bytes are still on their way. An operation started from idle
-begins one cycle after its operation word is taken, and a no-operation
-word never makes ``ce_n`` 0. Under a stop request no operation starts, so
-``ce_n`` is 1 between operations even when the next word is ready.
+strobe's bytes are still on their way. A command or read operation
+started from idle begins one cycle after its operation word is taken, and
+a write burst two cycles after. A no-operation word never makes ``ce_n``
+0. Under a stop request no operation starts, so ``ce_n`` is 1 between
+operations even when the next word is ready.
 
 ``dieP_we_n`` and ``dieP_re_n`` are strobe enables for one cycle, not
 strobes. The die-side PHY makes exactly one low pulse on the die's WE# or
@@ -186,15 +189,17 @@ Flow control on the die bus
 
 A burst can pause, and it never breaks the die's timing, because the
 sequencer makes a strobe only when the gearbox behind it can give or take
-the byte. A write-data strobe is made only when the byte is held in the
-write gearbox. A read strobe is made only when the read gearbox has room
-for its byte and for every byte that is already in flight.
+the byte. The first byte of a write data word is strobed only when the word
+is at the head of the write gearbox, and the sequencer takes the word from
+the gearbox with that byte. A read strobe is made only when the read
+gearbox has room for its byte and for every byte that is already in
+flight.
 
-The sequencer fetches the next operation word while the current one runs.
-A read burst that directly follows a read burst, and a write burst whose
-operation word and first data word are in the gearbox, start in the cycle
-after the previous burst's last strobe, so a stream of bursts has no pause
-between them.
+The sequencer takes a write burst's operation word from the gearbox while
+the operation before it runs. A read burst that directly follows a read
+burst, and a write burst whose operation word and first data word are in
+the gearbox, start in the cycle after the previous burst's last strobe, so
+a stream of bursts has no pause between them.
 
 With the SRAM of the port draining as specified in Reassembly and read
 slots, a read burst of any length makes no pause at 33 MB/s.
@@ -221,7 +226,7 @@ Write direction
 ~~~~~~~~~~~~~~~
 
 A word with ``ch_rx_valid`` = 1 in core cycle *n* is for port
-``ch_rx_port``.         The controller may send a word to a port only while it
+``ch_rx_port``. The controller may send a word to a port only while it
 holds a write credit for that port, and each word uses one credit. The
 input register takes the word at core edge *n* + 1, and the word is
 written into the port's write gearbox at edge *n* + 4, after the parity
@@ -231,13 +236,14 @@ cycles.
 
 A write credit, ``ch_tx_credit_valid`` = 1 with ``ch_tx_credit_port``,
 returns one word of space in that port's write gearbox. A credit is
-returned for every word that leaves the gearbox (taken by the sequencer or
-discarded in a flush) and for every dropped word. After the core reset,
-the bridge issues ``N`` credits for every port, once, at one credit a
-cycle, beginning within 4 core cycles after the core reset synchronizer
-releases. No credit is issued when a stack leaves reset. At most one
-credit is returned in a cycle. Credits that cannot be returned at once are
-counted and returned in later cycles, round robin over the ports.
+returned for every word that leaves the gearbox and for every dropped
+word. A word leaves when the sequencer takes it (a data word at its first
+byte) or when it is discarded. After the core reset, the bridge issues
+``N`` credits for every port, once, at one credit a cycle, beginning
+within 4 core cycles after the core reset synchronizer releases. No credit
+is issued when a stack leaves reset. At most one credit is returned in a
+cycle. Credits that cannot be returned at once are counted and returned in
+later cycles, round robin over the ports.
 
 A word is dropped, counted in the port's ``dropped_words``, and its credit
 is returned, when any of these holds at its gearbox write:
@@ -249,7 +255,7 @@ is returned, when any of these holds at its gearbox write:
 A word whose parity is wrong is never written. It sets the port's
 ``error_flag``, adds one to its ``event_number`` and ``parity_errors``, and
 its credit is returned. It is not counted in ``dropped_words``. Only
-``ch_rx_data``          is covered by parity. ``ch_rx_port`` and the credit fields
+``ch_rx_data`` is covered by parity. ``ch_rx_port`` and the credit fields
 are not.
 
 A word for a port whose write gearbox is full (the controller sent it
@@ -268,7 +274,7 @@ the earliest.
 The bridge sends a read word of port *p* in a channel slot when a
 completed burst of *p* has words left, *p* has a read credit and *p*'s
 slot weight is above 0. ``ch_tx_valid`` = 1 carries one such word, with
-``ch_tx_port``,         ``ch_tx_data`` and ``ch_tx_parity``. The read latency, from
+``ch_tx_port``, ``ch_tx_data`` and ``ch_tx_parity``. The read latency, from
 the scheduler's grant to ``ch_tx_valid``, is exactly 6 core cycles, so a
 controller that tracks grants from its own credits can count on it.
 
@@ -444,8 +450,9 @@ Pin             Minimum   What the reset does alone
                           configuration to the defaults and sends the
                           defaults to every destination as an ordinary
                           update. Status held in the other domains is
-                          unchanged, and a handshake already in progress
-                          is finished before the defaults are sent.
+                          unchanged. An update in progress is either
+                          taken or withdrawn, so every destination holds
+                          a complete copy until it takes the defaults.
 ==============  ========  ==============================================
 
 Core reset
@@ -516,6 +523,10 @@ a burst-length change during a burst                    the burst keeps the leng
                                                         after the stack took the update
 an event and an acknowledging update in one cycle       the event counts first, so the update's event_ack
                                                         no longer matches and the flags stay set
+a stack reset seen and a parity error for one port in   both count as events. The parity error counts in
+one cycle                                               that cycle and the reset one cycle later, so
+                                                        event_number rises by two, one step per cycle,
+                                                        and both flags are set
 a stack reset while its clock is stopped                the die outputs go idle at once; the flush and the
                                                         end of the reset take effect when the clock runs
 core reset together with a stack or ring reset          the core reset decides; no port event is counted

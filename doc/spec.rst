@@ -8,11 +8,11 @@ can stop at any edge, and has its own reset. A serial register ring on a
 10 MHz clock holds the configuration and the status.
 
 The block is one flat sky130hd level, ``chafer_nbr``, with eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, about 36,000 instances and a
-sign-off corner of ss, 1.60 V, 100 C. What is seen at its pins and in the
-register ring is given in the Chafer-NBR interface specification. This
-document gives the structure behind it, which the RTL, the testbench and
-the physical design follow.
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a sign-off corner of ss,
+1.60 V, 100 C. What is seen at its pins and in the register ring is given
+in the Chafer-NBR interface specification. This document gives the
+structure behind it, which the RTL, the testbench and the physical design
+follow.
 
 Overview
 --------
@@ -71,16 +71,32 @@ Sequencer
 The sequencer runs the operations of the Chafer-NBR interface
 specification, Die-port operations, from registered die inputs to
 registered die outputs. It latches the port's burst length, clamped to 16
-to 512 words, when an operation starts, and fetches the next operation word
-while the current one runs. It starts no operation while its stack holds
-no configuration copy taken after its last reset, or while its stop or
-abort request is set.
+to 512 words, when an operation starts. It starts no operation while its
+stack holds no configuration copy taken after its last reset, or while its
+stop or abort request is set.
+
+Command and read operation words are decoded at the head of the write
+gearbox and popped when the operation starts. The operation word of a
+write burst is popped as soon as it reaches the head, also while the
+operation before it runs, and a flag holds it until the sequencer is idle.
+The burst's first data word is then at the head when the previous
+operation ends, so bursts run back to back.
+
+A write data word is sent as four bytes, ``data[7:0]`` first. It is popped
+at its first byte, and its other three bytes are sent from a 24-bit
+register.
 
 The byte of a read strobe in cycle *t* is in the sequencer's input register
 from edge *t* + 3 and goes to the gearbox in that cycle, so at most four
 bytes are in flight. A read strobe is made only when the gearbox has room
-for its byte and every byte in flight. A write word is sent as four bytes,
-``data[7:0]`` first, and popped with the fourth.
+for its byte and every byte in flight.
+
+The ready/busy guard register is loaded with 8 at the edge after a command
+or address cycle and counts down to 0. Because it loads one edge late, the
+ready condition also excludes a cycle in which ``dieP_cle`` or
+``dieP_ale`` is 1, to avoid a read burst directly behind a command seeing
+the guard still at 0. The ``review`` run, case b, checks a read right
+behind a command.
 
 Gearboxes
 ~~~~~~~~~
@@ -90,18 +106,30 @@ below) with Gray pointers of log2(*N*) + 1 bits. Write entries hold 32 bits,
 read entries 33 (the word and a last-word flag taken from its fourth byte).
 Entries have no reset and each has its own ``nbr_clock_gate``.
 
+*N* is 16. Trial synthesis gave 26,473 cells at depth 8 and 37,932 at depth
+16 against the planned 36,000 (run record Placement of the first netlist,
+Netlist size), so 16 was chosen. At depth 16 the entries of the eight
+ports hold 8 x 16 x (32 + 33) = 8320 flops of the 13,209 that synthesis
+gave.
+
 The write gearbox shows its head entry to the sequencer straight from
 storage. The read gearbox reads its head entry into a core-domain output
 register, and its read pointer steps when a word moves into that register,
 so the read gearbox holds *N* + 1 words in all.
 
 Pointers and their synchronizers are reset by the core reset only, on both
-sides, and a stack reset never moves a pointer. Each stack-side pointer is
-kept in Gray code alone, so a stack reset that clears the logic around it
-in mid-cycle can change at most one of its bits. The write gearbox also
-holds the port's stack reset level, and it pulses one credit for each entry
-that the stack side frees, at most one per core cycle, by stepping a
-credited pointer toward the synchronized read pointer.
+sides, and a stack reset never moves a pointer. The stack-side pointers
+(the write gearbox's read pointer and the read gearbox's write pointer)
+are kept in Gray code alone and decoded to binary where needed. A stack
+reset that clears the logic around such a pointer in mid-cycle can then
+change at most one of its bits. The core-side pointers keep a binary and
+a Gray register, since only the core reset, which clears both at once,
+reaches them.
+
+The write gearbox also holds the port's stack reset level, and it pulses
+one credit for each entry that the stack side frees, at most one per core
+cycle, by stepping a credited pointer toward the synchronized read
+pointer.
 
 Core units
 ~~~~~~~~~~
@@ -169,24 +197,25 @@ The gearbox write enable is formed from the transport register, the
 port's block condition and the gearbox's full flag, without a further
 register.
 
-A write burst runs without a pause while every freed entry is refilled
-before the other *N* - 1 words, which last (*N* - 1) x 121.2 ns, are used
-up. The bridge's own part of that loop is 298.4 ns.
+A write word frees its entry at the edge that puts its first byte on the
+die bus. The entry must hold word *N* further on by the time that word's
+first byte is due, 4 *N* stack cycles later, or *N* x 121.2 ns. The
+bridge's own part of that loop is 310.9 ns.
 
 ======================================================  =======
 Step                                                    ns
 ======================================================  =======
 freed read pointer into the core (bound, two edges)     35.0
-credit pulse, counter, ``ch_tx_credit_*`` register      25.0
+credit register, counter, ``ch_tx_credit_*`` register   37.5
 wait behind seven other ports' credits                  87.5
 word from ``ch_rx_*`` into the gearbox (four edges)     50.0
 write pointer to the stack (bound, two stack edges)     70.6
-next strobe                                             30.3
+pop and first byte on the die bus                       30.3
 ======================================================  =======
 
-The controller may therefore take up to 550 ns (44 core cycles) at depth
-8, or 1519.6 ns (121 core cycles) at depth 16, from a write credit to the
-word that uses it.
+At depth 16 the controller may therefore take up to
+16 x 121.2 - 310.9 = 1628.3 ns, or 130 core cycles, from a write credit to
+the word that uses it before a write burst pauses.
 
 Memories
 --------
@@ -258,13 +287,12 @@ after its urgent register is set, and at most seven other urgent ports
 come first, since the round-robin order among urgent ports moves past each
 port it grants.
 
-=====  =======================  ==========  ==========  ===============================
-Depth  Slack                    Wait        Margin      Wait in an ordinary round
-                                                        (7 x 15 slots, grant register)
-=====  =======================  ==========  ==========  ===============================
-8      692.8 ns, 55.4 cycles    8 cycles    47.4        106 cycles, the die pauses
-16     1662.4 ns, 133.0 cycles  8 cycles    125.0       106 cycles, 27 to spare
-=====  =======================  ==========  ==========  ===============================
+At depth 16 the slack is 121.2 x 17 - 398.0 = 1662.4 ns, or 133.0 core
+cycles, against the wait of 8 cycles. An ordinary round with seven other
+ports at weight 15 takes 7 x 15 slots and the grant register, 106 cycles,
+which also fits. At depth 8 the slack was 55.4 cycles, and only the urgent
+rule kept the die from pausing. The ``workload`` and ``workload_weighted``
+runs check that no die pauses with 2 KB bursts on every port.
 
 After its first grant the port stays urgent, since its SRAM refills at
 once while its gearbox holds words. It is then granted at least once in 8
@@ -322,11 +350,11 @@ drives its registers directly, without a leaf buffer.
 Clock trees
 ~~~~~~~~~~~
 
-The core sinks span from the core side of the gearboxes (x about 0.6 mm)
-to the east pins (x 2.78 mm) and include the 16 SRAM clock pins, ``clk0``
+The core sinks span from the core side of the gearboxes (x about 0.7 mm)
+to the east pins (x 2.89 mm) and include the 16 SRAM clock pins, ``clk0``
 on each macro's west edge and ``clk1`` at its north-east corner, about
 1 mm apart around the macro. The balanced tree is rooted at the centre of
-these sinks, near x = 1.65 mm. A trunk of about 1.1 mm runs west from the
+these sinks, near x = 1.8 mm. A trunk of about 1.1 mm runs west from the
 core clock mux at the pin, along the channel between SRAM rows 1 and 2, to
 the root, which feeds an H-tree over the core sinks. No branch runs back
 east. The stack clocks drive compact trees over their quarters of the west
@@ -368,17 +396,17 @@ after the pin rises, through its own ``nbr_reset_sync``.
 Logic                                        Reset by                        Synchronizer
 ===========================================  ==============================  ==========================
 core domain, core side of every gearbox      ``core_rst_n``                  ``u_core_reset``
-with its pointers and synchronizers
+with its pointers and synchronizers, the
+core copy and its request synchronizer
 stack A sequencers, stack side of their      ``stka_rst_n`` or               ``u_stka_reset``
 gearboxes except pointers, stack A copy      ``core_rst_n``
+and its request synchronizer
 stack side pointers of stack A's gearboxes   ``core_rst_n``                  ``u_stka_pointer_reset``
 and their synchronizers
 ring input registers, shift register,        ``ring_rst_n``                  ``u_ring_reset``
-configuration registers, status
-synchronizers
-ring update state (requests, acknowledge     ``core_rst_n``                  ``u_ring_update_reset``
-and copy-valid synchronizers, pending
-flags)
+configuration registers, update requests
+and pending flags, acknowledge, copy-valid
+and status synchronizers
 ===========================================  ==============================  ==========================
 
 Stack B is reset as stack A, through ``u_stkb_reset`` and
@@ -398,20 +426,20 @@ Each reset alone
 The effects at the pins are in the Chafer-NBR interface specification,
 Resets. Inside the block they are these.
 
-* A core reset clears every domain but the ring's serial part and its
-  configuration, all at once. The SRAMs become empty, the credit counters
-  return to *N*, and the stack levels are set until each stack has run its
-  flush. The core's level synchronizers reset to 1, so the core counts no
+* A core reset clears every domain but the ring's, all at once. The SRAMs
+  become empty, the credit counters return to *N*, and the stack levels
+  are set until each stack has run its flush. The core's level synchronizers reset to 1, so the core counts no
   event. The ring sees every copy-valid at 0 and sends its configuration to
   all three destinations.
 * A stack reset clears the stack's sequencers, packing state and
   configuration copy, and sets its ports' levels, to which the core reacts
   as given under Stack reset and clock stop. The ring sends the stack's
   configuration again when it sees the copy-valid at 0.
-* A ring reset clears the serial part and restores the configuration
-  registers to their defaults. It leaves the update state alone, so no
-  request in progress is withdrawn, and marks an update for every
-  destination through a two-flop synchronizer of ``u_ring_reset``'s output.
+* A ring reset clears the serial part, restores the configuration
+  registers to their defaults, withdraws every request and marks an update
+  pending for every destination. Its acknowledge synchronizers reset to 1
+  and its copy-valid synchronizers to 0. The destinations keep their
+  copies until they take the defaults, as given under Register ring.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -437,26 +465,31 @@ last gearbox write at that edge, its pointer to the    10.5   58.5
 stack synchronizer
 =====================================================  =====  ========
 
-The flush compares with the value that the pointer synchronizer took at the
-first stack edge after the pin rises, since the reset synchronizer's two
-edges run in step with the pointer synchronizer's two. The pin must
-therefore stay low for 58.5 ns, 60 ns rounded. The level stays set until
+The reset synchronizer releases at the second stack edge after the pin
+rises, and the flush makes its first comparison one edge later (see Flush
+by catch-up). That comparison uses the write pointer that the stack's
+pointer synchronizer took at the release edge, which comes more than one
+stack period, 30.3 ns, after the pin rises. The pin must therefore stay
+low for 58.5 - 30.3 = 28.2 ns, 30 ns rounded. The level stays set until
 the flush ends, so the core sees it whatever the pulse length.
 
 A core reset clears the writer, both ends of every gearbox and both ends
-of every handshake at once, so nothing has to run before its release. It
-needs the pin bound, the reset tree and the 0.37 ns clear pulse of the
-synchronizer flops at ss, 13.4 ns in all. A ring reset needs the same,
-because it leaves the update state alone and ``u_ring_reset`` holds the
-serial part for two ring edges after the pin rises.
+of every abort handshake at once, so nothing has to run before its
+release. An update request that the ring holds high is taken again by the
+destination after its reset. The core reset needs the pin bound, the reset
+tree and the 0.37 ns clear pulse of the synchronizer flops at ss, 13.4 ns
+in all. A ring reset needs the same, because the rules under Ring reset
+below make a withdrawn request safe at any pulse length, and
+``u_ring_reset`` holds the serial part for two ring edges after the pin
+rises.
 
 ==============  ===============  =====================  =========
 Pin             Derived minimum  Specification's        Margin
                                  minimum
 ==============  ===============  =====================  =========
 ``core_rst_n``  13.4 ns          125 ns                 111.6 ns
-``stka_rst_n``  60 ns            125 ns                 65 ns
-``stkb_rst_n``  60 ns            125 ns                 65 ns
+``stka_rst_n``  30 ns            125 ns                 95 ns
+``stkb_rst_n``  30 ns            125 ns                 95 ns
 ``ring_rst_n``  13.4 ns          200 ns                 186.6 ns
 ==============  ===============  =====================  =========
 
@@ -482,14 +515,27 @@ core could read the jump before it saw the level. The gearboxes are
 therefore emptied by moving their read pointers forward in ordinary Gray
 steps.
 
-From its first cycle out of reset, the stack side of each write gearbox
-steps its read pointer by one entry per stack cycle up to the synchronized
-write pointer, and then clears the level. This takes at most *N* stack
-cycles, 242.4 ns at depth 8. The core returns the credit of each discarded
-word as its freed entry arrives, and the sequencer sees no word while the
-level is set. On the read side ``nbr_reasm`` pops and discards one word
-per core cycle while its abort level is set, starting one cycle after the
-abort rises so that at most one aborted burst is counted in a cycle.
+The stack side of each write gearbox holds a flop (``running_q``) that
+the stack reset clears and the first stack edge after the reset
+synchronizer's release sets. From the second edge after the release the
+gearbox steps its read pointer by one entry per stack cycle up to the
+synchronized write pointer, and at the edge after it finds the two equal
+it clears the level. Waiting one edge makes the first comparison use a
+write pointer taken at the release edge, which shortens the minimum reset
+length as derived under Minimum lengths. The flush ends at most *N* + 2
+stack cycles after the release, 545.4 ns at depth 16. The core returns
+the credit of each discarded word as its freed entry arrives, and the
+sequencer sees no word while the level is set.
+
+On the read side ``nbr_reasm`` pops and discards one word per core cycle
+while the abort lasts, starting one cycle after the rewind.
+``aborted_bursts`` counts each discarded burst that lost at least one word
+at the core: the burst that the rewind removes from the SRAM, and every
+other burst when its first word is discarded from the read gearbox. The
+rewind and the discards never fall in one cycle, so the count steps by at
+most one per cycle and crosses Gray coded. A burst with no word at the
+core (still waiting for the die, or with its first word not yet packed)
+leaves no count.
 
 Commit rule
 ~~~~~~~~~~~
@@ -500,34 +546,45 @@ that word's pointer. A burst is therefore committed two core cycles after
 its last word is taken, and only if the abort level has not been seen by
 then. Since the last word is taken at least one cycle after its pointer is
 seen, the level always arrives before the commit, and a burst is committed
-in full or discarded in full.
+in full or discarded in full. The ``reset_sweep`` run asserts a stack reset
+in each cycle of a word transfer and of a burst's last word.
 
 Events and the abort handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A parity error sets ``error_flag`` and a stack reset edge ``reset_flag``,
-and each adds one to the port's event number. The event number steps by at
-most one per core cycle, so that it crosses to the ring Gray coded, and a
-reset edge that meets a parity error of the same port is counted one cycle
-later. Both flags clear when the core takes an update whose acknowledge is
-valid and whose ``event_ack`` equals the event number at that moment. An
-event in the same cycle wins.
+A parity error sets ``error_flag`` and the first cycle in which the core
+sees a stack's level high sets ``reset_flag``. Each adds one to the port's
+event number, which steps by at most one per core cycle so that it crosses
+to the ring Gray coded. When a level edge and a parity error of the same
+port fall in one cycle, the parity error is counted in that cycle and the
+reset in the next, since the level is still high then. Both flags clear
+when the core takes an update whose ``event_ack`` equals the event number
+at that moment. An event in the same cycle wins.
 
-A flag aborts its port through a handshake with the sequencer. The core's
-``abort_request`` is set with either flag and cleared only when both flags
-are clear and the synchronized acknowledge is 1. It outlasts the flags
-because a stopped stack clock could otherwise miss a short request, and the
-words that the sequencer had not discarded would later run as operations.
+A flag aborts its port through a four-phase handshake with the port's
+sequencer. The core raises ``abort_request`` with either flag. After the
+flags have cleared it holds the request until it has seen the synchronized
+``abort_acknowledge`` at 1, and it keeps the port blocked until it has seen
+the acknowledge at 0 again. Both are needed because a parity error and the
+controller's acknowledge of it can both happen while the stack clock is
+stopped. A request that fell with the flags would never reach the
+sequencer, and the words queued in the write gearbox would run as
+operations after the restart.
 
 While its synchronized request is 1, the sequencer ends its operation after
-the current cycle with the die outputs idle, drops the bytes still in its
-return path, pulses ``read_clear`` once to drop the partly packed word,
-pops and discards every word of the write gearbox, starts no operation and
-sets ``abort_acknowledge``. When the request falls it clears the
-acknowledge and goes idle. The port is blocked, and ``nbr_reasm`` keeps
-discarding, while the level, a flag, the request or the synchronized
-acknowledge is 1. The core thus accepts words again only after it has seen
-the acknowledge fall, when the sequencer is taking operation words.
+the current cycle with the die outputs idle, starts no operation, pops and
+discards one word of the write gearbox per cycle, and sets
+``abort_acknowledge``. In the first cycle of the abort it empties its read
+return path, and in the next it pulses ``read_clear`` once to drop the
+partly packed word. The return path must be empty first, because a byte
+that reached the read gearbox after ``read_clear`` would start a new word
+with a byte of the abandoned burst and shift every later word of the port.
+When the request falls the sequencer clears the acknowledge and goes idle.
+
+The port is blocked, and ``nbr_reasm`` keeps discarding, while the level,
+the request or the synchronized acknowledge is 1 (a flag always comes with
+the request). The core thus accepts words again only after it has seen the
+acknowledge fall, when the sequencer is taking operation words.
 
 No word lost, duplicated or reordered
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,9 +600,8 @@ No word lost, duplicated or reordered
 * Every pointer moves forward by single Gray steps only, so no synchronizer
   samples a value that its pointer never held.
 
-The rules of this section are model-checked by the message model
-(``make model``). What it leaves out and what it finds are recorded here
-when it has run.
+The message model of the Chafer-NBR protocol models checks the rules of
+this section. That document gives its results and what it leaves out.
 
 Clock stop
 ~~~~~~~~~~
@@ -574,47 +630,60 @@ Update handshake
 
 Each destination (core, stack A, stack B) has a four-phase handshake with
 the ring and a held copy in the ring domain. The core's copy holds the
-weights, the ``event_ack`` fields and an acknowledge-valid bit, 65 bits.
-Each stack's copy holds its four burst lengths and its stop request, 41
-bits.
+weights and the ``event_ack`` fields, 64 bits. Each stack's copy holds its
+four burst lengths and its stop request, 41 bits.
 
 1. When the handshake is idle (request low, synchronized acknowledge low)
-   and an update is pending, the ring refreshes the held copy from the
-   configuration registers.
-2. In the next ring cycle it raises the request if the held copy still
-   equals the configuration registers, and refreshes it again otherwise.
-3. The destination synchronizes the request, loads its copy at the rising
+   and an update is pending, the ring loads the held copy from the
+   configuration registers and raises the request at the same edge.
+2. The destination synchronizes the request. Once its synchronized request
+   has been 1 after two successive edges, it loads its copy at the next
    edge, sets its copy-valid flop and raises its acknowledge.
-4. The ring sees the acknowledge and drops the request, and the destination
-   then drops its acknowledge.
+3. The ring sees the acknowledge and drops the request, and the destination
+   drops its acknowledge when its synchronized request falls.
 
-The held copy never changes while the request is high. An update is
-pending after a ``ring_load``, after a ring reset, and while the ring sees
-a copy-valid at 0, which is how it repeats its configuration when a
-destination leaves reset. A load that arrives during a handshake is sent by
-a new request after the acknowledge, so a stopped stack delays only its own
-update. ``update_pending`` is 1 while an update is pending, while the
-request is unacknowledged and while the copy-valid is 0. For a destination
-whose clock runs, it returns to 0 about five ring cycles after the load.
+The held copy changes only at a request's rising edge, so it is stable
+whenever a destination loads it. An update is pending after a
+``ring_load``, after a ring reset, and while the ring sees a copy-valid at
+0, which is how it repeats its configuration when a destination leaves
+reset. A load that arrives during a handshake is sent by a new request
+after the acknowledge, so a stopped stack delays only its own update.
+``update_pending`` is 1 while an update is pending, while the request is
+unacknowledged and while the copy-valid is 0. For a destination whose
+clock runs, it returns to 0 five or six ring cycles after the cycle of
+``ring_load``.
 
-A ``ring_load`` sets the acknowledge-valid bit and a ring reset clears it.
-The core compares ``event_ack`` with the event numbers only on an update
-with the bit set, so the default ``event_ack`` of 0 sent after a ring reset
-never acknowledges an event numbered 0.
+The core compares each ``event_ack`` with the event number on every
+update. The default of 0 that a ring reset sends therefore acknowledges a
+port whose event number is 0, which with a flag set is only possible after
+a multiple of 16 events. The ``errors`` run wraps a port's event number to
+0 and checks that a ring reset clears its flag.
 
 Ring reset
 ~~~~~~~~~~
 
-A ring reset must leave every destination with its previous copy or the
-complete defaults, never a mix. A ring reset that withdrew a request could
-leave a destination whose clock is stopped with a half-synchronized
-request, and that destination could load its copy at the moment the ring
-refreshes the held copy for the defaults. The update state is therefore
-reset by the core reset, synchronized to ``ring_clk``, and not by
-``ring_rst_n``. The check in step 2 stops a refresh that meets the
-asynchronous reset of the configuration registers. A core reset clears the
-destinations' sides of the handshakes together with the ring's, so no stale
-request survives it.
+A ring reset withdraws a request in progress, and every destination must
+still hold a complete copy (its previous one, the withdrawn one or the
+defaults), never a mix. Two rules keep it so.
+
+* The ring's acknowledge synchronizers reset to 1, so the ring raises no
+  request after a ring reset until it has seen the destination's
+  acknowledge at 0, and an acknowledge left over from the withdrawn
+  request is waited out. With a reset value of 0, the ring would raise
+  the request for the defaults at once, take the old acknowledge as the
+  answer and drop it, and the destination would never take the defaults
+  while ``update_pending`` read 0.
+* A destination takes its copy only after its synchronized request has
+  been 1 at two successive edges. A stack clock can stop just after the
+  first stage of its request synchronizer has taken a request that a ring
+  reset then withdraws. On the restart that stale 1 reaches the
+  synchronizer's output at the first edge, possibly while the ring
+  refreshes the held copy for the defaults, and a copy taken on it could
+  mix two values. A second 1 comes only from a request sampled after the
+  restart, and the held copy is stable from then on.
+
+The ``ring`` run resets the ring under traffic, and the ``resets`` run
+resets it alone, together with the other resets and from random states.
 
 Status
 ~~~~~~
@@ -652,12 +721,12 @@ quiet, per port                           stack, ring   level            ``nbr_r
 update request, three                     ring, dest.   four-phase       destination side of ``nbr_ring``
 update acknowledge, three                 dest., ring   four-phase       ``nbr_ring``, reset value 1
 copy-valid, three                         dest., ring   level            ``nbr_ring``
-held copies, 65, 41 and 41 bits           ring, dest.   held data        qualified by the request
+held copies, 64, 41 and 41 bits           ring, dest.   held data        qualified by the request
 reset and error flags, per port           core, ring    level            ``nbr_ring``
 event, aborted, dropped and parity        core, ring    Gray counter     ``nbr_ring``
 counters, per port
-``core_rst_n``                            pin, all      reset            ``u_core_reset``, pointer, stack and
-                                                                         ring update reset synchronizers
+``core_rst_n``                            pin, all      reset            ``u_core_reset``, pointer and stack
+                                                                         reset synchronizers
 ``stka_rst_n``, ``stkb_rst_n``            pin, stack    reset            ``u_stka_reset``, ``u_stkb_reset``
 ``ring_rst_n``                            pin, ring     reset            ``u_ring_reset``
 ========================================  ============  ===============  ====================================
@@ -672,26 +741,32 @@ Outline
 ~~~~~~~
 
 The core is a rectangle 1.3 wide (west to east) by 1 tall, sized so that
-standard cells, taps and macros cover 45% of it. The cell area below is an
-estimate until the first synthesis run gives it, and the outline is fixed
-at RTL freeze from that run's figure.
+standard cells, taps and macros cover 45% of it when placement starts, with
+the flops already replaced by their scan versions. It is sized for depth
+16. Trial synthesis gave 413,830 um2 of cell area at depth 16 and
+288,139 um2 at depth 8, and at depth 8 scan replacement raised the area to
+344,334 um2, a factor of 1.195 (run record Placement of the first netlist).
+The cell area below applies that factor to depth 16 and is an estimate
+until a placement at depth 16 measures it. Taps take 0.98% of the core, as
+they did at depth 8.
 
-=========================================  =========================================
-Item                                       Figure
-=========================================  =========================================
-one SRAM                                   683.1 x 416.54 um = 0.2845 mm2
-eight SRAMs                                2.276 mm2
-cells after scan (estimate)                0.40 mm2
-core at 45%                                (2.276 + 0.40) / 0.45 = 5.947 mm2
-core width, square root of 1.3 x 5.947     2.7805 mm, 2780.7 um as 403 routing cells
-core height, width / 1.3                   2.1389 mm, 2139.0 um as 310 routing cells
-die, two routing cells of margin           2808.3 x 2166.6 um
-utilization of that core                   2.676 / 5.948 = 45.0%
-=========================================  =========================================
+=============================================  ==============================================
+Item                                           Figure
+=============================================  ==============================================
+one SRAM                                       683.1 x 416.54 um = 0.2845 mm2
+eight SRAMs                                    2.2763 mm2
+cells after scan (estimate)                    413,830 um2 x 1.195 = 0.4945 mm2
+core at 45%, less the taps                     (2.2763 + 0.4945) / (0.45 - 0.0098) = 6.294 mm2
+core width, square root of 1.3 x 6.294         2860.5 um, 2860.28 um as 6218 sites
+core height, width / 1.3                       2200.4 um, 2200.48 um as 809 rows
+die, 13.8 um margin on each side               2887.88 x 2228.08 um
+taps, 0.98% of 6.2940 mm2                      0.0615 mm2
+utilization of that core                       (2.2763 + 0.4945 + 0.0615) / 6.2940 = 45.0%
+=============================================  ==============================================
 
-The core edges are whole multiples of the 6.9 um global routing cell
-counted from the die origin, and the 13.8 um margin puts the core origin on
-that grid as well.
+The core origin lies at (13.8, 13.8) um, two 6.9 um global routing cells
+from the die origin, so offsets counted from the core origin are also
+offsets from the router's grid.
 
 Bands and macro field
 ~~~~~~~~~~~~~~~~~~~~~
@@ -710,17 +785,18 @@ south band    write side of SRAM row 3, test pins on the edge
 Row *r*, counted from the north, holds the SRAMs of ports 2\ *r* and
 2\ *r* + 1, the even port in the west column. The columns are 124.2 um (18
 routing cells) apart, so the field is 2 x 683.1 + 124.2 = 1490.4 um wide
-and the bands are about 645 um wide.
+and the bands are (2860.28 - 1490.4) / 2 = 684.94 um wide.
 
 The rows are 510.6 um apart, 74 routing cells, so every SRAM's top edge
 lies at the same height above a routing-cell boundary, and the field is
 placed so that this offset is 0.8 um. Global routing overflowed above SRAM
 edges at offsets of 2.5 and 3.6 um and routed at 0.8 um, and rows 90 um
 apart (pitch 506.54 um) would put the four top edges at four different
-offsets. The field is 3 x 510.6 + 416.54 = 1948.34 um tall. In the core
-above, the top edges lie at y = 525.20, 1035.80, 1546.40 and 2057.00 um
-from the die origin. The highest is 95.8 um below the north edge of the
-core, and the lowest row starts 94.86 um above its south edge.
+offsets. The field is 3 x 510.6 + 416.54 = 1948.34 um tall. It is centred
+in the core and then moved down to the nearest top edge at the 0.8 um
+offset. The top edges lie at y = 552.80, 1063.40, 1574.00 and 2084.60 um
+from the die origin. The highest is 129.68 um below the north edge of the
+core, and the lowest row starts 122.46 um above its south edge.
 
 Channels
 ~~~~~~~~
@@ -760,7 +836,7 @@ south  met2   ``scan_in`` and ``scan_out`` bits interleaved, ``scan_clk``,
               ``test_mode`` and ``scan_en`` in the middle
 =====  =====  ======================================================================
 
-The west edge carries 186 pins, about 11.5 um apart, the east edge 89, the
+The west edge carries 186 pins, about 11.8 um apart, the east edge 89, the
 north edge 8 and the south edge 35.
 
 Power grid
@@ -780,14 +856,14 @@ The met5 straps cross the SRAMs and join the met4 sides of each macro's
 chip grid feeds the straps at their west and east ends.
 
 The limit is 3% of 1.60 V, 48 mV, on each rail. A met5 strap is
-0.0285 ohm/sq x 2780.7 um / 1.6 um = 49.5 ohm end to end, and the core has
-about 2139.0 / 27.2 = 78 straps of each net.
+0.0285 ohm/sq x 2860.28 um / 1.6 um = 50.9 ohm end to end, and the core
+has about 2200.48 / 27.2 = 80 straps of each net.
 
 * Each SRAM takes 5 mW, 3.125 mA at 1.60 V. A row of two draws 6.25 mA
   through 15 straps, 0.42 mA each. As one load at the middle of a strap fed
-  from both ends, that drops 0.42 mA x 49.5 ohm / 4 = 5.2 mV, or 0.32%.
-* Logic spread evenly over 78 straps drops
-  *I* x 49.5 ohm / (8 x 78) = *I* x 0.079 ohm at the middle, 0.49 mV for
+  from both ends, that drops 0.42 mA x 50.9 ohm / 4 = 5.3 mV, or 0.33%.
+* Logic spread evenly over 80 straps drops
+  *I* x 50.9 ohm / (8 x 80) = *I* x 0.080 ohm at the middle, 0.50 mV for
   each 10 mW.
 * A met1 rail between two met4 straps is 0.125 ohm/sq x 27.14 / 0.48 =
   7.1 ohm and carries microamperes, so its drop is in microvolts.
@@ -846,22 +922,41 @@ the same bound from the reset pins           the pins are asynchronous and reach
                                              Liberty drops it and the SDC holds those pins like others
 ===========================================  ==========================================================
 
-No other false path, multicycle path or clock group is used. OpenSTA
-rejects ``-datapath_only``, so the crossing bound is written with
-``-ignore_clock_latency``.
+No other false path, multicycle path or clock group is used in ``func``
+or ``shift``. OpenSTA rejects ``-datapath_only``, so the crossing bound is
+written with ``-ignore_clock_latency``.
+
+The flow reads one SDC of its own from synthesis to routing, so that
+repair covers both modes at once. It leaves ``test_mode`` and ``scan_en``
+free and defines all five clocks. ``scan_clk`` and the four functional
+clocks are logically exclusive groups, because they share every tree behind
+the clock muxes but never run together. The scan data pins of the
+registers are timed against ``scan_clk`` only, since ``scan_en`` is 0
+whenever a functional clock runs. The reset pins take only the scan budget
+there, because with ``test_mode`` free their bypass to every register is
+the longer path. Sign-off times ``func`` and ``shift`` separately.
 
 Test
 ----
 
-The design has full scan in 16 chains of equal length, shifted at 20 MHz in
-mode ``shift``. Flops become scan flops after the floorplan and are
-stitched by location after global placement, each domain in its own order,
-the largest first. Where a chain passes from one clock tree to the next it
-has a ``sky130_fd_sc_hd__dlxtn_1`` lockup latch, so that shift hold does not
-depend on the skew between the trees. No chain ends on a synchronizer's
-first stage (``meta_q``). ``scan_out`` is tied low in the RTL until the
-chains are stitched. The chain lengths come from the scan step of the first
-placement run.
+The design has full scan in 16 chains, shifted at 20 MHz in mode
+``shift``. Flops become scan flops after the floorplan and are stitched by
+location after global placement. Each chain stays inside one clock domain,
+and each domain gets chains in proportion to its flops. At depth 8 that
+gave 8 chains of 546 or 547 flops on the core clock, 3 of 554 on each stack
+clock and 2 of 609 or 610 on the ring clock (run record Placement of the
+first netlist, Problems met). The split at depth 16 comes from the scan
+step of the first placement at that depth. Since no chain crosses a
+domain, no lockup latch is needed. A domain too small for a chain of its own would join the
+previous chain through a ``sky130_fd_sc_hd__dlxtn_1`` lockup latch, so that
+shift hold does not depend on the skew between the trees. No chain ends on
+a synchronizer's first stage (``meta_q``).
+
+A chain can end on a storage flop without reset, whose value is unknown in
+functional mode. The scan step therefore gates each ``scan_out`` with
+``test_mode`` through a ``sky130_fd_sc_hd__and2_2``, which holds the output
+at 0 in functional mode. ``scan_out`` is tied low in the RTL until the
+chains are stitched.
 
 Every clock gate takes ``scan_en`` on its test enable. In ``test_mode``
 every reset synchronizer is bypassed, so the reset pins control the domain
