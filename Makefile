@@ -116,5 +116,25 @@ image: place
 	ODB=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/3_place.boxes $(OPENROAD) flow/image.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(REPORTS)/3_place.boxes $(REPORTS)/3_place.png
 
+# continuous integration
+# The function checks and the flow are judged apart, so that a failure in one
+# still shows the other's result. The closing line counts both.
+ci:
+	@failed=0; passed=0; \
+	for target in ci-function ci-flow; do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "$$target: passed"; \
+	  else failed=$$((failed + 1)); echo "$$target: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/chafer_nbr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+
+ci-flow:
+	bash .ci/flow.sh
+
 clean:
-	rm -rf $(BUILD)/flow
+	rm -rf $(BUILD)/flow $(BUILD)/checks
+
+include checks/checks.mk

@@ -12,4 +12,4 @@ make place
 make check-flow
 make check-floorplan
 make check-floorplan-fault
-signoff run signoff/chafer_nbr.toml --early build/flow/results/sky130hd/chafer_nbr/base/3_place.odb
+signoff run signoff/chafer_nbr.toml --early build/flow/results/sky130hd/chafer_nbr/base/3_place.odb --out build/signoff/ci_early

@@ -45,10 +45,11 @@ export VERILOG_TOP_PARAMS = GEARBOX_DEPTH $(GEARBOX_DEPTH)
 endif
 
 # floorplan
-# The core is 1.3 wide by 1 tall and sized for 45% at the first placement.
-# The margins are whole sites and rows (13.8 um is also two routing cells).
-export DIE_AREA = 0 0 2806.92 2165.12
-export CORE_AREA = 13.8 13.6 2793.12 2151.52
+# The core is 1.3 wide by 1 tall and sized for 45% at the first placement
+# (6218 sites by 809 rows). Its origin lies on the 6.9 um routing grid, so that
+# offsets from the core origin are also offsets from the router's grid.
+export DIE_AREA = 0 0 2887.88 2228.08
+export CORE_AREA = 13.8 13.8 2874.08 2214.28
 # Repair at the floorplan has only wire-load estimates to work from, and it looped
 # for minutes on the unbuffered reset fan-out. It is left to placement.
 do-2_1_floorplan: export SETUP_SLACK_MARGIN = -100

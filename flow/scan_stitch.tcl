@@ -84,11 +84,15 @@ foreach domain $domains {
 }
 
 # A chain must not end on a synchronizer's first stage: move the last other flop to the end.
+proc chain_end_allowed {inst} {
+  return [expr {![string match $::sync_first_stage_pattern [$inst getName]]}]
+}
+
 set index 0
 foreach members $chains {
   set last [expr {[llength $members] - 1}]
   for {set position $last} {$position >= 0} {incr position -1} {
-    if {![string match $::sync_first_stage_pattern [[lindex $members $position 0] getName]]} {
+    if {[chain_end_allowed [lindex $members $position 0]]} {
       break
     }
   }
@@ -103,6 +107,10 @@ foreach members $chains {
 }
 
 set lockup_master [$db findMaster $::lockup_master]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  utl::error FLW 927 "test_mode drives no net"
+}
 set file [open $::env(SCAN_ORDER_FILE) w]
 set lockups 0
 set chain 0
@@ -176,7 +184,17 @@ foreach members $chains {
       odb::dbNet_destroy $port_net
     }
   }
-  [$buffer findITerm A] connect $net
+  # The chain may end on storage without reset, whose unknown value would reach
+  # scan_out in functional mode, so the port is gated with test_mode.
+  set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_2] "scan_out_gate_$chain"]
+  lassign [center $previous] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
   puts $file "end [$previous getName]"
   incr chain
 }

@@ -1,5 +1,5 @@
 module chafer_nbr #(
-  parameter int GEARBOX_DEPTH = 8
+  parameter int GEARBOX_DEPTH = 16
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

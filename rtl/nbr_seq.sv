@@ -134,7 +134,14 @@ module nbr_seq #(
 
   assign data_ahead = state_q == STATE_WRITE && count_q >= 11'd3;
   assign head_operation = write_valid && !data_ahead && !write_pending_q && state_q != STATE_ABORT;
-  assign allow_start = config_valid && !config_stop && !abort_sync;
+  // discard
+  // The acknowledge is held until the write gearbox is empty, because a parity
+  // error and its acknowledge can both pass while the stack clock is stopped,
+  // and words queued before the error must not run as operations afterwards.
+  logic discard;
+
+  assign discard = abort_sync || (abort_acknowledge && write_valid);
+  assign allow_start = config_valid && !config_stop && !discard;
   assign start_write = allow_start && state_q == STATE_IDLE && write_pending_q;
   assign start_command = allow_start && state_q == STATE_IDLE && head_operation && head_command;
   assign start_read = allow_start && state_q == STATE_IDLE && head_operation && head_read;
@@ -189,7 +196,7 @@ module nbr_seq #(
     byte_out = 8'h00;
     write_pop = 1'b0;
 
-    if (abort_sync) begin
+    if (discard) begin
       state_d = STATE_ABORT;
       write_pending_d = 1'b0;
       write_pop = write_valid;
@@ -341,7 +348,7 @@ module nbr_seq #(
       abort_acknowledge <= 1'b0;
       read_clear <= 1'b0;
     end else begin
-      abort_acknowledge <= abort_sync;
+      abort_acknowledge <= discard;
       read_clear <= abort_sync && !abort_acknowledge;
     end
   end
