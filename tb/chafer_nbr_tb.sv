@@ -234,7 +234,11 @@ module chafer_nbr_tb;
   // stack flush tracking
   int stack_count[2] = '{0, 0};
   bit stack_clean[2] = '{1'b0, 1'b0};
-  localparam int FLUSH_CYCLES = 12;
+
+  // a flush ends at the fourth stack edge after the pin rises, and one edge later for each word that
+  // it discards. the depth reads 0 until the credits after a core reset are counted, while the
+  // gearboxes are still empty.
+  localparam int FLUSH_EMPTY_CYCLES = 4;
 
   function automatic bit stack_pin_reset(int s);
     return (s == 0 ? stka_rst_n : stkb_rst_n) !== 1'b1 || core_rst_n !== 1'b1;
@@ -250,13 +254,15 @@ module chafer_nbr_tb;
     if (stack_pin_reset(s)) begin
       stack_count[s] = 0;
       scoreboard.copy_lost(s + 1, $realtime);
+      scoreboard.possibly_flushed_since[s] = -1.0;
       if (stack_clean[s]) begin
         stack_clean[s] = 0;
         scoreboard.flushed_since[s] = -1.0;
       end
     end else if (!stack_clean[s]) begin
       stack_count[s]++;
-      if (stack_count[s] == FLUSH_CYCLES) begin
+      if (stack_count[s] == FLUSH_EMPTY_CYCLES) scoreboard.possibly_flushed_since[s] = $realtime;
+      if (stack_count[s] >= FLUSH_EMPTY_CYCLES + channel.depth) begin
         stack_clean[s] = 1;
         scoreboard.flushed_since[s] = $realtime;
         scoreboard.stack_flushed(s);
@@ -309,9 +315,12 @@ module chafer_nbr_tb;
       read_percent[p] = 50;
       command_percent[p] = 0;
       bench_length[p] = 512;
+      // a port that drops words gets no new operation, since its killed operations are not counted until
+      // they are reissued and each event would leave it with more than traffic_depth
       forever begin
         #100.0;
         if (scoreboard == null || !traffic_on[p] || channel.hold[p] || channel.hold_ops[p]) continue;
+        if (!scoreboard.accepting[p]) continue;
         if (active_ops(p) < traffic_depth[p]) channel.enqueue(random_op(p));
       end
     end
@@ -397,6 +406,14 @@ module chafer_nbr_tb;
 
   task automatic stop_clock(int s);
     repeat ($urandom_range(1, 6)) @(s == 0 ? stka_clk : stkb_clk);
+    #0.5;
+    stack_run[s] = 0;
+    update_domains();
+  endtask
+
+  // the clock stops low, so it restarts with a rising edge half a period after start_clock
+  task automatic stop_clock_low(int s);
+    @(negedge (s == 0 ? stka_clk : stkb_clk));
     #0.5;
     stack_run[s] = 0;
     update_domains();
@@ -625,6 +642,7 @@ module chafer_nbr_tb;
       for (int p = 0; p < PORTS; p++) scoreboard.metrics_on[p] = 0;
       slot_shares(0);
       slot_shares(1);
+      full_gearbox_steps();
       urgent_order();
       for (int p = 0; p < PORTS; p++) begin
         scoreboard.metrics_on[p] = 1;
@@ -724,6 +742,51 @@ module chafer_nbr_tb;
                                   channel.credits_given[p]));
       channel.credit_budget[p] += 56;
     end
+    drain(200000.0);
+  endtask
+
+  // with no read credit every SRAM fills with two bursts and every read gearbox with the third. each
+  // credit then frees one word, and the die refills the gearbox one entry further on, so in N + 1 stops
+  // every entry holds the oldest word of a full gearbox. a gearbox is taken as full once its burst has
+  // made no strobe for 500 ns.
+  task automatic full_gearbox_steps();
+    nbr_op last[PORTS];
+    int target[PORTS];
+    int seen[PORTS];
+    $display("case read gearboxes full at each of their entries, one read credit at a time");
+    for (int p = 0; p < PORTS; p++) begin
+      channel.credit_budget[p] = channel.credits_given[p];
+      for (int b = 0; b < 512 / bench_length[p]; b++) channel.enqueue(scoreboard.make_read(p, bench_length[p]));
+      last[p] = scoreboard.make_read(p, bench_length[p]);
+      channel.enqueue(last[p]);
+      target[p] = 4;
+    end
+    for (int step = 0; step <= channel.depth; step++) begin
+      real start = $realtime;
+      real still_since = $realtime;
+      for (int p = 0; p < PORTS; p++) seen[p] = -1;
+      forever begin
+        bit moved = 0;
+        bit short = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (last[p].cycles_seen != seen[p]) moved = 1;
+          if (last[p].cycles_seen < target[p]) short = 1;
+          seen[p] = last[p].cycles_seen;
+        end
+        if (moved) still_since = $realtime;
+        if (!short && $realtime - still_since >= 500.0) break;
+        if ($realtime - start > 100000.0) begin
+          scoreboard.fail($sformatf("read gearboxes not refilled within 100 us after %0d single credits", step));
+          break;
+        end
+        #100.0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        target[p] = seen[p] + 4;
+        channel.credit_budget[p]++;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) channel.credit_budget[p] = -1;
     drain(200000.0);
   endtask
 
@@ -1657,13 +1720,24 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
     drain(400000.0);
 
-    $display("case a burst length used 5 us after its load, before the next load replaces it");
+    $display("case a burst length used 5 us after its load, taken by stack clocks restarted at the request");
     for (int p = 0; p < PORTS; p++) channel.hold_ops[p] = 1;
+    @(ring.load_done);
     ring.desired.burst_length[0] = 20;
     ring.desired.burst_length[4] = 20;
+
+    // the handshake of the previous load ends before the clocks stop
+    #2000.0;
+    stop_clock_low(0);
+    stop_clock_low(1);
     ring.wait_loaded(when);
     ring.desired.burst_length[0] = 28;
     ring.desired.burst_length[4] = 28;
+    // the update request rises at the third ring edge after the load cycle. a first stack edge 4 ns
+    // later makes the stacks take their copies just before the next ring edge, the earliest they can.
+    #(when + 254.0 - stack_half - $realtime);
+    start_clock(0);
+    start_clock(1);
     // a running destination takes a load within a few ring cycles, so 5 us is ample
     #5000.0;
     channel.hold_ops[0] = 0;

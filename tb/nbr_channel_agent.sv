@@ -155,7 +155,7 @@ module nbr_channel_agent (
     learning = 0;
     stream_done = 1;
     depth = learned[0];
-    if (learned_total != 8 * depth || !(depth == 8 || depth == 16))
+    if (learned_total != PORTS * depth || depth < 4 || depth > 16 || (depth & (depth - 1)) != 0)
       scoreboard.fail($sformatf("credits after the core reset: %0d in all, %0d for port 0", learned_total, depth));
     for (int p = 0; p < PORTS; p++) begin
       if (learned[p] != depth)

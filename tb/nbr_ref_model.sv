@@ -276,6 +276,7 @@ package nbr_ref_pkg;
     realtime available_since[3];
     realtime unavailable_since[3];
     realtime flushed_since[2];
+    realtime possibly_flushed_since[2];
     realtime reset_since[2];
   endclass
 
@@ -336,6 +337,7 @@ package nbr_ref_pkg;
     realtime available_since[3];
     realtime unavailable_since[3];
     realtime flushed_since[2];
+    realtime possibly_flushed_since[2];
     realtime reset_since[2];
     bit strobes_forbidden[2];
     realtime cycle_times[PORTS][8];
@@ -376,6 +378,7 @@ package nbr_ref_pkg;
       end
       for (int s = 0; s < 2; s++) begin
         flushed_since[s] = -1.0;
+        possibly_flushed_since[s] = -1.0;
         reset_since[s] = 0.0;
       end
       config_at_load = new();
@@ -954,6 +957,7 @@ package nbr_ref_pkg;
       end
       for (int s = 0; s < 2; s++) begin
         state.flushed_since[s] = flushed_since[s];
+        state.possibly_flushed_since[s] = possibly_flushed_since[s];
         state.reset_since[s] = reset_since[s];
       end
       return state;
@@ -992,7 +996,7 @@ package nbr_ref_pkg;
                          d == 0 ? "core" : d == 1 ? "stack A" : "stack B"));
       end
       for (int s = 0; s < 2; s++) begin
-        if (at.flushed_since[s] < 0 && at.reset_since[s] <= load_time - 500.0 && status.in_reset[s] !== 1'b1)
+        if (at.possibly_flushed_since[s] < 0 && at.reset_since[s] <= load_time - 500.0 && status.in_reset[s] !== 1'b1)
           fail($sformatf("%s: stack %s in_reset is 0 before its flush", where, s == 0 ? "A" : "B"));
         if (at.flushed_since[s] >= 0 && at.flushed_since[s] <= load_time - 1000.0 && status.in_reset[s] !== 1'b0)
           fail($sformatf("%s: stack %s in_reset is 1 after its flush", where, s == 0 ? "A" : "B"));
