@@ -89,6 +89,8 @@ for {set chain 0} {$chain < [llength $declared]} {incr chain} {
       set input D
     } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
       set input A
+    } elseif {[string match scan_out_gate_* [$inst getName]]} {
+      set input A
     } elseif {[regexp {__(inv|clkinv)} $master]} {
       set inverted [expr {!$inverted}]
       set input A

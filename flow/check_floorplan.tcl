@@ -332,8 +332,8 @@ if {![file exists $order_file]} {
   close $handle
   check [expr {[llength $chains] == $::scan_chains}] scan_chains "[llength $chains] chains"
 
-  # The element that a net shifts into, through buffers: a scan input, a lockup
-  # latch or an output port.
+  # The element that a net shifts into, through buffers and the test_mode gate
+  # of scan_out: a scan input, a lockup latch or an output port.
   proc shifts_into {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -347,7 +347,7 @@ if {![file exists $order_file]} {
         lappend found [$inst getName]
       } elseif {$pin eq "D" && [regexp $::lockup_pattern $master]} {
         lappend found [$inst getName]
-      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+      } elseif {$pin eq "A" && ([regexp {__(buf|clkbuf)_[0-9]+$} $master] || [string match scan_out_gate_* [$inst getName]])} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend found {*}[shifts_into $output]
