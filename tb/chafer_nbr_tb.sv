@@ -274,6 +274,20 @@ module chafer_nbr_tb;
   always @(posedge stka_clk or negedge stka_rst_n or negedge core_rst_n) stack_tick(0);
   always @(posedge stkb_clk or negedge stkb_rst_n or negedge core_rst_n) stack_tick(1);
 
+  // die cycles of a port that must stay idle
+  int quiet_port = -1;
+  int quiet_cycles = 0;
+  int quiet_strobes = 0;
+
+  function automatic void quiet_sample(int s);
+    if (quiet_port < 0 || stack_of(quiet_port) != s || die_ce_n[quiet_port] === 1'b1) return;
+    quiet_cycles++;
+    if (die_we_n[quiet_port] !== 1'b1 || die_re_n[quiet_port] !== 1'b1) quiet_strobes++;
+  endfunction
+
+  always @(negedge stka_clk) quiet_sample(0);
+  always @(negedge stkb_clk) quiet_sample(1);
+
   // traffic generators
   bit traffic_on[PORTS];
   int traffic_depth[PORTS];
@@ -1161,6 +1175,11 @@ module chafer_nbr_tb;
     drain(400000.0);
     check_credits("end of errors");
 
+    $display("case parity error behind a stopped stack A clock, acknowledged before the restart");
+    abort_behind_stopped_clock(1, 1);
+    $display("case parity error behind a stopped stack A clock, acknowledged after the restart");
+    abort_behind_stopped_clock(1, 0);
+
     $display("case event_number of port 6 wrapped to 0, acknowledged by the defaults of a ring reset");
     while (scoreboard.event_count[6] % 16 != 0 || !scoreboard.error_flag[6]) begin
       op = scoreboard.make_nop(6);
@@ -1179,6 +1198,54 @@ module chafer_nbr_tb;
     channel.enqueue(scoreboard.make_read(6, 512));
     drain(400000.0);
     check_credits("end of errors");
+  endtask
+
+  // the burst's operation word and data words take all but one of the port's write credits while its
+  // stack clock is stopped, and the word on the last credit has a parity error. the data words decode as
+  // three-byte commands, so one that runs as an operation after the restart shows on the die.
+  task automatic abort_behind_stopped_clock(int p, bit acknowledge_stopped);
+    int s = stack_of(p);
+    nbr_op op = scoreboard.make_write(p, bench_length[p]);
+    for (int i = 1; i < op.words.size(); i++)
+      op.words[i] = {3'd1, 2'd3, 3'b000, random_command(), random_command(), random_command()};
+    channel.corrupt_serial = op.serial;
+    channel.corrupt_index = channel.depth - 1;
+    stop_clock(s);
+    channel.enqueue(op);
+    wait_sent(p);
+    #1000.0;
+    channel.hold[p] = 1;
+    if (channel.credits[p] != 1)
+      scoreboard.fail($sformatf("port %0d holds %0d write credits with %0d words queued behind its stopped clock (expected 1)",
+                                p, channel.credits[p], channel.depth - 1));
+
+    if (acknowledge_stopped) begin
+      ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
+      wait_taken(1, 0, 0, 200000.0);
+      if (ring.status.error_flag[p] !== 1'b0 || stack_run[s])
+        scoreboard.fail($sformatf("port %0d: error_flag %0d after the core took the acknowledge, stack clock running %0d",
+                                  p, ring.status.error_flag[p], stack_run[s]));
+    end
+
+    // the discard of N words and the abort handshake take well under 3 us
+    quiet_port = p;
+    quiet_cycles = 0;
+    quiet_strobes = 0;
+    start_clock(s);
+    #3000.0;
+    if (channel.credits[p] != channel.depth)
+      scoreboard.fail($sformatf("port %0d holds %0d write credits 3 us after the restart (expected %0d)", p,
+                                channel.credits[p], channel.depth));
+    acknowledge_and_resume(8'h01 << p);
+    quiet_port = -1;
+    if (quiet_cycles > 0)
+      scoreboard.fail($sformatf("port %0d: %0d die cycles with ce_n at 0, %0d of them strobes, between the restart and the resume after a parity abort",
+                                p, quiet_cycles, quiet_strobes));
+
+    channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h000070));
+    channel.enqueue(scoreboard.make_read(p, bench_length[p]));
+    drain(100000.0);
+    check_credits("parity error behind a stopped clock");
   endtask
 
   // a write burst of exactly the new length, followed by a command that marks its end
