@@ -116,6 +116,10 @@ image: place
 	ODB=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/3_place.boxes $(OPENROAD) flow/image.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(REPORTS)/3_place.boxes $(REPORTS)/3_place.png
 
+# feed points of the grid for signoff/chafer_nbr.toml
+power-sources: floorplan
+	ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/power_sources.tcl 2>&1 | grep '^sources\.'
+
 # continuous integration
 # The function checks and the flow are judged apart, so that a failure in one
 # still shows the other's result. The closing line counts both.

@@ -83,87 +83,97 @@ reason = "the flow replaces registers with scan flops and stitches the chains af
 # static drop, fed at the west and east ends of every met5 strap
 # the points are the strap ends of the flow's grid on the 2806.92 by 2165.12 um die (straps at a 27.2 um pitch,
 # VSS from y = 27.2 and VDD from y = 40.8), and they must be written again if the die or the grid changes.
+
+# Static drop is fed at the west and east ends of every met5 strap, where the chip
+# grid joins the block. The points below are written by flow/power_sources.tcl
+# from the floorplan database (make power-sources) and must be written again
+# whenever the outline or the grid changes.
 [power]
+# the steady-state window of the workload run, which the bench prints
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [
-  ["met5", 0.80, 40.8], ["met5", 2806.12, 40.8], ["met5", 0.80, 68.0], ["met5", 2806.12, 68.0],
-  ["met5", 0.80, 95.2], ["met5", 2806.12, 95.2], ["met5", 0.80, 122.4], ["met5", 2806.12, 122.4],
-  ["met5", 0.80, 149.6], ["met5", 2806.12, 149.6], ["met5", 0.80, 176.8], ["met5", 2806.12, 176.8],
-  ["met5", 0.80, 204.0], ["met5", 2806.12, 204.0], ["met5", 0.80, 231.2], ["met5", 2806.12, 231.2],
-  ["met5", 0.80, 258.4], ["met5", 2806.12, 258.4], ["met5", 0.80, 285.6], ["met5", 2806.12, 285.6],
-  ["met5", 0.80, 312.8], ["met5", 2806.12, 312.8], ["met5", 0.80, 340.0], ["met5", 2806.12, 340.0],
-  ["met5", 0.80, 367.2], ["met5", 2806.12, 367.2], ["met5", 0.80, 394.4], ["met5", 2806.12, 394.4],
-  ["met5", 0.80, 421.6], ["met5", 2806.12, 421.6], ["met5", 0.80, 448.8], ["met5", 2806.12, 448.8],
-  ["met5", 0.80, 476.0], ["met5", 2806.12, 476.0], ["met5", 0.80, 503.2], ["met5", 2806.12, 503.2],
-  ["met5", 0.80, 530.4], ["met5", 2806.12, 530.4], ["met5", 0.80, 557.6], ["met5", 2806.12, 557.6],
-  ["met5", 0.80, 584.8], ["met5", 2806.12, 584.8], ["met5", 0.80, 612.0], ["met5", 2806.12, 612.0],
-  ["met5", 0.80, 639.2], ["met5", 2806.12, 639.2], ["met5", 0.80, 666.4], ["met5", 2806.12, 666.4],
-  ["met5", 0.80, 693.6], ["met5", 2806.12, 693.6], ["met5", 0.80, 720.8], ["met5", 2806.12, 720.8],
-  ["met5", 0.80, 748.0], ["met5", 2806.12, 748.0], ["met5", 0.80, 775.2], ["met5", 2806.12, 775.2],
-  ["met5", 0.80, 802.4], ["met5", 2806.12, 802.4], ["met5", 0.80, 829.6], ["met5", 2806.12, 829.6],
-  ["met5", 0.80, 856.8], ["met5", 2806.12, 856.8], ["met5", 0.80, 884.0], ["met5", 2806.12, 884.0],
-  ["met5", 0.80, 911.2], ["met5", 2806.12, 911.2], ["met5", 0.80, 938.4], ["met5", 2806.12, 938.4],
-  ["met5", 0.80, 965.6], ["met5", 2806.12, 965.6], ["met5", 0.80, 992.8], ["met5", 2806.12, 992.8],
-  ["met5", 0.80, 1020.0], ["met5", 2806.12, 1020.0], ["met5", 0.80, 1047.2], ["met5", 2806.12, 1047.2],
-  ["met5", 0.80, 1074.4], ["met5", 2806.12, 1074.4], ["met5", 0.80, 1101.6], ["met5", 2806.12, 1101.6],
-  ["met5", 0.80, 1128.8], ["met5", 2806.12, 1128.8], ["met5", 0.80, 1156.0], ["met5", 2806.12, 1156.0],
-  ["met5", 0.80, 1183.2], ["met5", 2806.12, 1183.2], ["met5", 0.80, 1210.4], ["met5", 2806.12, 1210.4],
-  ["met5", 0.80, 1237.6], ["met5", 2806.12, 1237.6], ["met5", 0.80, 1264.8], ["met5", 2806.12, 1264.8],
-  ["met5", 0.80, 1292.0], ["met5", 2806.12, 1292.0], ["met5", 0.80, 1319.2], ["met5", 2806.12, 1319.2],
-  ["met5", 0.80, 1346.4], ["met5", 2806.12, 1346.4], ["met5", 0.80, 1373.6], ["met5", 2806.12, 1373.6],
-  ["met5", 0.80, 1400.8], ["met5", 2806.12, 1400.8], ["met5", 0.80, 1428.0], ["met5", 2806.12, 1428.0],
-  ["met5", 0.80, 1455.2], ["met5", 2806.12, 1455.2], ["met5", 0.80, 1482.4], ["met5", 2806.12, 1482.4],
-  ["met5", 0.80, 1509.6], ["met5", 2806.12, 1509.6], ["met5", 0.80, 1536.8], ["met5", 2806.12, 1536.8],
-  ["met5", 0.80, 1564.0], ["met5", 2806.12, 1564.0], ["met5", 0.80, 1591.2], ["met5", 2806.12, 1591.2],
-  ["met5", 0.80, 1618.4], ["met5", 2806.12, 1618.4], ["met5", 0.80, 1645.6], ["met5", 2806.12, 1645.6],
-  ["met5", 0.80, 1672.8], ["met5", 2806.12, 1672.8], ["met5", 0.80, 1700.0], ["met5", 2806.12, 1700.0],
-  ["met5", 0.80, 1727.2], ["met5", 2806.12, 1727.2], ["met5", 0.80, 1754.4], ["met5", 2806.12, 1754.4],
-  ["met5", 0.80, 1781.6], ["met5", 2806.12, 1781.6], ["met5", 0.80, 1808.8], ["met5", 2806.12, 1808.8],
-  ["met5", 0.80, 1836.0], ["met5", 2806.12, 1836.0], ["met5", 0.80, 1863.2], ["met5", 2806.12, 1863.2],
-  ["met5", 0.80, 1890.4], ["met5", 2806.12, 1890.4], ["met5", 0.80, 1917.6], ["met5", 2806.12, 1917.6],
-  ["met5", 0.80, 1944.8], ["met5", 2806.12, 1944.8], ["met5", 0.80, 1972.0], ["met5", 2806.12, 1972.0],
-  ["met5", 0.80, 1999.2], ["met5", 2806.12, 1999.2], ["met5", 0.80, 2026.4], ["met5", 2806.12, 2026.4],
-  ["met5", 0.80, 2053.6], ["met5", 2806.12, 2053.6], ["met5", 0.80, 2080.8], ["met5", 2806.12, 2080.8],
-  ["met5", 0.80, 2108.0], ["met5", 2806.12, 2108.0], ["met5", 0.80, 2135.2], ["met5", 2806.12, 2135.2]
+  ["met5", 0.80, 2192.32], ["met5", 2887.08, 2192.32], ["met5", 0.80, 2165.12], ["met5", 2887.08, 2165.12],
+  ["met5", 0.80, 2137.92], ["met5", 2887.08, 2137.92], ["met5", 0.80, 2110.72], ["met5", 2887.08, 2110.72],
+  ["met5", 0.80, 2083.52], ["met5", 2887.08, 2083.52], ["met5", 0.80, 2056.32], ["met5", 2887.08, 2056.32],
+  ["met5", 0.80, 2029.12], ["met5", 2887.08, 2029.12], ["met5", 0.80, 2001.92], ["met5", 2887.08, 2001.92],
+  ["met5", 0.80, 1974.72], ["met5", 2887.08, 1974.72], ["met5", 0.80, 1947.52], ["met5", 2887.08, 1947.52],
+  ["met5", 0.80, 1920.32], ["met5", 2887.08, 1920.32], ["met5", 0.80, 1893.12], ["met5", 2887.08, 1893.12],
+  ["met5", 0.80, 1865.92], ["met5", 2887.08, 1865.92], ["met5", 0.80, 1838.72], ["met5", 2887.08, 1838.72],
+  ["met5", 0.80, 1811.52], ["met5", 2887.08, 1811.52], ["met5", 0.80, 1784.32], ["met5", 2887.08, 1784.32],
+  ["met5", 0.80, 1757.12], ["met5", 2887.08, 1757.12], ["met5", 0.80, 1729.92], ["met5", 2887.08, 1729.92],
+  ["met5", 0.80, 1702.72], ["met5", 2887.08, 1702.72], ["met5", 0.80, 1675.52], ["met5", 2887.08, 1675.52],
+  ["met5", 0.80, 1648.32], ["met5", 2887.08, 1648.32], ["met5", 0.80, 1621.12], ["met5", 2887.08, 1621.12],
+  ["met5", 0.80, 1593.92], ["met5", 2887.08, 1593.92], ["met5", 0.80, 1566.72], ["met5", 2887.08, 1566.72],
+  ["met5", 0.80, 1539.52], ["met5", 2887.08, 1539.52], ["met5", 0.80, 1512.32], ["met5", 2887.08, 1512.32],
+  ["met5", 0.80, 1485.12], ["met5", 2887.08, 1485.12], ["met5", 0.80, 1457.92], ["met5", 2887.08, 1457.92],
+  ["met5", 0.80, 1430.72], ["met5", 2887.08, 1430.72], ["met5", 0.80, 1403.52], ["met5", 2887.08, 1403.52],
+  ["met5", 0.80, 1376.32], ["met5", 2887.08, 1376.32], ["met5", 0.80, 1349.12], ["met5", 2887.08, 1349.12],
+  ["met5", 0.80, 1321.92], ["met5", 2887.08, 1321.92], ["met5", 0.80, 1294.72], ["met5", 2887.08, 1294.72],
+  ["met5", 0.80, 1267.52], ["met5", 2887.08, 1267.52], ["met5", 0.80, 1240.32], ["met5", 2887.08, 1240.32],
+  ["met5", 0.80, 1213.12], ["met5", 2887.08, 1213.12], ["met5", 0.80, 1185.92], ["met5", 2887.08, 1185.92],
+  ["met5", 0.80, 1158.72], ["met5", 2887.08, 1158.72], ["met5", 0.80, 1131.52], ["met5", 2887.08, 1131.52],
+  ["met5", 0.80, 1104.32], ["met5", 2887.08, 1104.32], ["met5", 0.80, 1077.12], ["met5", 2887.08, 1077.12],
+  ["met5", 0.80, 1049.92], ["met5", 2887.08, 1049.92], ["met5", 0.80, 1022.72], ["met5", 2887.08, 1022.72],
+  ["met5", 0.80, 995.52], ["met5", 2887.08, 995.52], ["met5", 0.80, 968.32], ["met5", 2887.08, 968.32],
+  ["met5", 0.80, 941.12], ["met5", 2887.08, 941.12], ["met5", 0.80, 913.92], ["met5", 2887.08, 913.92],
+  ["met5", 0.80, 886.72], ["met5", 2887.08, 886.72], ["met5", 0.80, 859.52], ["met5", 2887.08, 859.52],
+  ["met5", 0.80, 832.32], ["met5", 2887.08, 832.32], ["met5", 0.80, 805.12], ["met5", 2887.08, 805.12],
+  ["met5", 0.80, 777.92], ["met5", 2887.08, 777.92], ["met5", 0.80, 750.72], ["met5", 2887.08, 750.72],
+  ["met5", 0.80, 723.52], ["met5", 2887.08, 723.52], ["met5", 0.80, 696.32], ["met5", 2887.08, 696.32],
+  ["met5", 0.80, 669.12], ["met5", 2887.08, 669.12], ["met5", 0.80, 641.92], ["met5", 2887.08, 641.92],
+  ["met5", 0.80, 614.72], ["met5", 2887.08, 614.72], ["met5", 0.80, 587.52], ["met5", 2887.08, 587.52],
+  ["met5", 0.80, 560.32], ["met5", 2887.08, 560.32], ["met5", 0.80, 533.12], ["met5", 2887.08, 533.12],
+  ["met5", 0.80, 505.92], ["met5", 2887.08, 505.92], ["met5", 0.80, 478.72], ["met5", 2887.08, 478.72],
+  ["met5", 0.80, 451.52], ["met5", 2887.08, 451.52], ["met5", 0.80, 424.32], ["met5", 2887.08, 424.32],
+  ["met5", 0.80, 397.12], ["met5", 2887.08, 397.12], ["met5", 0.80, 369.92], ["met5", 2887.08, 369.92],
+  ["met5", 0.80, 342.72], ["met5", 2887.08, 342.72], ["met5", 0.80, 315.52], ["met5", 2887.08, 315.52],
+  ["met5", 0.80, 288.32], ["met5", 2887.08, 288.32], ["met5", 0.80, 261.12], ["met5", 2887.08, 261.12],
+  ["met5", 0.80, 233.92], ["met5", 2887.08, 233.92], ["met5", 0.80, 206.72], ["met5", 2887.08, 206.72],
+  ["met5", 0.80, 179.52], ["met5", 2887.08, 179.52], ["met5", 0.80, 152.32], ["met5", 2887.08, 152.32],
+  ["met5", 0.80, 125.12], ["met5", 2887.08, 125.12], ["met5", 0.80, 97.92], ["met5", 2887.08, 97.92],
+  ["met5", 0.80, 70.72], ["met5", 2887.08, 70.72], ["met5", 0.80, 43.52], ["met5", 2887.08, 43.52]
 ]
 sources.VSS = [
-  ["met5", 0.80, 27.2], ["met5", 2806.12, 27.2], ["met5", 0.80, 54.4], ["met5", 2806.12, 54.4],
-  ["met5", 0.80, 81.6], ["met5", 2806.12, 81.6], ["met5", 0.80, 108.8], ["met5", 2806.12, 108.8],
-  ["met5", 0.80, 136.0], ["met5", 2806.12, 136.0], ["met5", 0.80, 163.2], ["met5", 2806.12, 163.2],
-  ["met5", 0.80, 190.4], ["met5", 2806.12, 190.4], ["met5", 0.80, 217.6], ["met5", 2806.12, 217.6],
-  ["met5", 0.80, 244.8], ["met5", 2806.12, 244.8], ["met5", 0.80, 272.0], ["met5", 2806.12, 272.0],
-  ["met5", 0.80, 299.2], ["met5", 2806.12, 299.2], ["met5", 0.80, 326.4], ["met5", 2806.12, 326.4],
-  ["met5", 0.80, 353.6], ["met5", 2806.12, 353.6], ["met5", 0.80, 380.8], ["met5", 2806.12, 380.8],
-  ["met5", 0.80, 408.0], ["met5", 2806.12, 408.0], ["met5", 0.80, 435.2], ["met5", 2806.12, 435.2],
-  ["met5", 0.80, 462.4], ["met5", 2806.12, 462.4], ["met5", 0.80, 489.6], ["met5", 2806.12, 489.6],
-  ["met5", 0.80, 516.8], ["met5", 2806.12, 516.8], ["met5", 0.80, 544.0], ["met5", 2806.12, 544.0],
-  ["met5", 0.80, 571.2], ["met5", 2806.12, 571.2], ["met5", 0.80, 598.4], ["met5", 2806.12, 598.4],
-  ["met5", 0.80, 625.6], ["met5", 2806.12, 625.6], ["met5", 0.80, 652.8], ["met5", 2806.12, 652.8],
-  ["met5", 0.80, 680.0], ["met5", 2806.12, 680.0], ["met5", 0.80, 707.2], ["met5", 2806.12, 707.2],
-  ["met5", 0.80, 734.4], ["met5", 2806.12, 734.4], ["met5", 0.80, 761.6], ["met5", 2806.12, 761.6],
-  ["met5", 0.80, 788.8], ["met5", 2806.12, 788.8], ["met5", 0.80, 816.0], ["met5", 2806.12, 816.0],
-  ["met5", 0.80, 843.2], ["met5", 2806.12, 843.2], ["met5", 0.80, 870.4], ["met5", 2806.12, 870.4],
-  ["met5", 0.80, 897.6], ["met5", 2806.12, 897.6], ["met5", 0.80, 924.8], ["met5", 2806.12, 924.8],
-  ["met5", 0.80, 952.0], ["met5", 2806.12, 952.0], ["met5", 0.80, 979.2], ["met5", 2806.12, 979.2],
-  ["met5", 0.80, 1006.4], ["met5", 2806.12, 1006.4], ["met5", 0.80, 1033.6], ["met5", 2806.12, 1033.6],
-  ["met5", 0.80, 1060.8], ["met5", 2806.12, 1060.8], ["met5", 0.80, 1088.0], ["met5", 2806.12, 1088.0],
-  ["met5", 0.80, 1115.2], ["met5", 2806.12, 1115.2], ["met5", 0.80, 1142.4], ["met5", 2806.12, 1142.4],
-  ["met5", 0.80, 1169.6], ["met5", 2806.12, 1169.6], ["met5", 0.80, 1196.8], ["met5", 2806.12, 1196.8],
-  ["met5", 0.80, 1224.0], ["met5", 2806.12, 1224.0], ["met5", 0.80, 1251.2], ["met5", 2806.12, 1251.2],
-  ["met5", 0.80, 1278.4], ["met5", 2806.12, 1278.4], ["met5", 0.80, 1305.6], ["met5", 2806.12, 1305.6],
-  ["met5", 0.80, 1332.8], ["met5", 2806.12, 1332.8], ["met5", 0.80, 1360.0], ["met5", 2806.12, 1360.0],
-  ["met5", 0.80, 1387.2], ["met5", 2806.12, 1387.2], ["met5", 0.80, 1414.4], ["met5", 2806.12, 1414.4],
-  ["met5", 0.80, 1441.6], ["met5", 2806.12, 1441.6], ["met5", 0.80, 1468.8], ["met5", 2806.12, 1468.8],
-  ["met5", 0.80, 1496.0], ["met5", 2806.12, 1496.0], ["met5", 0.80, 1523.2], ["met5", 2806.12, 1523.2],
-  ["met5", 0.80, 1550.4], ["met5", 2806.12, 1550.4], ["met5", 0.80, 1577.6], ["met5", 2806.12, 1577.6],
-  ["met5", 0.80, 1604.8], ["met5", 2806.12, 1604.8], ["met5", 0.80, 1632.0], ["met5", 2806.12, 1632.0],
-  ["met5", 0.80, 1659.2], ["met5", 2806.12, 1659.2], ["met5", 0.80, 1686.4], ["met5", 2806.12, 1686.4],
-  ["met5", 0.80, 1713.6], ["met5", 2806.12, 1713.6], ["met5", 0.80, 1740.8], ["met5", 2806.12, 1740.8],
-  ["met5", 0.80, 1768.0], ["met5", 2806.12, 1768.0], ["met5", 0.80, 1795.2], ["met5", 2806.12, 1795.2],
-  ["met5", 0.80, 1822.4], ["met5", 2806.12, 1822.4], ["met5", 0.80, 1849.6], ["met5", 2806.12, 1849.6],
-  ["met5", 0.80, 1876.8], ["met5", 2806.12, 1876.8], ["met5", 0.80, 1904.0], ["met5", 2806.12, 1904.0],
-  ["met5", 0.80, 1931.2], ["met5", 2806.12, 1931.2], ["met5", 0.80, 1958.4], ["met5", 2806.12, 1958.4],
-  ["met5", 0.80, 1985.6], ["met5", 2806.12, 1985.6], ["met5", 0.80, 2012.8], ["met5", 2806.12, 2012.8],
-  ["met5", 0.80, 2040.0], ["met5", 2806.12, 2040.0], ["met5", 0.80, 2067.2], ["met5", 2806.12, 2067.2],
-  ["met5", 0.80, 2094.4], ["met5", 2806.12, 2094.4], ["met5", 0.80, 2121.6], ["met5", 2806.12, 2121.6],
-  ["met5", 0.80, 2148.8], ["met5", 2806.12, 2148.8]
+  ["met5", 0.80, 2205.92], ["met5", 2887.08, 2205.92], ["met5", 0.80, 2178.72], ["met5", 2887.08, 2178.72],
+  ["met5", 0.80, 2151.52], ["met5", 2887.08, 2151.52], ["met5", 0.80, 2124.32], ["met5", 2887.08, 2124.32],
+  ["met5", 0.80, 2097.12], ["met5", 2887.08, 2097.12], ["met5", 0.80, 2069.92], ["met5", 2887.08, 2069.92],
+  ["met5", 0.80, 2042.72], ["met5", 2887.08, 2042.72], ["met5", 0.80, 2015.52], ["met5", 2887.08, 2015.52],
+  ["met5", 0.80, 1988.32], ["met5", 2887.08, 1988.32], ["met5", 0.80, 1961.12], ["met5", 2887.08, 1961.12],
+  ["met5", 0.80, 1933.92], ["met5", 2887.08, 1933.92], ["met5", 0.80, 1906.72], ["met5", 2887.08, 1906.72],
+  ["met5", 0.80, 1879.52], ["met5", 2887.08, 1879.52], ["met5", 0.80, 1852.32], ["met5", 2887.08, 1852.32],
+  ["met5", 0.80, 1825.12], ["met5", 2887.08, 1825.12], ["met5", 0.80, 1797.92], ["met5", 2887.08, 1797.92],
+  ["met5", 0.80, 1770.72], ["met5", 2887.08, 1770.72], ["met5", 0.80, 1743.52], ["met5", 2887.08, 1743.52],
+  ["met5", 0.80, 1716.32], ["met5", 2887.08, 1716.32], ["met5", 0.80, 1689.12], ["met5", 2887.08, 1689.12],
+  ["met5", 0.80, 1661.92], ["met5", 2887.08, 1661.92], ["met5", 0.80, 1634.72], ["met5", 2887.08, 1634.72],
+  ["met5", 0.80, 1607.52], ["met5", 2887.08, 1607.52], ["met5", 0.80, 1580.32], ["met5", 2887.08, 1580.32],
+  ["met5", 0.80, 1553.12], ["met5", 2887.08, 1553.12], ["met5", 0.80, 1525.92], ["met5", 2887.08, 1525.92],
+  ["met5", 0.80, 1498.72], ["met5", 2887.08, 1498.72], ["met5", 0.80, 1471.52], ["met5", 2887.08, 1471.52],
+  ["met5", 0.80, 1444.32], ["met5", 2887.08, 1444.32], ["met5", 0.80, 1417.12], ["met5", 2887.08, 1417.12],
+  ["met5", 0.80, 1389.92], ["met5", 2887.08, 1389.92], ["met5", 0.80, 1362.72], ["met5", 2887.08, 1362.72],
+  ["met5", 0.80, 1335.52], ["met5", 2887.08, 1335.52], ["met5", 0.80, 1308.32], ["met5", 2887.08, 1308.32],
+  ["met5", 0.80, 1281.12], ["met5", 2887.08, 1281.12], ["met5", 0.80, 1253.92], ["met5", 2887.08, 1253.92],
+  ["met5", 0.80, 1226.72], ["met5", 2887.08, 1226.72], ["met5", 0.80, 1199.52], ["met5", 2887.08, 1199.52],
+  ["met5", 0.80, 1172.32], ["met5", 2887.08, 1172.32], ["met5", 0.80, 1145.12], ["met5", 2887.08, 1145.12],
+  ["met5", 0.80, 1117.92], ["met5", 2887.08, 1117.92], ["met5", 0.80, 1090.72], ["met5", 2887.08, 1090.72],
+  ["met5", 0.80, 1063.52], ["met5", 2887.08, 1063.52], ["met5", 0.80, 1036.32], ["met5", 2887.08, 1036.32],
+  ["met5", 0.80, 1009.12], ["met5", 2887.08, 1009.12], ["met5", 0.80, 981.92], ["met5", 2887.08, 981.92],
+  ["met5", 0.80, 954.72], ["met5", 2887.08, 954.72], ["met5", 0.80, 927.52], ["met5", 2887.08, 927.52],
+  ["met5", 0.80, 900.32], ["met5", 2887.08, 900.32], ["met5", 0.80, 873.12], ["met5", 2887.08, 873.12],
+  ["met5", 0.80, 845.92], ["met5", 2887.08, 845.92], ["met5", 0.80, 818.72], ["met5", 2887.08, 818.72],
+  ["met5", 0.80, 791.52], ["met5", 2887.08, 791.52], ["met5", 0.80, 764.32], ["met5", 2887.08, 764.32],
+  ["met5", 0.80, 737.12], ["met5", 2887.08, 737.12], ["met5", 0.80, 709.92], ["met5", 2887.08, 709.92],
+  ["met5", 0.80, 682.72], ["met5", 2887.08, 682.72], ["met5", 0.80, 655.52], ["met5", 2887.08, 655.52],
+  ["met5", 0.80, 628.32], ["met5", 2887.08, 628.32], ["met5", 0.80, 601.12], ["met5", 2887.08, 601.12],
+  ["met5", 0.80, 573.92], ["met5", 2887.08, 573.92], ["met5", 0.80, 546.72], ["met5", 2887.08, 546.72],
+  ["met5", 0.80, 519.52], ["met5", 2887.08, 519.52], ["met5", 0.80, 492.32], ["met5", 2887.08, 492.32],
+  ["met5", 0.80, 465.12], ["met5", 2887.08, 465.12], ["met5", 0.80, 437.92], ["met5", 2887.08, 437.92],
+  ["met5", 0.80, 410.72], ["met5", 2887.08, 410.72], ["met5", 0.80, 383.52], ["met5", 2887.08, 383.52],
+  ["met5", 0.80, 356.32], ["met5", 2887.08, 356.32], ["met5", 0.80, 329.12], ["met5", 2887.08, 329.12],
+  ["met5", 0.80, 301.92], ["met5", 2887.08, 301.92], ["met5", 0.80, 274.72], ["met5", 2887.08, 274.72],
+  ["met5", 0.80, 247.52], ["met5", 2887.08, 247.52], ["met5", 0.80, 220.32], ["met5", 2887.08, 220.32],
+  ["met5", 0.80, 193.12], ["met5", 2887.08, 193.12], ["met5", 0.80, 165.92], ["met5", 2887.08, 165.92],
+  ["met5", 0.80, 138.72], ["met5", 2887.08, 138.72], ["met5", 0.80, 111.52], ["met5", 2887.08, 111.52],
+  ["met5", 0.80, 84.32], ["met5", 2887.08, 84.32], ["met5", 0.80, 57.12], ["met5", 2887.08, 57.12],
+  ["met5", 0.80, 29.92], ["met5", 2887.08, 29.92]
 ]
