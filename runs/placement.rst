@@ -1,5 +1,5 @@
-Placement of the first netlist
-==============================
+Placement of the first netlist, GEARBOX_DEPTH 8
+================================================
 
 Chafer-NBR was taken from the RTL through global and detailed placement with
 the flow in ``flow/``, at the RTL's default ``GEARBOX_DEPTH`` of 8 and on eight
