@@ -360,7 +360,8 @@ For port *p* (0 to 7), with base *s* = 146 + 30 *p*:
 Bits           Field           Meaning
 =============  ==============  ==================================================
 s              reset_flag      a reset of the port's stack has been seen and not
-                               acknowledged
+                               acknowledged, or the port still drops words
+                               (see Events and their acknowledge)
 s+1            error_flag      a parity error has been seen and not acknowledged
 s+5:s+2        event_number    reset and error events of the port, modulo 16
 s+13:s+6       aborted_bursts  read bursts discarded, modulo 256
@@ -416,11 +417,19 @@ A port event is either a reset of the port's stack (counted once when the
 core first sees the stack in reset) or a word with a parity error. Each
 event adds one to the port's event_number and sets reset_flag or
 error_flag. While either flag is set, the port's words are dropped and its
-sequencer starts no operation. The controller reads the status, reissues
-what was aborted and writes the port's event_ack field with the
-event_number that it read. Both flags of the port are cleared when the
-core takes an update whose event_ack equals the port's event_number at
-that moment. An update that repeats an older event_ack, as when the ring
+sequencer starts no operation. The controller writes the port's event_ack
+field with the event_number that it read, waits until a later status
+shows both flags of the port at 0, and only then reissues what was
+aborted. Both flags of the port are cleared when the core takes an update
+whose event_ack equals the port's event_number at that moment. The port
+can still drop words after that: while its stack is in reset or has not
+finished its flush, and while its sequencer has not finished discarding
+the words of an abort, which needs the stack clock to run and both
+gearboxes of the port to be empty. reset_flag reads 1 in the status for
+as long as the port drops words for any of these reasons (even after a
+parity error alone, once error_flag is cleared, and after a core reset
+until the stack's flush is over), so a controller that waits for both
+flags to read 0 never sends into a port that still drops. An update that repeats an older event_ack, as when the ring
 repeats its configuration after a stack reset, clears nothing. Note that
 event numbers wrap at 16, so the controller must acknowledge before 16
 further events can occur. For the same reason the default event_ack of 0,

@@ -159,6 +159,8 @@ module nbr_deframer (
   logic [7:0] reset_event;
   logic [7:0] stack_reset_seen_q;
   logic [7:0] acknowledged;
+  logic [7:0] reset_flag_q;
+  logic [7:0] error_flag_q;
   logic [7:0] reset_flag_next;
   logic [7:0] error_flag_next;
 
@@ -174,14 +176,14 @@ module nbr_deframer (
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       if (reset_event[p] || parity_event[p]) begin
-        reset_flag_next[p] = reset_flag[p] | reset_event[p];
-        error_flag_next[p] = error_flag[p] | parity_event[p];
+        reset_flag_next[p] = reset_flag_q[p] | reset_event[p];
+        error_flag_next[p] = error_flag_q[p] | parity_event[p];
       end else if (acknowledged[p]) begin
         reset_flag_next[p] = 1'b0;
         error_flag_next[p] = 1'b0;
       end else begin
-        reset_flag_next[p] = reset_flag[p];
-        error_flag_next[p] = error_flag[p];
+        reset_flag_next[p] = reset_flag_q[p];
+        error_flag_next[p] = error_flag_q[p];
       end
     end
   end
@@ -190,6 +192,8 @@ module nbr_deframer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stack_reset_seen_q <= '1;
+      reset_flag_q <= '0;
+      error_flag_q <= '0;
       reset_flag <= '0;
       error_flag <= '0;
       abort_request <= '0;
@@ -200,9 +204,15 @@ module nbr_deframer (
           stack_reset_seen_q[p] <= stack_reset[p];
         end
       end
-      reset_flag <= reset_flag_next;
-      error_flag <= error_flag_next;
+      reset_flag_q <= reset_flag_next;
+      error_flag_q <= error_flag_next;
       abort_request <= reset_flag_next | error_flag_next | (abort_request & ~acknowledge_sync);
+
+      // The status shows reset_flag while the port still drops words after an
+      // acknowledge (stack flush or sequencer discard not over), so that a
+      // controller that waits for both flags to clear never resumes too early.
+      reset_flag <= reset_flag_next | ((stack_reset | abort_request | acknowledge_sync) & ~error_flag_next);
+      error_flag <= error_flag_next;
       credit_dropped <= credit_returned;
     end
   end

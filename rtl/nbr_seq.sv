@@ -138,9 +138,13 @@ module nbr_seq #(
   // The acknowledge is held until the write gearbox is empty, because a parity
   // error and its acknowledge can both pass while the stack clock is stopped,
   // and words queued before the error must not run as operations afterwards.
+  // The read gearbox must be empty too, so that no word of the abandoned burst
+  // is left for the core once it stops discarding.
   logic discard;
+  logic read_empty;
 
-  assign discard = abort_sync || (abort_acknowledge && write_valid);
+  assign read_empty = read_room == ROOM_BITS'(1 << (ROOM_BITS - 1));
+  assign discard = abort_sync || (abort_acknowledge && (write_valid || !read_empty));
   assign allow_start = config_valid && !config_stop && !discard;
   assign start_write = allow_start && state_q == STATE_IDLE && write_pending_q;
   assign start_command = allow_start && state_q == STATE_IDLE && head_operation && head_command;
