@@ -255,18 +255,22 @@ module chafer_nbr_tb;
       stack_count[s] = 0;
       scoreboard.copy_lost(s + 1, $realtime);
       scoreboard.possibly_flushed_since[s] = -1.0;
+      scoreboard.drain_restart(s);
       if (stack_clean[s]) begin
         stack_clean[s] = 0;
         scoreboard.flushed_since[s] = -1.0;
       end
-    end else if (!stack_clean[s]) begin
-      stack_count[s]++;
-      if (stack_count[s] == FLUSH_EMPTY_CYCLES) scoreboard.possibly_flushed_since[s] = $realtime;
-      if (stack_count[s] >= FLUSH_EMPTY_CYCLES + channel.depth) begin
-        stack_clean[s] = 1;
-        scoreboard.flushed_since[s] = $realtime;
-        scoreboard.stack_flushed(s);
+    end else begin
+      if (!stack_clean[s]) begin
+        stack_count[s]++;
+        if (stack_count[s] == FLUSH_EMPTY_CYCLES) scoreboard.possibly_flushed_since[s] = $realtime;
+        if (stack_count[s] >= FLUSH_EMPTY_CYCLES + channel.depth) begin
+          stack_clean[s] = 1;
+          scoreboard.flushed_since[s] = $realtime;
+          scoreboard.stack_flushed(s);
+        end
       end
+      scoreboard.drain_edge(s, scoreboard.possibly_flushed_since[s] >= 0, $realtime);
     end
     update_domains();
   endfunction
@@ -1175,10 +1179,15 @@ module chafer_nbr_tb;
     drain(400000.0);
     check_credits("end of errors");
 
-    $display("case parity error behind a stopped stack A clock, acknowledged before the restart");
+    $display("case abort_as_contracted: parity error behind a stopped stack A clock, acknowledged before the restart");
     abort_behind_stopped_clock(1, 1);
     $display("case parity error behind a stopped stack A clock, acknowledged after the restart");
     abort_behind_stopped_clock(1, 0);
+
+    $display("case abort_ends_early: parity error with words queued behind a running write burst, acknowledged at once");
+    abort_with_queued_words(0);
+    $display("case status_ignores_level: stack A reset while its clock is stopped, acknowledged before the restart");
+    reset_behind_stopped_clock(2);
 
     $display("case event_number of port 6 wrapped to 0, acknowledged by the defaults of a ring reset");
     while (scoreboard.event_count[6] % 16 != 0 || !scoreboard.error_flag[6]) begin
@@ -1246,6 +1255,58 @@ module chafer_nbr_tb;
     channel.enqueue(scoreboard.make_read(p, bench_length[p]));
     drain(100000.0);
     check_credits("parity error behind a stopped clock");
+  endtask
+
+  // a write burst whose data words decode as three-byte commands, so that one taken as an operation shows on the die
+  function automatic nbr_op command_like_write(int p);
+    nbr_op op = scoreboard.make_write(p, bench_length[p]);
+    for (int i = 1; i < op.words.size(); i++)
+      op.words[i] = {3'd1, 2'd3, 3'b000, random_command(), random_command(), random_command()};
+    return op;
+  endfunction
+
+  // the channel sends a word a cycle and the die takes one every 4 stack cycles, so the gearbox holds about
+  // 10 words when the bad one arrives
+  task automatic abort_with_queued_words(int p);
+    nbr_op op = command_like_write(p);
+    channel.corrupt_serial = op.serial;
+    channel.corrupt_index = 12;
+    channel.enqueue(op);
+    channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h000071));
+    wait_sent(p);
+    acknowledge_and_resume(8'h01 << p);
+    channel.enqueue(scoreboard.make_read(p, bench_length[p]));
+    drain(100000.0);
+    check_credits("abort_ends_early");
+  endtask
+
+  // the reset pulse ends while the clock is stopped, so the flush of the queued words waits for the restart
+  // and reset_flag must stay 1 after the acknowledge until then
+  task automatic reset_behind_stopped_clock(int p);
+    int s = stack_of(p);
+    bit [PORTS-1:0] ports = s == 0 ? 8'h0f : 8'hf0;
+    real when;
+    nbr_op op = command_like_write(p);
+    stop_clock(s);
+    channel.enqueue(op);
+    while (channel.credits[p] > 0 && channel.queued(p) > 0) #100.0;
+    #500.0;
+    stack_reset_pulse(s, 125.0);
+    for (int q = 4 * s; q < 4 * s + 4; q++) begin
+      channel.hold[q] = 1;
+      ring.desired.event_ack[q] = int'(4'(scoreboard.event_count[q]));
+    end
+    ring.wait_loaded(when);
+    ring.next_status();
+    if (ring.status.reset_flag[p] !== 1'b1 || ring.status.error_flag[p] !== 1'b0 || stack_run[s])
+      scoreboard.fail($sformatf("port %0d after the acknowledge with its stack clock stopped: reset_flag %0d error_flag %0d (expected 1 and 0)",
+                                p, ring.status.reset_flag[p], ring.status.error_flag[p]));
+    start_clock(s);
+    acknowledge_and_resume(ports);
+    channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h000072));
+    channel.enqueue(scoreboard.make_read(p, bench_length[p]));
+    drain(100000.0);
+    check_credits("status_ignores_level");
   endtask
 
   // a write burst of exactly the new length, followed by a command that marks its end
@@ -1414,6 +1475,46 @@ module chafer_nbr_tb;
     acknowledge_and_resume(8'hf0);
     drain(400000.0);
     check_credits("end of review");
+
+    $display("case commit_to_write_pointer: read gearbox backlog across a burst boundary as a full SRAM drains");
+    backlog_across_boundary(7);
+  endtask
+
+  // at weight 0 the SRAM fills with 20-word bursts, which leaves a burst boundary inside the read gearbox.
+  // stack B then stops, so the burst after that boundary cannot complete, and the weight returns to 1: the
+  // backlog enters the SRAM one word a cycle and only whole bursts may be sent.
+  task automatic backlog_across_boundary(int p);
+    int s = stack_of(p);
+    real still_since;
+    longint seen = -1;
+    longint base;
+    longint committed;
+    channel.hold_ops[p] = 1;
+    ring.desired.weight[p] = 0;
+    ring.desired.burst_length[p] = 20;
+    if (s == 0) wait_taken(1, 1, 0, 200000.0);
+    else wait_taken(1, 0, 1, 200000.0);
+    adopt_lengths();
+    channel.hold_ops[p] = 0;
+    base = scoreboard.die_strobes[p];
+    for (int b = 0; b < 29; b++) channel.enqueue(scoreboard.make_read(p, 20));
+    still_since = $realtime;
+    while (scoreboard.die_strobes[p] - base < 4 * 520 || $realtime - still_since < 500.0) begin
+      #100.0;
+      if (scoreboard.die_strobes[p] != seen) still_since = $realtime;
+      seen = scoreboard.die_strobes[p];
+    end
+    stop_clock(s);
+    committed = channel.words_received[p] + scoreboard.committed_words(p);
+    ring.desired.weight[p] = 1;
+    wait_taken(1, 0, 0, 200000.0);
+    #8000.0;
+    if (channel.words_received[p] != committed)
+      scoreboard.fail($sformatf("port %0d sent %0d read words with its stack stopped, %0d were committed", p,
+                                channel.words_received[p], committed));
+    start_clock(s);
+    drain(200000.0);
+    check_credits("commit_to_write_pointer");
   endtask
 
   // ring reset with the controller's words all started; the defaults reach every destination
@@ -1625,8 +1726,12 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
     $display("case stack reset in each cycle of a word transfer and of a burst's last word");
     fork
-      for (int i = 0; i < 8; i++) sweep_iteration(0, -60.0 + 50.0 * i);
-      for (int i = 0; i < 16; i++) sweep_iteration(1, -47.5 + 25.0 * i);
+      // the latest four offsets of the fine sweep run on stack A, so both stacks take twelve
+      begin
+        for (int i = 0; i < 8; i++) sweep_iteration(0, -60.0 + 50.0 * i);
+        for (int i = 12; i < 16; i++) sweep_iteration(0, -47.5 + 25.0 * i);
+      end
+      for (int i = 0; i < 12; i++) sweep_iteration(1, -47.5 + 25.0 * i);
     join
     foreach (sweep_committed[bin])
       $display("reset %0.1f ns after the last strobe: %0d bursts committed", bin * 12.5, sweep_committed[bin]);
@@ -1640,7 +1745,6 @@ module chafer_nbr_tb;
   task automatic sweep_iteration(int s, real offset);
     nbr_op ops[4];
     real reset_time;
-    real when;
     bit [PORTS-1:0] ports = s == 0 ? 8'h0f : 8'hf0;
     for (int k = 0; k < 4; k++) begin
       ops[k] = scoreboard.make_read(4 * s + k, 16);
@@ -1652,10 +1756,7 @@ module chafer_nbr_tb;
     reset_time = $realtime;
     for (int p = 4 * s; p < 4 * s + 4; p++) channel.hold[p] = 1;
     stack_reset_pulse(s, 125.0);
-    for (int p = 4 * s; p < 4 * s + 4; p++) ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
-    ring.wait_loaded(when);
-    #2000.0;
-    wait_settled(ports);
+    acknowledge_and_resume(ports);
     for (int k = 0; k < 4; k++) begin
       int bin;
       if (ops[k].cycles_seen == ops[k].total_cycles()) begin
@@ -1663,11 +1764,6 @@ module chafer_nbr_tb;
         if (ops[k].state == OP_DONE) sweep_committed[bin]++;
         else sweep_discarded[bin]++;
       end
-    end
-    for (int p = 4 * s; p < 4 * s + 4; p++) begin
-      channel.reissue(p);
-      scoreboard.resume(p);
-      channel.hold[p] = 0;
     end
   endtask
 

@@ -23,6 +23,19 @@ package nbr_ref_pkg;
   localparam int WORD_STACK_EDGES = 4;
   localparam int WORD_CORE_CYCLES = 4;
 
+  // reset_flag also reads 1 while a port with clear flags still drops words, and no cycle is given for
+  // the end of that. it is held as a window. the port surely drops until its stack has made 4 edges
+  // after the pin rose and 2 edges after the acknowledging load, since the sequencer sees the request
+  // fall through two synchronizer stages. it surely stops once the stack is flushed and has then made
+  // the gearbox depth plus DROP_STACK_EDGES edges after the core took the update (at most UPDATE_TAKE
+  // after the load): a discard of every entry, 3 edges for the request, 3 for the read pointer and the
+  // acknowledge register, with margin. DROP_SETTLE covers the acknowledge synchronizer, the flag
+  // register and the 4 ring cycles of the status synchronizers.
+  localparam int DROP_MIN_EDGES = 2;
+  localparam int DROP_STACK_EDGES = 12;
+  localparam realtime UPDATE_TAKE = 600.0;
+  localparam realtime DROP_SETTLE = 600.0;
+
   typedef enum int {
     CYCLE_IDLE,
     CYCLE_PAUSE,
@@ -187,7 +200,8 @@ package nbr_ref_pkg;
   // what the model expects of the status at one moment
   class nbr_prediction;
     realtime time_taken;
-    bit reset_flag[PORTS];
+    // 0 or 1, or 2 where either may be read
+    int reset_flag[PORTS];
     bit error_flag[PORTS];
     longint event_count[PORTS];
     longint parity_count[PORTS];
@@ -332,6 +346,14 @@ package nbr_ref_pkg;
     bit flag_uncertain[PORTS];
     int die_mismatches;
 
+    // words still dropped after the flags clear
+    bit draining[PORTS];
+    realtime flags_clear_time[PORTS];
+    int drain_edges[PORTS];
+    int drain_late_edges[PORTS];
+    realtime drain_end[PORTS];
+    bit stack_possibly_flushed[2];
+
     // update domains: 0 core, 1 stack A, 2 stack B
     bit available[3];
     realtime available_since[3];
@@ -470,6 +492,7 @@ package nbr_ref_pkg;
         event_count[port]++;
         event_time[port] = now;
         error_flag[port] = 1;
+        start_drain(port);
         if (accepting[port]) begin
           accepting[port] = 0;
           kill_at[port] = now + ABORT_REACH;
@@ -542,6 +565,54 @@ package nbr_ref_pkg;
       end
     endfunction
 
+    function void start_drain(int port);
+      draining[port] = 1;
+      drain_edges[port] = 0;
+      drain_late_edges[port] = 0;
+      drain_end[port] = -1.0;
+    endfunction
+
+    // one edge of a running stack clock; flushed once the flush may be over
+    function void drain_edge(int stack, bit flushed, realtime now);
+      stack_possibly_flushed[stack] = flushed;
+      for (int p = 4 * stack; p < 4 * stack + 4; p++) begin
+        if (!draining[p] || reset_flag[p] || error_flag[p] || core_in_reset) continue;
+        if (!flushed) begin
+          drain_edges[p] = 0;
+          continue;
+        end
+        drain_edges[p]++;
+        if (stack_in_reset[stack] || now < flags_clear_time[p] + UPDATE_TAKE) continue;
+        drain_late_edges[p]++;
+        if (drain_late_edges[p] == depth + DROP_STACK_EDGES) drain_end[p] = now;
+      end
+    endfunction
+
+    // the stack pin or the core reset: the flush starts again
+    function void drain_restart(int stack);
+      stack_possibly_flushed[stack] = 0;
+      for (int p = 4 * stack; p < 4 * stack + 4; p++) begin
+        if (!draining[p]) continue;
+        drain_edges[p] = 0;
+        drain_late_edges[p] = 0;
+        drain_end[p] = -1.0;
+      end
+    endfunction
+
+    // reset_flag as the status shows it: 0, 1, or 2 where the drop may or may not be over
+    function int status_reset_flag(int port, realtime now);
+      if (reset_flag[port]) return 1;
+      if (error_flag[port] || !draining[port]) return 0;
+      if (!stack_possibly_flushed[stack_of(port)] || drain_edges[port] < DROP_MIN_EDGES) return 1;
+      if (drain_end[port] >= 0 && now >= drain_end[port] + DROP_SETTLE) return 0;
+      return 2;
+    endfunction
+
+    // the port surely drops words or shows reset_flag
+    function bit surely_draining(int port);
+      return status_reset_flag(port, $realtime) == 1;
+    endfunction
+
     function void stack_reset(int which, realtime now);
       stack_in_reset[which] = 1;
       if (core_in_reset) return;
@@ -549,6 +620,7 @@ package nbr_ref_pkg;
         event_count[p]++;
         event_time[p] = now;
         reset_flag[p] = 1;
+        start_drain(p);
         // words sent just before the reset may be dropped instead of flushed
         foreach (recent_sends[p][i]) begin
           if (recent_sends[p][i] > now - 6 * core_period && accepting[p]) dropped_hi[p]++;
@@ -586,12 +658,18 @@ package nbr_ref_pkg;
         aborted_hi[p] = 0;
         accepting[p] = 0;
         previous_burst[p] = null;
+        draining[p] = 0;
       end
     endfunction
 
+    // the stack levels stay high in the core until the flush after the core reset, so every port drains
     function void core_release();
       core_in_reset = 0;
-      for (int p = 0; p < PORTS; p++) accepting[p] = !stack_in_reset[stack_of(p)];
+      for (int p = 0; p < PORTS; p++) begin
+        accepting[p] = !stack_in_reset[stack_of(p)];
+        start_drain(p);
+        flags_clear_time[p] = $realtime;
+      end
     endfunction
 
     function bit in_burst(int port, int margin);
@@ -613,15 +691,20 @@ package nbr_ref_pkg;
         end
         reset_flag[port] = 0;
         error_flag[port] = 0;
+        flags_clear_time[port] = now;
+        drain_edges[port] = 0;
+        drain_late_edges[port] = 0;
+        drain_end[port] = -1.0;
       end
     endfunction
 
     // the controller has confirmed the flags are clear and the stack is flushed
     function void resume(int port);
-      if (!reset_flag[port] && !error_flag[port] && !core_in_reset && !stack_in_reset[stack_of(port)])
+      if (!reset_flag[port] && !error_flag[port] && !core_in_reset && !stack_in_reset[stack_of(port)] &&
+          !surely_draining(port))
         accepting[port] = 1;
       else
-        fail($sformatf("port %0d resumed while its flags are set or its stack is in reset", port));
+        fail($sformatf("port %0d resumed while its flags are set, its stack is in reset or it still drops words", port));
     endfunction
 
     // die side, once in every stack cycle of a port
@@ -859,7 +942,7 @@ package nbr_ref_pkg;
       state.time_taken = $realtime;
       state.core_in_reset = core_in_reset;
       for (int p = 0; p < PORTS; p++) begin
-        state.reset_flag[p] = reset_flag[p];
+        state.reset_flag[p] = status_reset_flag(p, state.time_taken);
         state.error_flag[p] = error_flag[p];
         state.event_count[p] = event_count[p];
         state.parity_count[p] = parity_count[p];
@@ -876,7 +959,8 @@ package nbr_ref_pkg;
       if (early.core_in_reset || late.core_in_reset) return;
       for (int p = 0; p < PORTS; p++) begin
         if (flag_uncertain[p]) continue;
-        if (status.reset_flag[p] != early.reset_flag[p] && status.reset_flag[p] != late.reset_flag[p])
+        if (early.reset_flag[p] != 2 && late.reset_flag[p] != 2 && status.reset_flag[p] != early.reset_flag[p] &&
+            status.reset_flag[p] != late.reset_flag[p])
           fail($sformatf("%s: port %0d reset_flag %0d, model %0d", where, p, status.reset_flag[p], late.reset_flag[p]));
         if (status.error_flag[p] != early.error_flag[p] && status.error_flag[p] != late.error_flag[p])
           fail($sformatf("%s: port %0d error_flag %0d, model %0d", where, p, status.error_flag[p], late.error_flag[p]));
