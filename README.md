@@ -25,15 +25,16 @@ they are estimates.
 | Size | about 36,000 instances | 38,053 cells after synthesis at depth 16 (26,473 at depth 8) | runs/placement_depth16.rst, a20be37 |
 | Outline | 1.3 : 1, 45% at first placement | core 2860.3 x 2197.8 um, die 2887.88 x 2228.08 um, 45.8% | runs/placement_depth16.rst, a20be37 |
 | Core clock at placement | WNS no worse than -0.63 ns at ss | +1.021 ns at ss, +4.768 ns at ff, TNS 0 (ideal clocks) | runs/placement_depth16.rst, a20be37 |
-| Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload`, 2f8a2b3 |
-| Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted`, 2f8a2b3 |
-| Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,804 cycles | bench `stop_restart`, 2f8a2b3 |
-| Stop/restart word errors | 0 | 0 | bench `stop_restart`, 2f8a2b3 |
-| Stack B pauses during stop/restart | 0 | 0 | bench `stop_restart`, 2f8a2b3 |
+| Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload`, b4e8360 |
+| Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted`, b4e8360 |
+| Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,993 cycles | bench `stop_restart`, b4e8360 |
+| Stop/restart word errors | 0 | 0 | bench `stop_restart`, b4e8360 |
+| Stack B pauses during stop/restart | 0 | 0 | bench `stop_restart`, b4e8360 |
 | Read latency | at most 6 core cycles | 6, fixed by the pipeline | unit tests of the read path; doc/spec.rst |
 | Write latency | at most 4 core cycles | 3 | doc/interface.rst, Write direction; deframer unit test |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only ... coverage`, 2f8a2b3 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only ... mutants`, 2f8a2b3 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only ... coverage`, b4e8360 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only ... mutants`, b4e8360 |
+| Bench run time | ten runs under 40 s together | 40.0 s of Verilator time on a loaded machine, 27 to 35 s on a quieter one | `signoff run --only bench`, b4e8360 |
 | Skew and insertion delay | core 0.6 and 3.5 ns, each stack 0.5 and 3.0 ns | not yet measured on the depth-16 tree | open |
 | Static IR drop | 3% per rail, 5 mW per SRAM | not yet run | open |
 | Sign-off | SIGNOFF PASS | no full run yet | open |
