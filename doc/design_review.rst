@@ -218,7 +218,8 @@ Hazards found while the RTL was written
      - high
      - The core holds ``abort_request`` until it has seen the
        acknowledge at 1, and blocks the port until it has seen it at 0.
-     - message model. No bench run stops a clock over a parity error.
+     - message model; ``errors``, case abort_as_contracted (the parity
+       error and its acknowledge both behind a stopped stack A clock)
    * - 17
      - A ring reset withdraws a request that the first synchronizer stage
        of a stopped stack already holds. On the restart the stale 1
@@ -242,3 +243,36 @@ Hazards found while the RTL was written
        abort and pulses ``read_clear`` in the next, after its last byte.
      - ``errors`` (parity error during a read burst and in its first
        words)
+   * - 19
+     - The sequencer ends an abort as soon as the request falls, with
+       words still queued in its write gearbox (more than the abort's few
+       cycles can discard), and the reissued operation then follows old
+       data words that run as operations.
+     - high
+     - The sequencer holds its acknowledge until its write gearbox and
+       its read gearbox are both empty, and the core blocks the port
+       until it sees the acknowledge fall.
+     - message model (variant abort_ends_early must fail); ``errors``,
+       cases abort_as_contracted and abort_ends_early
+   * - 20
+     - A stack is reset while its clock is stopped and the controller
+       acknowledges at once. The status shows both flags clear while the
+       port still drops words for the flush, so the reissued operation
+       word is dropped and the next data word is taken as an operation.
+     - high
+     - reset_flag in the status reads 1 while the port drops words for any
+       reason, and the controller resumes only after a status with both
+       flags at 0.
+     - message model (variant status_ignores_level must fail);
+       ``errors``, case status_ignores_level
+   * - 21
+     - The next burst's first word is taken one cycle after a burst's last
+       word, and a commit that counts the write pointer two cycles later
+       makes that word eligible before its own burst is complete.
+     - high
+     - ``nbr_reasm`` stops taking words while a commit is pending, so the
+       commit counts only the burst's own words. The pipeline model
+       checks the same rule by committing up to the pointer recorded
+       after the last word.
+     - pipeline model (variant commit_to_write_pointer must fail);
+       ``review``, case commit_to_write_pointer
