@@ -579,12 +579,20 @@ return path, and in the next it pulses ``read_clear`` once to drop the
 partly packed word. The return path must be empty first, because a byte
 that reached the read gearbox after ``read_clear`` would start a new word
 with a byte of the abandoned burst and shift every later word of the port.
-When the request falls the sequencer clears the acknowledge and goes idle.
+When the request has fallen and both of its gearboxes are empty (no write
+word offered, ``read_room`` at 4 *N*), the sequencer clears the acknowledge
+and goes idle. A request can be short when the flags were acknowledged
+while the stack clock was stopped, and the words queued before the error
+must still all be discarded (Chafer-NBR protocol models, counterexample
+abort_ends_early).
 
 The port is blocked, and ``nbr_reasm`` keeps discarding, while the level,
 the request or the synchronized acknowledge is 1 (a flag always comes with
 the request). The core thus accepts words again only after it has seen the
-acknowledge fall, when the sequencer is taking operation words.
+acknowledge fall, when the sequencer is taking operation words. The status
+shows reset_flag at 1 for as long as the port is blocked, so a controller
+that waits for both flags to clear never sends into a blocked port
+(counterexample status_ignores_level).
 
 No word lost, duplicated or reordered
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
