@@ -62,6 +62,20 @@ with ``test_mode`` by an ``sky130_fd_sc_hd__and2_2``. The floorplan check
 then reported 16 breaks between the order file and the netlist, because it
 followed the chain only through buffers. It now follows the gate too.
 
+Own checks on the placed netlist
+--------------------------------
+
+``make check-xprop`` passed on the RTL, the synthesized and the placed
+netlist: from an all-unknown start through the minimum-length resets, every
+control output was known from 3 ns and stayed known over 3,200 core, 1,320
+stack and 400 ring cycles (5,039 samples). ``make check-scan`` shifted a
+pseudo-random pattern through all 16 chains in 1,836 cycles of 50 ns, and
+every chain gave its length (813 to 914 flops) and its contents without a
+wrong bit. Both fault targets passed, that is, each check failed on its bad
+input (a framer counter without reset, and a cut chain). These ran on the
+netlist of this run, not on the RTL of commit ac466d2, which changed the
+sequencer's abort and the status flag after it.
+
 Open
 ----
 
