@@ -73,7 +73,7 @@ foreach inst $srams {
   check [expr {[$inst getOrient] eq "R0"}] orientation "[$inst getName] is [$inst getOrient]"
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] macro_fixed \
     "[$inst getName] is [$inst getPlacementStatus]"
-  set offset [expr {fmod($top - $core_y0, $::routing_cell)}]
+  set offset [expr {fmod($top - [dbu_to_um [[$block getDieArea] yMin]], $::routing_cell)}]
   check [near $offset $::sram_top_offset 0.05] top_offset \
     [format "port %d top edge %.2f um above the 6.9 um grid" $port $offset]
 }

@@ -22,10 +22,12 @@ set west_x [expr {$core_x0 + $site_width * round((($core_x1 - $core_x0) - $field
 set east_x [expr {$west_x + $sram_width + $::sram_column_gap}]
 
 # Rows: the top edges sit at the same offset above the 6.9 um routing grid,
-# counted from the core origin, because other offsets overflowed global routing.
+# because other offsets overflowed global routing. The router's grid starts at
+# the die origin, not at the core origin, which the flow snaps to whole rows.
+set die_y0 [dbu_to_um [[$block getDieArea] yMin]]
 set field_height [expr {3 * $::sram_row_pitch + $sram_height}]
-set top [expr {(($core_y1 - $core_y0) + $field_height) / 2}]
-set top [expr {$core_y0 + $::routing_cell * floor(($top - $::sram_top_offset) / $::routing_cell) + $::sram_top_offset}]
+set top [expr {$core_y0 + (($core_y1 - $core_y0) + $field_height) / 2}]
+set top [expr {$die_y0 + $::routing_cell * floor(($top - $die_y0 - $::sram_top_offset) / $::routing_cell) + $::sram_top_offset}]
 
 # row r holds ports 2r and 2r+1, the even port in the west column
 foreach inst $srams {
