@@ -772,9 +772,11 @@ taps, 0.98% of 6.2940 mm2                      0.0615 mm2
 utilization of that core                       (2.2763 + 0.4945 + 0.0615) / 6.2940 = 45.0%
 =============================================  ==============================================
 
-The core origin lies at (13.8, 13.8) um, two 6.9 um global routing cells
-from the die origin, so offsets counted from the core origin are also
-offsets from the router's grid.
+The flow snaps the core's lower edge up to whole rows, so the core origin
+lies at (13.8, 16.32) um and the core holds 808 rows (2197.76 um). The
+global router's 6.9 um grid starts at the die origin, so the SRAM top
+edges are placed 0.8 um above a multiple of 6.9 um counted from the die
+origin (at 2084.60, 1574.00, 1063.40 and 552.80 um).
 
 Bands and macro field
 ~~~~~~~~~~~~~~~~~~~~~

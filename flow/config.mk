@@ -46,8 +46,9 @@ endif
 
 # floorplan
 # The core is 1.3 wide by 1 tall and sized for 45% at the first placement
-# (6218 sites by 809 rows). Its origin lies on the 6.9 um routing grid, so that
-# offsets from the core origin are also offsets from the router's grid.
+# (6218 sites by 809 rows). The flow snaps the core's lower edge up to whole
+# rows (16.32 um), so the SRAM rows are placed against the router's grid, which
+# starts at the die origin.
 export DIE_AREA = 0 0 2887.88 2228.08
 export CORE_AREA = 13.8 13.8 2874.08 2214.28
 # Repair at the floorplan has only wire-load estimates to work from, and it looped

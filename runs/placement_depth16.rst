@@ -15,10 +15,14 @@ The cell area after scan replacement was estimated from depth 8, where it
 was 1.195 times the synthesized area: 413,830 x 1.195 = 494,500 um2. With
 the SRAMs (2,276,308 um2) and taps (0.98% of the core) at 45%, the core is
 (2,276,308 + 494,500) / (0.45 - 0.0098) = 6.294 mm2, or 2860.28 by 2200.48 um
-at 1.3 to 1 (6218 sites by 809 rows). The core origin is at (13.8, 13.8) um,
-two routing cells, so that offsets from the core origin are also offsets
-from the router's 6.9 um grid. The die is 2887.88 by 2228.08 um. The flow
-fits 808 rows in it, so the core measures 2860.3 by 2197.8 um.
+at 1.3 to 1 (6218 sites by 809 rows). The die is 2887.88 by 2228.08 um.
+The flow snaps the core's lower edge to whole rows (16.32 um) and fits 808
+rows, so the core measures 2860.3 by 2197.8 um. In this run the SRAM tops
+were placed 0.8 um above the 6.9 um grid counted from that core origin,
+which is 3.32 um above the router's grid (it starts at the die origin).
+The first global route of this placement overflowed for that reason
+(First pass after placement), and the macro script now counts from the
+die origin (commit d67879a).
 
 .. table:: Result of the run (``make check-floorplan`` and ``make timing``)
 
@@ -31,7 +35,7 @@ fits 808 rows in it, so the core measures 2860.3 by 2197.8 um.
                                        stacks 3 + 3 of 914,
                                        ring 2 of 609 or 610
    utilization after placement         45.8%
-   SRAM tops above the 6.9 um grid     0.80 um, all eight
+   SRAM tops above the router's grid   3.32 um, all eight
    core_clk setup WNS, ss / ff         +1.021 / +4.768 ns
    core_clk hold WNS, ss / ff          +0.295 / +0.051 ns
    worst crossing (path delay), ss     +1.638 ns
