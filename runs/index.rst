@@ -15,8 +15,14 @@ there. Area is the core area.
    ==============================  =========  =====================  ======  =======  ===========  =====  ==========
    trial, depth 8 (placement)      93848d1    detailed placement     +2.276  0        +0.052       \-     5.942
    depth 16 (placement_depth16)    a20be37    detailed placement     +1.021  0        +0.051       \-     6.286
+   depth 16, tops on the die grid  d67879a    detailed placement     +1.158  0        +0.051       \-     6.286
    ==============================  =========  =====================  ======  =======  ===========  =====  ==========
 
-No run has reached routing, so there is no overflow or DRC count yet. The
-depth-8 run placed an earlier RTL (before the sequencer and abort changes);
-its netlist is not the one in the repository now.
+The last row is the CI flow on a clean clone of commit d67879a (empty
+``build/`` and home directory), which ended ``2 passed, 0 failed`` in 28
+minutes. Its figures are in the depth-16 record. The routed passes of the
+first-pass record (First pass after placement) ran in a flow variant of
+their own on the placements above and are reported there, not here, since
+neither was routed on the current floorplan. The depth-8 run placed an
+earlier RTL (before the sequencer and abort changes); its netlist is not
+the one in the repository now.

@@ -66,6 +66,18 @@ with ``test_mode`` by an ``sky130_fd_sc_hd__and2_2``. The floorplan check
 then reported 16 breaks between the order file and the netlist, because it
 followed the chain only through buffers. It now follows the gate too.
 
+Placement with the tops on the router's grid
+--------------------------------------------
+
+The CI flow on a clean clone of commit d67879a placed the same netlist with
+the macro script counting from the die origin. Every SRAM top now sits
+0.80 um above the router's grid, utilization is 45.8%, and timing with
+ideal clocks is +1.158 ns on core_clk at ss and +4.713 ns at ff after
+detailed placement, TNS 0, crossings +1.319 ns (after global placement
+alone, -0.710 ns on core_clk and -0.392 ns on one crossing at ss, which the
+placement's repair closed). Global placement took 17 min 52 s, and the
+whole CI run, function checks included, 28 minutes.
+
 Own checks on the placed netlist
 --------------------------------
 

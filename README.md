@@ -23,8 +23,9 @@ they are estimates.
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
 | Size | about 36,000 instances | 38,053 cells after synthesis at depth 16 (26,473 at depth 8) | runs/placement_depth16.rst, a20be37 |
-| Outline | 1.3 : 1, 45% at first placement | core 2860.3 x 2197.8 um, die 2887.88 x 2228.08 um, 45.8% | runs/placement_depth16.rst, a20be37 |
-| Core clock at placement | WNS no worse than -0.63 ns at ss | +1.021 ns at ss, +4.768 ns at ff, TNS 0 (ideal clocks) | runs/placement_depth16.rst, a20be37 |
+| Outline | 1.3 : 1, 45% at first placement | core 2860.3 x 2197.8 um, die 2887.88 x 2228.08 um, 45.8% | runs/placement_depth16.rst, CI flow on d67879a |
+| SRAM row pitch and offset | 510.6 um, tops 0.8 um above the 6.9 um grid | 510.6 um, 0.80 um on all eight | `make check-floorplan`, CI flow on d67879a |
+| Core clock at placement | WNS no worse than -0.63 ns at ss | +1.158 ns at ss, +4.713 ns at ff, TNS 0 (ideal clocks) | runs/placement_depth16.rst, CI flow on d67879a |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload`, b4e8360 |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted`, b4e8360 |
 | Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,993 cycles | bench `stop_restart`, b4e8360 |
@@ -60,7 +61,7 @@ figures as they are measured.
   illegal macros, unconnected supplies), `make check-floorplan` and its fault
   target, and `signoff run --early` on the placed database.
 
-It closes with a line `N passed, N failed` and takes about 35 minutes.
+It closes with a line `N passed, N failed`. On a clean clone of d67879a it took 28 minutes (function checks 5, flow 23).
 
 Other targets: `make model` runs the two Murphi models (outside CI), `make
 check-xprop` and `make check-scan` run the project's own four-state and scan
