@@ -31,8 +31,8 @@ they are estimates.
 | Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,993 cycles | bench `stop_restart`, b4e8360 |
 | Stop/restart word errors | 0 | 0 | bench `stop_restart`, b4e8360 |
 | Stack B pauses during stop/restart | 0 | 0 | bench `stop_restart`, b4e8360 |
-| Read latency | at most 6 core cycles | 6, fixed by the pipeline | unit tests of the read path; doc/spec.rst |
-| Write latency | at most 4 core cycles | 3 | doc/interface.rst, Write direction; deframer unit test |
+| Read latency | at most 6 core cycles | 6, fixed by the pipeline registers | Chafer-NBR design specification, Read path |
+| Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only ... coverage`, b4e8360 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only ... mutants`, b4e8360 |
 | Bench run time | ten runs under 40 s together | 40.0 s of Verilator time on a loaded machine, 27 to 35 s on a quieter one | `signoff run --only bench`, b4e8360 |
