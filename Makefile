@@ -142,3 +142,4 @@ clean:
 	rm -rf $(BUILD)/flow $(BUILD)/checks
 
 include checks/checks.mk
+include flow/backend_targets.mk

@@ -11,9 +11,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# final report on the extracted layout
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
 # fill and GDS
-# The platform's .lyt streams DEF fill to no layer of the kit. The run-time copy maps it to the
-# metal fill layers (datatype 28), as the PDK's Magic rules read them.
+# The platform's .lyt streams DEF fill to no layer of the kit, so the GDS is written with a
+# run-time copy that maps it to the metal fill layers.
 export USE_FILL = 1
 override export KLAYOUT_TECH_FILE = $(ROOT_DIR)/build/flow/platform/sky130hd.lyt
 

@@ -1,14 +1,14 @@
-CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/cts.tcl flow/cts_repair.tcl \
-  flow/stage_timing.tcl $(FLOW_SDC)
+CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl flow/cts.tcl \
+  flow/cts_repair.tcl flow/stage_timing.tcl $(FLOW_SDC)
 ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.tcl flow/antennas.tcl flow/stage_timing.tcl
-FINISH_INPUTS = flow/config.mk flow/backend.mk $(FILL_LYT)
+FINISH_INPUTS = flow/config.mk flow/backend.mk flow/final_timing.tcl $(FILL_LYT)
 FILL_LYT := $(BUILD)/flow/platform/sky130hd.lyt
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 CLOCK_ODB ?= $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
 CLOCK_REPORT = ODB=$(CLOCK_ODB) MACRO_LIBS="$(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
   SPEF=$(if $(findstring 6_final,$(CLOCK_ODB)),$(wildcard $(RESULTS)/6_final.spef))
 
-.PHONY: cts route finish clock-report clock-report-fault
+.PHONY: cts route finish route-image clock-report clock-report-fault
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(STAMPS)/place,$(RESULTS)/4_cts.odb,$(ORFS) do-cts)
@@ -33,23 +33,30 @@ clock-report:
 	for corner in $(CLOCK_CORNERS); do \
 	  for mode in func shift; do \
 	    $(CLOCK_REPORT) CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc \
-	      $(OPENROAD) flow/clock_report.tcl 2>&1 | grep -v '^\[INFO' | tee $(REPORTS)/clock_$${corner}_$$mode.txt \
+	      $(OPENROAD) -no_splash flow/clock_report.tcl 2>&1 | grep -v '^\[INFO' | tee $(REPORTS)/clock_$${corner}_$$mode.txt \
 	      || status=1; \
 	  done; \
 	done; \
 	exit $$status
 
-# The report must fail on a damaged tree and on a clock-path slew limit that no tree meets.
+# The report must fail on a damaged tree, at the typical corner where the trees pass, and on a
+# clock-path slew limit that no tree meets.
 clock-report-fault:
 	@test -n "$(CLOCK_ODB)" || { echo "clock-report-fault: no database with a clock tree in $(RESULTS)"; exit 1; }
-	ODB=$(CLOCK_ODB) DAMAGED=$(RESULTS)/clock_damaged.odb $(OPENROAD) tests/cases/damage_clock_tree.tcl
-	@if $(CLOCK_REPORT) ODB=$(RESULTS)/clock_damaged.odb CORNER=ss_100C_1v60 MODE=func SDC=constraints/func.sdc \
-	  $(OPENROAD) flow/clock_report.tcl > $(REPORTS)/clock_fault_tree.txt 2>&1; then \
+	ODB=$(CLOCK_ODB) DAMAGED=$(RESULTS)/clock_damaged.odb $(OPENROAD) -no_splash tests/cases/damage_clock_tree.tcl
+	@if $(CLOCK_REPORT) ODB=$(RESULTS)/clock_damaged.odb CORNER=tt_025C_1v80 MODE=func SDC=constraints/func.sdc \
+	  $(OPENROAD) -no_splash flow/clock_report.tcl > $(REPORTS)/clock_fault_tree.txt 2>&1; then \
 	  echo "clock_report passed a damaged tree"; exit 1; \
 	fi
-	@grep FAIL $(REPORTS)/clock_fault_tree.txt
+	@grep "FAIL.*reached by no clock" $(REPORTS)/clock_fault_tree.txt
+	@grep "FAIL stka_clk skew" $(REPORTS)/clock_fault_tree.txt
 	@if $(CLOCK_REPORT) CLOCK_SLEW_LIMIT=0.05 CORNER=tt_025C_1v80 MODE=func SDC=constraints/func.sdc \
-	  $(OPENROAD) flow/clock_report.tcl > $(REPORTS)/clock_fault_slew.txt 2>&1; then \
+	  $(OPENROAD) -no_splash flow/clock_report.tcl > $(REPORTS)/clock_fault_slew.txt 2>&1; then \
 	  echo "clock_report passed a 50 ps clock-path slew limit"; exit 1; \
 	fi
 	@grep "FAIL.*slew" $(REPORTS)/clock_fault_slew.txt
+
+# clock wires over the routed layout
+route-image: finish
+	ODB=$(RESULTS)/6_final.odb PNG=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash flow/route_image.tcl

@@ -45,8 +45,18 @@ foreach sdc $::env(SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# CLOCK_SLEW_LIMIT can only tighten the SDC's limits
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $clock_slew_limits $name] || $::env(CLOCK_SLEW_LIMIT) < [dict get $clock_slew_limits $name]} {
+      dict set clock_slew_limits $name $::env(CLOCK_SLEW_LIMIT)
+    }
+  }
+}
+
 # Insertion delay and skew are those of the tree as built, so the SDC's OCV derates are taken off.
-reset_timing_derate
+unset_timing_derate
 
 # parasitics
 set routed 0
@@ -66,11 +76,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
-}
-if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
-  foreach clock [all_clocks] {
-    dict set clock_slew_limits [get_name $clock] $::env(CLOCK_SLEW_LIMIT)
-  }
 }
 
 # Walk a clock net down to its sinks. Buffers, inverters, clock gates and muxes are tree cells
@@ -125,8 +130,8 @@ foreach pin [all_registers -clock_pins] {
 }
 
 puts "clock trees at $corner, mode $mode, parasitics $parasitics, no derates"
-puts [format "%-9s %-9s %6s %6s %9s %9s %7s %9s %7s %9s %7s  %s" \
-  clock tree flops macros insertion earliest skew ins_limit skew_max max_slew limit result]
+puts [format "%-9s %-9s %6s %6s %9s %9s %7s %9s %7s %9s %9s %7s  %s" \
+  clock tree flops macros insertion earliest skew ins_limit skew_max pin_slew max_slew limit result]
 set failures {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -155,6 +160,7 @@ foreach clock [all_clocks] {
 
       # arrival of the source's rising edge at every sink
       set arrivals {}
+      set pin_slew 0.0
       set sinks [expr {[dict exists $sink_pins $tree] ? [dict get $sink_pins $tree] : {}}]
       foreach sink $sinks {
         lassign $sink pin inverted
@@ -169,6 +175,7 @@ foreach clock [all_clocks] {
         set macro [expr {![string match sky130_fd_sc_hd__* [get_property [get_cells -of_objects $pin] ref_name]]}]
         lappend arrivals [list $arrival $full_name $macro]
         lappend pins $pin
+        set pin_slew [expr {max($pin_slew, [get_property $pin slew_max])}]
       }
 
       # clock-path slew at every pin of the tree and at its sinks
@@ -207,10 +214,10 @@ foreach clock [all_clocks] {
       if {![llength $arrivals]} {
         continue
       }
-      puts [format "%-9s %-9s %6d %6d %9s %9s %7s %9s %7s %9s %7s  %s" \
+      puts [format "%-9s %-9s %6d %6d %9s %9s %7s %9s %7s %9s %9s %7s  %s" \
         $clock_name $port $flops $macros {*}$columns \
         [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] [expr {$skew_limit eq "" ? "-" : $skew_limit}] \
-        [ns $worst_slew] [expr {$slew_limit eq "" ? "-" : $slew_limit}] $result]
+        [ns $pin_slew] [ns $worst_slew] [expr {$slew_limit eq "" ? "-" : $slew_limit}] $result]
       puts "  earliest [ns $earliest] $earliest_pin"
       puts "  latest   [ns $latest] $latest_pin"
     }

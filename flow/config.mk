@@ -69,3 +69,4 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
 export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_chains.txt
+include $(FLOW_DIR)/backend.mk

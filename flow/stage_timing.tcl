@@ -5,8 +5,16 @@ proc slack_totals {corner delay} {
   foreach path $paths {
     set total [expr {$total + [get_property $path slack]}]
   }
-  set worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
-  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+  set wns ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$wns eq "" || $slack < $wns} {
+      set wns $slack
+    }
+  }
+  if {$wns eq ""} {
+    set wns 0.0
+  }
   return [list [format %.3f $wns] [format %.2f $total] [llength $paths]]
 }
 

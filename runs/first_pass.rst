@@ -1,12 +1,13 @@
 First pass after placement
 ==========================
 
-This run took the placed database of ``chafer_nbr`` through the clock trees, routing on met1 to
-met4, fill and GDS, in the flow variant ``backend``. The first clock tree and the first global
-route were built on the placement of the ``GEARBOX_DEPTH`` 8 netlist. The full pass that the
-tables report was built on the placement of the depth 16 netlist (6,506 core, 2,742 stack A,
-2,742 stack B and 1,219 ring registers, 8 SRAMs). Clock figures are from ``flow/clock_report.tcl``
-without the SDC's derates. Timing is the flow's, at ss_100C_1v60 (slow) and ff_n40C_1v95 (fast).
+This run took the placed ``chafer_nbr`` through the clock trees, routing on met1 to met4, fill
+and GDS, in the flow variant ``backend``. The first clock tree and the full pass to GDS were built
+on placements of the ``GEARBOX_DEPTH`` 8 netlist. The redesigned tree was then built on the
+depth 16 placement with the corrected SRAM rows (6,522 core, 2,742 stack A, 2,742 stack B and
+1,219 ring registers, 8 SRAMs), which stopped at global route. Clock figures are from
+``flow/clock_report.tcl``, without the SDC's derates and with placement estimates. Timing is the
+flow's, at ss_100C_1v60 (slow) and ff_n40C_1v95 (fast).
 
 First clock tree
 ----------------
@@ -31,54 +32,54 @@ ff_n40C_1v95      2.180 / 0.650   1.619 / 0.383   1.497 / 0.483   0.391
        to g_port[7].u_reasm.read_data[1]_reg/CLK, over 0.6 ns
 
 At ss every ``clkbuf_16`` stage costs 0.35 to 0.45 ns, so the mux and the four trunk buffers
-took 1.9 ns to the root. A tree level drove 0.73 pF of wire (1.04 ns, 1.08 ns of slew), the builder
-put two buffer levels under each clock gate (1.1 ns more on gated registers), and it drove the
-SRAM clock pins from a tree of their own that arrived 1.7 ns early.
+took 1.9 ns to the root. A tree level drove 0.73 pF of wire (1.04 ns, 1.08 ns of slew), the
+builder put two buffer levels under each clock gate (1.1 ns more on gated registers), and it
+drove the SRAM clock pins from a tree of their own that arrived 1.7 ns early.
 
-The tree was redesigned as follows.
+Redesigned tree
+---------------
 
 - The mux sits at its pin with a ``buf_16`` beside it, which drives the whole trunk (1.3 mm of
-  channel) in one stage to the root, placed by the tree builder at (1445, 1111) um.
+  channel) in one stage to the root. The tree builder put the root at (1454, 1130) um.
 - The only sinks of each tree are clock gates and their twins, one ``clkbuf_4`` for every
   group of free registers. Each drives up to four leaf buffers of at most 20 registers within
   150 um, and a gate with more leaves is copied on the same enables. Gated and free registers
   then sit at the same depth, and the SRAM clock pins are leaves like any register.
 - The upper tree is the tree builder's, in ``buf_16``.
 - After the tree, a buffer whose loads see over 0.5 ns of slew gets a copy beside it, and every
-  leaf that is more than 0.4 ns (0.3 ns on the stacks) early gets a delay cell.
-
-Redesigned tree on the depth 16 placement, estimated from placement:
+  leaf that is more than 0.4 ns (0.3 ns on the stacks) early gets a delay cell (610 of them).
 
 ================  ==============  ==============  ==============  ==============
 Corner            core ins / skew stka ins / skew stkb ins / skew ring ins / skew
 ================  ==============  ==============  ==============  ==============
-ss_100C_1v60      4.510 / 0.487   3.381 / 0.408   3.630 / 0.438   3.164 / 0.470
-tt_025C_1v80      2.567 / 0.282   1.942 / 0.265   2.062 / 0.251   1.813 / 0.281
-ff_n40C_1v95      1.747 / 0.198   1.319 / 0.182   1.388 / 0.168   1.240 / 0.202
+ss_100C_1v60      4.484 / 0.490   3.344 / 0.465   3.539 / 0.441   3.196 / 0.486
+tt_025C_1v80      2.583 / 0.287   1.885 / 0.264   2.031 / 0.279   1.800 / 0.256
+ff_n40C_1v95      1.767 / 0.209   1.272 / 0.177   1.381 / 0.196   1.228 / 0.171
 ================  ==============  ==============  ==============  ==============
 
-Skew is met on every tree at every corner, the clock-pin slew is at most 98 ps at typical and
-the tree slew at most 0.54 ns at ss. The insertion limits are met at tt and ff and missed at ss:
+Skew is met on every tree at every corner and in both modes. The clock-pin slew is at most 95 ps
+at typical, and the slew anywhere in a tree at most 0.62 ns at ss. The insertion limits are met
+at tt and ff and missed at ss:
 
 ::
 
-  FAIL core_clk insertion 4.510 ns at g_port[6].gearbox_word[13]_reg/CLK, over 3.5 ns
-  FAIL stka_clk insertion 3.381 ns at g_port[1].read_byte[5]_reg/CLK, over 3.0 ns
-  FAIL stkb_clk insertion 3.630 ns at g_port[6].u_gbx_rd.g_entry[6].data_q[15]_reg/CLK, over 3.0 ns
+  FAIL core_clk insertion 4.484 ns at u_rdsel.transport_valid_q_reg/CLK, over 3.5 ns
+  FAIL stka_clk insertion 3.344 ns at g_port[2].u_gbx_rd.g_entry[11].data_q[10]_reg/CLK, over 3.0 ns
+  FAIL stkb_clk insertion 3.539 ns at g_port[4].u_seq.u_abort_sync.meta_q_reg/CLK, over 3.0 ns
 
 The cause is the spread of the sinks. The core registers reach from x = 0.02 mm to 2.87 mm, and
-3,500 of the 6,506 lie west of x = 0.4 mm, where the plan puts the core side of the gearboxes at
+3,500 of them lie west of x = 0.4 mm, where the plan puts the core side of the gearboxes at
 x = 0.5 mm. Stack A's registers reach from x = 0.07 to 1.78 mm, 1,148 of them east of
 x = 1.2 mm beside the east SRAM column, where the plan keeps each stack in a quarter of the
-0.6 mm west band. At ss the path from the mux to the far corner then needs six buffer levels, a
-gate or twin and a leaf, against the plan's five levels. Moving those registers to their bands is
-a placement change and was not made here.
+0.6 mm west band. At ss the path from the mux to the far corner then needs the driver, six tree
+levels, a gate or twin and a leaf, against the plan's five levels. Moving those registers to
+their bands is a placement change and was not made here.
 
 Global route
 ------------
 
 The first global route, of the depth 8 placement with the SRAM top edges 0.6 um above the 6.9 um
-grid, had no overflow. That closes the review's row pitch finding for that floorplan.
+grid, had no overflow:
 
 =====  ========  ======  =====  ========
 Layer  Resource  Demand  Usage  Overflow
@@ -89,10 +90,11 @@ met3   665186    72124   10.8%  0
 met4   428406    26852   6.3%   0
 =====  ========  ======  =====  ========
 
-The depth 16 placement overflowed 430 times (met3 165, met4 158) with adjustments of 0.45,
+The first depth 16 placement overflowed 430 times (met3 165, met4 158) with adjustments of 0.45,
 0.35, 0.1 and 0.1 on met1 to met4. A met3 or met4 routing cell between the met4 straps holds
-only a few tracks, so that any adjustment there removes a whole one, and with 0.3, 0.25, 0 and 0
-the overflow fell to a single routing cell at the top edge of the port 2 SRAM:
+only a few tracks, so that any adjustment there removes a whole one. With 0.3, 0.25, 0 and 0
+one routing cell was left, on the top edge of the port 2 SRAM, which that floorplan put 3.32 um
+above the router's grid:
 
 ::
 
@@ -101,11 +103,21 @@ the overflow fell to a single routing cell at the top edge of the port 2 SRAM:
     comment: capacity:1 usage:2 overflow:1
     bbox = (1173.0000, 1573.2000) - (1179.9000, 1580.1000)
 
-That floorplan put the SRAM top edges 3.32 um above the router's grid, which starts at the die
-origin, so that the routing cell along each edge kept a sliver of capacity for the ``dout1`` pins.
-This is the case that the review found to overflow. Moving the grid origin with
-``-grid_origin`` changed nothing, and the detailed route of that placement was not started. The
-macro script has since been corrected to count from the die origin.
+With the corrected rows (every top edge 0.8 um above the grid) the route overflows at the top
+edges of the port 4 and 5 SRAMs instead, in 26 routing cells from y = 1062.6 to 1069.5 um:
+
+::
+
+  violation type: Vertical congestion
+    srcs: net:g_port\[4\].u_reasm.sram_data\[15\]
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (1041.9000, 1062.6000) - (1048.8000, 1069.5000)
+
+The same route without ``pin_access`` has no overflow. The ``dout1`` pins are 1.06 um tall, so
+that at 0.8 um they reach 0.26 um below the grid line into a routing cell that the SRAM covers.
+An access point there would see no capacity, but why only these two SRAMs are affected was not
+found. Moving the grid with ``-grid_origin`` changed nothing. Detailed routing of the depth 16
+placement was not started.
 
 Full pass
 ---------
@@ -141,9 +153,9 @@ design area                     2,781,750 um2, 47% utilization
 GDS fill layers                 36/28, 41/28, 34/28, 51/28, 59/28
 ==============================  =======================================
 
-On the depth 16 placement the tree and repair took 3 min 57 s, with 496 delay cells and 845 hold
-buffers, and left setup slack of +0.642 ns (ss) and +3.116 ns (ff) and hold slack of +0.204 ns
-(ss) and +0.051 ns (ff).
+On the depth 16 placement the tree and its repair took 3 min 29 s with 1,361 hold buffers, and
+left setup slack of +0.807 ns (slow) and +3.180 ns (fast) and hold slack of +0.260 ns and
++0.047 ns.
 
 .. image:: first_pass.png
    :alt: Chafer-NBR at depth 16 after the clock tree
@@ -153,4 +165,4 @@ Not checked
 
 ``signoff`` was not run on either layout. The fill was not checked against the SRAM
 obstructions, and the GDS was not run through the decks. The depth 16 layout has not been
-routed, so its post-route clock figures are still to come.
+routed, so its post-route clock and timing figures are still to come.
