@@ -36,7 +36,8 @@ they are estimates.
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only ... coverage`, b4e8360 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only ... mutants`, b4e8360 |
 | Bench run time | ten runs under 40 s together | 40.0 s of Verilator time on a loaded machine, 27 to 35 s on a quieter one | `signoff run --only bench`, b4e8360 |
-| Skew and insertion delay | core 0.6 and 3.5 ns, each stack 0.5 and 3.0 ns | not yet measured on the depth-16 tree | open |
+| Skew and insertion delay at ss | core 0.6 and 3.5 ns, each stack 0.5 and 3.0 ns | skew 0.49, 0.47, 0.44 ns met; insertion 4.48, 3.34, 3.54 ns missed (placement estimates, no derate) | runs/first_pass.rst, depth-16 tree, f740e8b scripts |
+| Global route overflow | 0 | 0 at depth 8; 26 at depth 16, at the port 4 and 5 SRAM tops | runs/first_pass.rst |
 | Static IR drop | 3% per rail, 5 mW per SRAM | not yet run | open |
 | Sign-off | SIGNOFF PASS | no full run yet | open |
 
@@ -47,9 +48,15 @@ RTL at full size, the testbench with its reference model, the constraints of
 both modes, and the flow through placement on the designed floorplan with
 scan chains. CI holds all of these.
 
-Open: the clock trees, routing, GDS and the full sign-off run. The block is
-not signed off. Misses stand in `signoff/pending` and `tb/pending` with their
-figures as they are measured.
+Open: the clock trees meet skew but not insertion delay at ss, because the
+logic of the eight ports spreads across the west band and up to the east
+SRAM column instead of keeping to each stack's quarter; the depth-16 layout
+stops at global route with 26 overflows at two SRAM top edges; only the
+depth-8 placement has been taken to GDS (router DRC 0, hold not trusted on
+incomplete clock parasitics); no full sign-off run, power, IR drop, DRC or
+LVS has been made, and the RTL is not frozen. The block is not signed off.
+Misses of the bench stand in `tb/pending` (empty now); misses of the full
+sign-off run will stand in `signoff/pending` with their figures.
 
 ## Test command
 
@@ -63,7 +70,9 @@ figures as they are measured.
 
 It closes with a line `N passed, N failed`. On a clean clone of d67879a it took 28 minutes (function checks 5, flow 23).
 
-Other targets: `make model` runs the two Murphi models (outside CI), `make
+Other targets: `make cts`, `make route` and `make finish` continue the flow
+to GDS, `make clock-report` measures every clock tree at every corner in both
+modes, `make model` runs the two Murphi models (outside CI), `make
 check-xprop` and `make check-scan` run the project's own four-state and scan
 shift simulations on the placed netlist, `make timing` reports slack by path
 group after placement, and `make power-sources` prints the grid's feed points
