@@ -9,7 +9,10 @@ CHECK_SRAM_MODEL := $(CHECKS)/kit/$(CHECK_SRAM).v
 CHECK_MODELS := $(CHECK_CELLS)/primitives.v $(CHECK_CELLS)/sky130_fd_sc_hd.v $(CHECK_SRAM_MODEL)
 CHECK_IVERILOG := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 CHECK_OPENROAD := openroad -no_init -exit
-CHECK_PLACE_NETLIST := $(CHECKS)/chafer_nbr_place.v
+# the layout stage whose netlist the scan and four-state checks read
+CHECK_STAGE ?= 3_place
+CHECK_ODB := $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_PLACE_NETLIST := $(CHECKS)/chafer_nbr_$(CHECK_STAGE).v
 CHECK_LENGTHS := $(CHECKS)/scan/lengths.txt
 
 .PHONY: check-xprop check-xprop-rtl check-xprop-synth check-xprop-place check-xprop-fault
@@ -25,7 +28,7 @@ $(CHECK_SRAM_MODEL): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(C
 	@grep -q "^  reg \[DATA_WIDTH-1:0\] mem " $@.tmp || { echo "$(CHECK_SRAM) model not as expected"; exit 1; }
 	@mv $@.tmp $@
 
-$(CHECK_PLACE_NETLIST): $(RESULTS)/3_place.odb checks/write_netlist.tcl
+$(CHECK_PLACE_NETLIST): $(CHECK_ODB) checks/write_netlist.tcl
 	@mkdir -p $(@D)
 	ODB=$< NETLIST=$@.tmp $(CHECK_OPENROAD) checks/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1
 	@mv $@.tmp $@
@@ -52,7 +55,7 @@ check-xprop-synth: $(RESULTS)/1_2_yosys.v $(CHECK_SRAM_MODEL)
 	@$(call check_xprop_run,synth,$<) && echo "check-xprop synth: PASS" || { echo "check-xprop synth: FAIL"; exit 1; }
 
 check-xprop-place: $(CHECK_PLACE_NETLIST) $(CHECK_SRAM_MODEL)
-	@$(call check_xprop_run,place,$<) && echo "check-xprop place: PASS" || { echo "check-xprop place: FAIL"; exit 1; }
+	@$(call check_xprop_run,$(CHECK_STAGE),$<) && echo "check-xprop $(CHECK_STAGE): PASS" || { echo "check-xprop $(CHECK_STAGE): FAIL"; exit 1; }
 
 # The bad RTL must fail the check on an unknown output; the target fails if it passes.
 CHECK_XPROP_BAD ?= tests/cases/framer_credit_no_reset.sed
@@ -79,22 +82,22 @@ check_shift_run = $(call check_simulate,nbr_scan_tb,$(CHECKS)/scan/$(1),checks/s
 # Chain lengths come from the chain file and are checked against the placed
 # database. The list is written even when that check fails, for the shift run.
 check_scan_lengths = mkdir -p $(CHECKS)/scan && rm -f $(CHECK_LENGTHS) && \
-  { status=0; ODB=$(RESULTS)/3_place.odb CHAINS=$(RESULTS)/scan_chains.txt LENGTHS=$(CHECK_LENGTHS) \
+  { status=0; ODB=$(CHECK_ODB) CHAINS=$(RESULTS)/scan_chains.txt LENGTHS=$(CHECK_LENGTHS) \
       $(CHECK_OPENROAD) checks/scan_lengths.tcl > $(CHECKS)/scan/lengths.log 2>&1 || status=1; \
     grep -E "^chain|^  chain|^SCAN|chains in|ERROR" $(CHECKS)/scan/lengths.log; \
     [ $$status -eq 0 ] && [ -s $(CHECK_LENGTHS) ]; }
 
-check-scan: $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt $(CHECK_PLACE_NETLIST) $(CHECK_SRAM_MODEL)
+check-scan: $(CHECK_ODB) $(RESULTS)/scan_chains.txt $(CHECK_PLACE_NETLIST) $(CHECK_SRAM_MODEL)
 	@status=0; \
 	$(check_scan_lengths) || status=1; \
-	[ -s $(CHECK_LENGTHS) ] && { $(call check_shift_run,place,$(CHECK_PLACE_NETLIST)); } || status=1; \
+	[ -s $(CHECK_LENGTHS) ] && { $(call check_shift_run,$(CHECK_STAGE),$(CHECK_PLACE_NETLIST)); } || status=1; \
 	if [ $$status -eq 0 ]; then echo "check-scan: PASS"; else echo "check-scan: FAIL"; exit 1; fi
 
 # The cut netlist must fail the shift run; the target fails if it passes.
 CHECK_SCAN_BAD ?= tests/cases/scan_chain_cut.sed
 CHECK_CUT_NETLIST := $(CHECKS)/scan/chafer_nbr_cut.v
 
-check-scan-fault: $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt $(CHECK_PLACE_NETLIST) $(CHECK_SRAM_MODEL)
+check-scan-fault: $(CHECK_ODB) $(RESULTS)/scan_chains.txt $(CHECK_PLACE_NETLIST) $(CHECK_SRAM_MODEL)
 	@$(check_scan_lengths) > /dev/null || true
 	@test -s $(CHECK_LENGTHS) || { echo "check-scan-fault: FAIL (no chain lengths)"; exit 1; }
 	@echo "bad input: $(CHECK_SCAN_BAD) on a copy of the placed netlist"

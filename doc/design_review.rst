@@ -115,7 +115,8 @@ Findings on the plan
        two of them where global routing overflowed.
      - medium
      - A row pitch of 510.6 um (74 routing cells, channels of 94 um), with
-       every top edge 0.8 um above a grid line.
+       every top edge 1.2 um above a grid line, so that the 1.06 um
+       ``dout1`` pins lie wholly above it (0.8 um overflowed on one row).
      - floorplan check script in CI (macro offsets), first global route
        (no overflow)
    * - 9

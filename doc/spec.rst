@@ -775,8 +775,8 @@ utilization of that core                       (2.2763 + 0.4945 + 0.0615) / 6.29
 The flow snaps the core's lower edge up to whole rows, so the core origin
 lies at (13.8, 16.32) um and the core holds 808 rows (2197.76 um). The
 global router's 6.9 um grid starts at the die origin, so the SRAM top
-edges are placed 0.8 um above a multiple of 6.9 um counted from the die
-origin (at 2084.60, 1574.00, 1063.40 and 552.80 um).
+edges are placed 1.2 um above a multiple of 6.9 um counted from the die
+origin (at 2085.00, 1574.40, 1063.80 and 553.20 um).
 
 Bands and macro field
 ~~~~~~~~~~~~~~~~~~~~~
@@ -799,14 +799,19 @@ and the bands are (2860.28 - 1490.4) / 2 = 684.94 um wide.
 
 The rows are 510.6 um apart, 74 routing cells, so every SRAM's top edge
 lies at the same height above a routing-cell boundary, and the field is
-placed so that this offset is 0.8 um. Global routing overflowed above SRAM
-edges at offsets of 2.5 and 3.6 um and routed at 0.8 um, and rows 90 um
-apart (pitch 506.54 um) would put the four top edges at four different
-offsets. The field is 3 x 510.6 + 416.54 = 1948.34 um tall. It is centred
-in the core and then moved down to the nearest top edge at the 0.8 um
-offset. The top edges lie at y = 552.80, 1063.40, 1574.00 and 2084.60 um
-from the die origin. The highest is 129.68 um below the north edge of the
-core, and the lowest row starts 122.46 um above its south edge.
+placed so that this offset is 1.2 um. The ``dout1`` pins on the top edge
+are 1.06 um tall, so at 1.2 um they lie wholly in the routing cell above
+the boundary. At 0.8 um they reached 0.26 um below it, and on the row
+where the router's pin access chose a point there, global routing
+overflowed in the routing cells that the SRAM covers (run record First
+pass after placement). Offsets of 2.5 and 3.6 um also overflowed, and rows
+90 um apart (pitch 506.54 um) would put the four top edges at four
+different offsets. The field is 3 x 510.6 + 416.54 = 1948.34 um tall. It
+is centred in the core and then moved down to the nearest top edge at the
+1.2 um offset. The top edges lie at y = 553.20, 1063.80, 1574.40 and
+2085.00 um from the die origin. The highest is 129.28 um below the north
+edge of the core, and the lowest row starts 120.34 um above its south
+edge.
 
 Channels
 ~~~~~~~~

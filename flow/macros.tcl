@@ -21,9 +21,10 @@ set field_width [expr {2 * $sram_width + $::sram_column_gap}]
 set west_x [expr {$core_x0 + $site_width * round((($core_x1 - $core_x0) - $field_width) / 2 / $site_width)}]
 set east_x [expr {$west_x + $sram_width + $::sram_column_gap}]
 
-# Rows: the top edges sit at the same offset above the 6.9 um routing grid,
-# because other offsets overflowed global routing. The router's grid starts at
-# the die origin, not at the core origin, which the flow snaps to whole rows.
+# Rows: the top edges sit 1.2 um above a line of the 6.9 um routing grid, which
+# starts at the die origin and not at the core origin that the flow snaps to
+# rows. The 1.06 um dout1 pins then lie wholly above the line. At 0.8 um the pin
+# access of one row fell in routing cells that the SRAM covers, and overflowed.
 set die_y0 [dbu_to_um [[$block getDieArea] yMin]]
 set field_height [expr {3 * $::sram_row_pitch + $sram_height}]
 set top [expr {$core_y0 + (($core_y1 - $core_y0) + $field_height) / 2}]

@@ -2,7 +2,7 @@ set ::sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
 # macro field
 set ::routing_cell 6.9
-set ::sram_top_offset 0.8
+set ::sram_top_offset 1.2
 set ::sram_row_pitch [expr {74 * $::routing_cell}]
 set ::sram_column_gap 124.2
 set ::sram_halo 10.0

@@ -115,9 +115,43 @@ edges of the port 4 and 5 SRAMs instead, in 26 routing cells from y = 1062.6 to 
 
 The same route without ``pin_access`` has no overflow. The ``dout1`` pins are 1.06 um tall, so
 that at 0.8 um they reach 0.26 um below the grid line into a routing cell that the SRAM covers.
-An access point there would see no capacity, but why only these two SRAMs are affected was not
-found. Moving the grid with ``-grid_origin`` changed nothing. Detailed routing of the depth 16
-placement was not started.
+Where the router's pin access puts a point on that lower part, the point sees no capacity.
+
+To find the offset, the routed rows were moved on the tree database and routed again with pin
+access, the same layer settings and four threads:
+
+==================================================  ======================  ===============
+SRAM tops                                           Row 2 top (um)          Congested cells
+==================================================  ======================  ===============
+all rows 0.8 um above the grid (as placed)          1063.4                  27
+row 2 one routing cell lower, still 0.8 um          1056.5                  0
+row 2 one routing cell higher, still 0.8 um         1070.3                  173
+row 2 at 1.2 um                                     1063.8                  0
+all four rows at 1.2 um                             1063.8                  0
+==================================================  ======================  ===============
+
+At 0.8 um the result depends on where the tracks fall on each row, while at 1.2 um every
+``dout1`` pin lies wholly above the grid line. The floorplan now puts every top edge 1.2 um
+above the grid.
+
+Stack fences
+------------
+
+Each stack's registers, its clock gates and mux, and the logic that feeds only them (8,297 cells
+for stack A, 8,341 for stack B, about 104,000 um2 each) were put in an exclusive region of
+430 x 1,089 um in their half of the west band, for global placement only. The placer gave each
+region a negative target density and diverged:
+
+::
+
+  [INFO GPL-0033] ---- Initialize Nesterov Region: fence_stka
+  [WARNING GPL-0302] Target density 0.5500 is too low for the available free area.
+  Automatically adjusting to uniform density -0.0500.
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The regions were 22% full, so the free area that the placer computed for them was wrong. The
+fences were taken out again, and the first pass went on without them. The stack trees' insertion
+at ss therefore still rests on the spread of the stack registers described above.
 
 Full pass
 ---------
