@@ -54,7 +54,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: kit synth floorplan place model timing image check-floorplan check-floorplan-fault check-flow clean
+.PHONY: kit synth floorplan place model timing image check-floorplan check-floorplan-fault check-flow signoff clean
 
 # run-time copies of the SRAM views
 kit: $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
@@ -138,8 +138,22 @@ ci-function:
 ci-flow:
 	bash .ci/flow.sh
 
+# Full sign-off, outside CI: the layout to GDS, the hand-off views, the command, and the
+# project's own checks on the final layout. Every step runs, and the target fails if one failed.
+SIGNOFF_STEPS := check-floorplan clock-report check-scan check-scan-fault check-xprop check-xprop-fault
+
+signoff: finish
+	@status=0; \
+	$(MAKE) --no-print-directory handoff || { echo "handoff: FAILED"; status=1; }; \
+	signoff run signoff/chafer_nbr.toml --out $(BUILD)/signoff/chafer_nbr || { echo "signoff run: FAILED"; status=1; }; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final || { echo "$$step: FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/checks
 
 include checks/checks.mk
 include flow/backend_targets.mk
+include flow/handoff.mk
