@@ -51,13 +51,6 @@ modes = ["shift"]
 reason = "test_mode bypasses every nbr_reset_sync, so the pins drive the domain resets directly and are timed against scan_clk"
 
 [[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last register of a chain drives scan_out, which is timed against core_clk in func but never sampled while scan_en is low"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*"]
 to = ["*meta_q*"]
@@ -79,10 +72,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces registers with scan flops and stitches the chains after synthesis"
-
-# static drop, fed at the west and east ends of every met5 strap
-# the points are the strap ends of the flow's grid on the 2806.92 by 2165.12 um die (straps at a 27.2 um pitch,
-# VSS from y = 27.2 and VDD from y = 40.8), and they must be written again if the die or the grid changes.
 
 # Static drop is fed at the west and east ends of every met5 strap, where the chip
 # grid joins the block. The points below are written by flow/power_sources.tcl
