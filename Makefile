@@ -49,7 +49,7 @@ define run_stage
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
-	  $(5); \
+	  { $(5); } || exit 1; \
 	  echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
@@ -138,16 +138,17 @@ ci-function:
 ci-flow:
 	bash .ci/flow.sh
 
-# Full sign-off, outside CI: the layout to GDS, the hand-off views, the command, and the
+# Full sign-off, outside CI: the layout to GDS with the last repairs, the hand-off views, the command, and the
 # project's own checks on the final layout. Every step runs, and the target fails if one failed.
 SIGNOFF_STEPS := check-floorplan clock-report check-scan check-scan-fault check-xprop check-xprop-fault
 
-signoff: finish
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "handoff: FAILED"; status=1; }; \
 	signoff run signoff/chafer_nbr.toml --out $(BUILD)/signoff/chafer_nbr || { echo "signoff run: FAILED"; status=1; }; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final || { echo "$$step: FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+	    || { echo "$$step: FAILED"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -11,7 +11,7 @@ CHECK_IVERILOG := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 CHECK_OPENROAD := openroad -no_init -exit
 # the layout stage whose netlist the scan and four-state checks read
 CHECK_STAGE ?= 3_place
-CHECK_ODB := $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_ODB ?= $(RESULTS)/$(CHECK_STAGE).odb
 CHECK_PLACE_NETLIST := $(CHECKS)/chafer_nbr_$(CHECK_STAGE).v
 CHECK_LENGTHS := $(CHECKS)/scan/lengths.txt
 

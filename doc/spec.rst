@@ -778,6 +778,21 @@ global router's 6.9 um grid starts at the die origin, so the SRAM top
 edges are placed 1.2 um above a multiple of 6.9 um counted from the die
 origin (at 2085.00, 1574.40, 1063.80 and 553.20 um).
 
+Freeze
+~~~~~~
+
+The RTL is frozen at commit ac466d2, the last change to ``rtl/``, and the
+outline with it. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and the outline stays as below.
+
+=============  =====================================  ============
+Outline        Width x height (um)                    Area (um2)
+=============  =====================================  ============
+die            2887.88 x 2228.08                      6,434,427.67
+core, as set   2860.28 x 2200.48, from (13.8, 13.8)   6,293,988.93
+core, in rows  2860.28 x 2197.76, from (13.8, 16.32)  6,286,208.97
+=============  =====================================  ============
+
 Bands and macro field
 ~~~~~~~~~~~~~~~~~~~~~
 

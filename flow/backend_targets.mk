@@ -2,13 +2,18 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl f
   flow/cts_repair.tcl flow/stage_timing.tcl $(FLOW_SDC)
 ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.tcl flow/antennas.tcl flow/stage_timing.tcl
 FINISH_INPUTS = flow/config.mk flow/backend.mk flow/final_timing.tcl $(FILL_LYT)
+ECO_INPUTS = flow/eco.tcl flow/setup.tcl flow/stage_timing.tcl $(FLOW_SDC)
+ECO_RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/$(VARIANT)_eco
+ECO_REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/$(VARIANT)_eco
+ORFS_ECO := $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS))
 FILL_LYT := $(BUILD)/flow/platform/sky130hd.lyt
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-CLOCK_ODB ?= $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+CLOCK_ODB ?= $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb \
+  $(ECO_RESULTS)/6_final.odb))
 CLOCK_REPORT = ODB=$(CLOCK_ODB) MACRO_LIBS="$(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
-  SPEF=$(if $(findstring 6_final,$(CLOCK_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+  SPEF=$(if $(findstring 6_final,$(CLOCK_ODB)),$(wildcard $(dir $(CLOCK_ODB))6_final.spef))
 
-.PHONY: cts route finish route-image clock-report clock-report-fault
+.PHONY: cts route finish eco route-image clock-report clock-report-fault
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(STAMPS)/place,$(RESULTS)/4_cts.odb,$(ORFS) do-cts)
@@ -18,6 +23,19 @@ route: cts
 
 finish: route $(FILL_LYT)
 	$(call run_stage,finish,$(FINISH_INPUTS),$(STAMPS)/route,$(RESULTS)/6_final.gds,$(ORFS) do-finish && $(ORFS) do-gds)
+
+# The last repairs on the routed database, in a flow variant of their own, which the flow's
+# finishing steps then take to GDS.
+eco: finish
+	$(call run_stage,eco,$(ECO_INPUTS),$(STAMPS)/finish,$(ECO_RESULTS)/6_final.gds,\
+	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
+	  ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/6_final.spef OUT_ODB=$(ECO_RESULTS)/5_route.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
+	    REPORTS_DIR=$(ECO_REPORTS) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	    $(OPENROAD) -no_splash flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 && \
+	  grep -h "^6_eco" $(ECO_REPORTS)/6_eco_before_timing.txt $(ECO_REPORTS)/6_eco_after_timing.txt && \
+	  $(ORFS_ECO) do-finish && $(ORFS_ECO) do-gds)
 
 # Fill comes out of the DEF as met1.FILL to met5.FILL, which the platform's .lyt maps to no
 # layer of the kit. The copy maps them to the metal fill layers that the PDK's Magic rules read.

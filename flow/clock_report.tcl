@@ -88,6 +88,10 @@ proc walk {net inverted tree} {
     set name [get_property $pin lib_pin_name]
     set branch $tree
     set next ""
+    # antenna diodes load the tree but are no sinks
+    if {[regexp {__diode_} $master]} {
+      continue
+    }
     if {[regexp {__(clk)?(buf|dlybuf4s[0-9]+)_} $master] && $name eq "A"} {
       set next $inverted
     } elseif {[regexp {__(clk)?(inv|invlp|bufinv)_} $master] && $name eq "A"} {

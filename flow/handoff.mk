@@ -1,5 +1,5 @@
 HANDOFF := $(BUILD)/handoff
-HANDOFF_ODB := $(RESULTS)/6_final.odb
+HANDOFF_ODB := $(ECO_RESULTS)/6_final.odb
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SDC_CORNER := ss_100C_1v60
 HANDOFF_LIBERTY := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
@@ -23,14 +23,14 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_FILES)
 	done
 	@ls -l $(HANDOFF_FILES)
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+$(HANDOFF)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 # abstract, netlists and parasitics
 # The flow's SPEF is copied where it exists and extracted from the routed database otherwise.
-$(HANDOFF_VIEWS) &: $(HANDOFF_ODB) $(wildcard $(RESULTS)/6_final.spef) flow/handoff.tcl
-	$(call handoff_session,abstract,VIEWS=abstract SPEF=$(wildcard $(RESULTS)/6_final.spef) \
+$(HANDOFF_VIEWS) &: $(HANDOFF_ODB) $(wildcard $(ECO_RESULTS)/6_final.spef) flow/handoff.tcl
+	$(call handoff_session,abstract,VIEWS=abstract SPEF=$(wildcard $(ECO_RESULTS)/6_final.spef) \
 	  LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)")
 
 # timing models, one mode and corner a session

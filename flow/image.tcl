@@ -3,14 +3,14 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Boxes for the layout picture. Taps are left out, because they cover every row
-# evenly and would hide where the logic lies.
+# Boxes for the layout picture. Taps, fill and decap cells are left out, because
+# they cover every row evenly and would hide where the logic lies.
 set file [open $::env(BOXES) w]
 set die [$block getDieArea]
 puts $file "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq $::tap_master} {
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {__(fill|decap|tap)} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]

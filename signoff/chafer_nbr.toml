@@ -3,12 +3,14 @@ design = "design.json"
 
 [vars]
 results = "build/flow/results/sky130hd/chafer_nbr/base"
+# the layout after the last repairs on the routed database (make eco)
+final = "build/flow/results/sky130hd/chafer_nbr/base_eco"
 macro_views = "build/flow/macros"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,133 @@
+First full pass at depth 16
+===========================
+
+This run took the depth 16 netlist from synthesis to GDS in the flow variant ``base``, with the
+SRAM tops 1.2 um above the routing grid, and then ran ``signoff run signoff/chafer_nbr.toml`` in
+full on the routed GDS, in both modes and at the three corners. The flow ran on 8 threads on
+commit 8423342 with the RTL of ac466d2. The sign-off run used 12 cores.
+
+Stage times
+-----------
+
+==========================  ==========  ====================================================
+Stage                       Time (min)  Notes
+==========================  ==========  ====================================================
+synthesis                   0.5         37,721 cells
+floorplan                   0.8         macros, taps, grid, scan replacement
+global placement            18.0        timing driven
+repair and legalization     3.7         573 buffers in 361 nets
+clock trees                 3.8         designed trees, 1,419 hold buffers
+global route                14.0        overflow 0, repair, 4,256 antenna diodes
+detailed route              54.5        5 antenna rounds after the first route
+fill, report and GDS        2.7
+sign-off run                23.0        drc the longest check (1,379 s)
+==========================  ==========  ====================================================
+
+The detailed router started at 31,434 violations and ended at 0 after its 9th pass. Each of the
+five antenna rounds that followed routed again (2,728, 106, 51 and 24 violations at the start of
+the later rounds), and two nets still broke a rule at the end.
+
+Flow timing
+-----------
+
+The flow's own figures, from ``constraints/flow.sdc`` with both corners loaded (slow is
+ss_100C_1v60, fast ff_n40C_1v95), in ns:
+
+===============  ===========  ================  ===========  ================
+Stage            Setup slow   Hold slow / fast  Setup fast   Failing hold
+===============  ===========  ================  ===========  ================
+clock trees      +0.499       +0.053 / +0.045   +2.947       0
+global route     -0.190 (7)   +0.200 / -0.025   +3.070       10 fast
+final, extracted +0.166       +0.024 / -0.073   +3.032       10 fast
+===============  ===========  ================  ===========  ================
+
+Sign-off
+--------
+
+The run ended ``SIGNOFF FAIL``, with 26 checks passed and ``antenna``, ``slack`` and
+``electrical`` failed. DRC (no marker, density not checked), LVS, routing (0 router
+violations), placement, grid, power, IR drop, clocks, equivalence, gate-level simulation,
+crossings, coverage and mutants passed.
+
+=====  ======  =============  =============  ================
+Mode   Corner  Setup WNS (ns) Hold WNS (ns)  Failing
+=====  ======  =============  =============  ================
+func   ss      -2.708         +0.161         9 setup
+func   tt      +0.471         -0.028         2 hold
+func   ff      +1.860         -0.028         2 hold
+shift  ss      +14.715        +0.161         0
+shift  tt      +21.359        -0.028         2 hold
+shift  ff      +22.443        -0.028         2 hold
+=====  ======  =============  =============  ================
+
+==============================  ===================================================
+Figure                          Value
+==============================  ===================================================
+die                             2887.88 x 2228.08 um, 6,434,428 um2
+core (snapped to rows)          2860.28 x 2197.76 um
+cells placed                    51,822 (658,961 um2, with fill and taps excluded)
+utilization after routing       47.7% (cells, taps and macros over the core)
+wire                            2.96 m, 427,714 vias, met1 to met4 only
+power, workload window          107.2 mW (SRAMs 75.5 mW, clock 16.5 mW)
+static IR drop                  VDD 0.330%, VSS 0.316%, both at the port 2 SRAM
+==============================  ===================================================
+
+Misses
+~~~~~~
+
+Setup in func at ss. The scan inputs are timed against ``core_clk`` in func, and the first flops
+of the stack and ring chains take them at their SCD pins, so the core-to-ring crossing bound of
+10 ns timed a path from the south edge to the ring in the north band:
+
+::
+
+  fail setup/func/ss_100C_1v60: -2.7079 ns (at least 0), scan_in[15] to u_ring.frame_q[236]_reg/SCD;
+       9 of 27739 endpoints miss, by 16.53 ns in all
+
+``scan_en`` is held at 0 in func, so these flops never select SCD there. The func SDC now sets a
+false path from the scan inputs to the stack and ring clocks, with that reason.
+
+Hold at tt and ff, in both modes, on one status counter:
+
+::
+
+  fail hold/func/ff_n40C_1v95: -0.028449 ns (at least 0), g_port[0].u_reasm.aborted_count_q[7]_reg/Q
+       to g_port[0].u_reasm.aborted_bursts_gray[6]_reg/D; 2 of 27087 endpoints miss, by 0.04731 ns in all
+
+Slew and capacitance. The global-route stage repaired 675 slew and 91 capacitance violations and
+then added 4,256 antenna diodes, and the detailed-route antenna rounds added more. The diodes load
+their nets after the last repair:
+
+::
+
+  fail slew/func/ss_100C_1v60: 810 pins over; worst _35727_/A2 5.268 ns (at most 0.75), place13070/A 2.519 ns
+  fail capacitance/func/ss_100C_1v60: 33 pins over; worst place12414/X 704.6 fF (at most 353.4),
+       g_port[5].u_reasm.u_sram.u_macro/dout1[11] 135.4 fF (at most 27.56)
+
+Antennas. Five rounds of repair left two nets:
+
+::
+
+  fail nets: 2 nets break an antenna rule: net14973 on met1 at g_port[1].u_reasm.read_data[28]_reg/D
+       (ratio 574.48, at most 400.00), clknet_1_0_0_scan_clk on met3 at u_stkb_clock_mux.u_mux/A1
+       (ratio 8827.31, at most 8685.80)
+
+The slew, capacitance, hold and antenna misses are repaired on the routed database by the
+scripted stage ``make eco`` (``flow/eco.tcl``), which the next section records.
+
+Clock trees on the routed layout
+--------------------------------
+
+``make clock-report`` on the routed database, with the flow's SPEF and without derates:
+
+================  ==============  ==============  ==============  ==============
+Corner, mode      core ins / skew stka ins / skew stkb ins / skew ring ins / skew
+================  ==============  ==============  ==============  ==============
+ss_100C_1v60 func 4.653 / 0.922   3.472 / 0.604   3.424 / 0.480   3.398 / 0.718
+================  ==============  ==============  ==============  ==============
+
+The skew met at placement (0.475 ns on the core tree) grew to 0.922 ns once the tree was routed.
+The earliest core sink is ``u_deframer.rx_data_q[8]_reg`` at 3.731 ns, the latest
+``u_sched.count_q[5]_reg`` at 4.653 ns, both in the east band. The first run of the report on
+this layout also failed on 160 antenna diodes that the router had put on clock nets, which the
+report took for sinks. Diodes are now passed over as loads.
