@@ -80,8 +80,9 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 5.6 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # scan_en is held low here, so the first flops of the stack and ring chains never select scan_in
-# at their SCD pins, and the core-to-stack and core-to-ring bounds below must not time those pins
-set_false_path -from [get_ports scan_in*] -to [get_clocks {stka_clk stkb_clk ring_clk}]
+# at their SCD pins. Those paths keep the shift mode's 20 ns input budget as their bound in place
+# of the 10 ns crossing bound below, which would time a route from the south edge to the north band.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports scan_in*] -to [get_clocks {stka_clk stkb_clk ring_clk}]
 
 # clock crossings
 # every crossing is bounded at 10 ns so that the bits of a Gray pointer land within one cycle of either clock

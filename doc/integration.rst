@@ -172,19 +172,32 @@ and must be budgeted at the chip level. The SRAMs take their ``vccd1`` and
 Hand-off views
 --------------
 
-==================  ===============================================================
-View                Contents
-==================  ===============================================================
-GDS                 the routed block with the SRAM layouts merged
-LEF                 abstract with the pins above, the met5 supply straps and
-                    obstructions on met1 to met4
-Liberty             one view for each mode (``func``, ``shift``) at ss_100C_1v60
-                    and ff_n40C_1v95
-SDC                 the block's constraints for ``func`` and ``shift``
-netlist             the final Verilog netlist, scan chains included
-SPEF                extracted parasitics for each corner
-stop/restart        the ``stop_restart`` bench report with its figures
-==================  ===============================================================
+``make handoff`` writes the views into ``build/handoff/`` from the final
+routed database (after ``make eco``).
+
+========================  ===============================================================
+View                      Contents
+========================  ===============================================================
+``chafer_nbr.gds``        the routed block with the SRAM layouts merged
+``chafer_nbr.lef``        abstract with the pins above and the met5 supply straps, every
+                          layer that carries a shape blocked over the whole outline
+timing models             ``chafer_nbr_MODE_CORNER.lib``, one for each mode (``func``,
+                          ``shift``) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+                          written in an OpenROAD session of its own, with VDD and VSS as
+                          supply pins
+``chafer_nbr_MODE.sdc``   the block's constraints for ``func`` and ``shift``, written
+                          after reading with the port budgets resolved to reference pins
+``chafer_nbr.v``          the final Verilog netlist, scan chains included, without fill,
+                          tap, decap and antenna cells; ``chafer_nbr.pg.v`` keeps them
+                          with their supplies
+``chafer_nbr.spef``       the flow's extracted parasitics (one RC model for all corners)
+stop/restart              the ``stop_restart`` bench report with its figures
+========================  ===============================================================
+
+The timing models carry the SDC's 5% derates inside the block, so the chip
+level must not derate the block's internal paths again. The reset pins come
+out with setup arcs against the clocks, and their 10 ns crossing bound stands
+only in the SDC.
 
 Timing that passes through an SRAM rests on its typical-only Liberty with a
 10% derate, and those figures are estimates.

@@ -946,6 +946,9 @@ and ``set_false_path -hold`` between each    and 10 ns with 1.1 ns of skew keeps
 pair of functional clocks                    within one core cycle
 the same bound from the reset pins           the pins are asynchronous and reach only reset
                                              synchronizers in ``func``
+a 20 ns bound from ``scan_in`` to the stack  in ``func`` those pins reach only the SCD pins of chain
+and ring clocks in ``func``                  heads, which ``scan_en`` at 0 never selects, and 20 ns is
+                                             their budget in ``shift``
 10% derate on the SRAM cells                 the SRAM has a typical Liberty only
 ``set_max_transition 0.75`` on the design    no sky130hd driver meets the SRAM Liberty's 0.04 ns limit on
                                              address and mask pins at ss, so the flow's copy of that

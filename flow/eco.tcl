@@ -76,6 +76,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 global_connect
 
 # Nets that gained, lost or moved a pin are routed again. Pin swaps and removed buffers change

@@ -33,13 +33,13 @@ Flow timing
 The flow's own figures, from ``constraints/flow.sdc`` with both corners loaded (slow is
 ss_100C_1v60, fast ff_n40C_1v95), in ns:
 
-===============  ===========  ================  ===========  ================
-Stage            Setup slow   Hold slow / fast  Setup fast   Failing hold
-===============  ===========  ================  ===========  ================
-clock trees      +0.499       +0.053 / +0.045   +2.947       0
-global route     -0.190 (7)   +0.200 / -0.025   +3.070       10 fast
-final, extracted +0.166       +0.024 / -0.073   +3.032       10 fast
-===============  ===========  ================  ===========  ================
+================  ===========  ================  ===========  ================
+Stage             Setup slow   Hold slow / fast  Setup fast   Failing hold
+================  ===========  ================  ===========  ================
+clock trees       +0.499       +0.053 / +0.045   +2.947       0
+global route      -0.190 (7)   +0.200 / -0.025   +3.070       10 fast
+final, extracted  +0.166       +0.024 / -0.073   +3.032       10 fast
+================  ===========  ================  ===========  ================
 
 Sign-off
 --------
@@ -49,16 +49,16 @@ The run ended ``SIGNOFF FAIL``, with 26 checks passed and ``antenna``, ``slack``
 violations), placement, grid, power, IR drop, clocks, equivalence, gate-level simulation,
 crossings, coverage and mutants passed.
 
-=====  ======  =============  =============  ================
-Mode   Corner  Setup WNS (ns) Hold WNS (ns)  Failing
-=====  ======  =============  =============  ================
-func   ss      -2.708         +0.161         9 setup
-func   tt      +0.471         -0.028         2 hold
-func   ff      +1.860         -0.028         2 hold
-shift  ss      +14.715        +0.161         0
-shift  tt      +21.359        -0.028         2 hold
-shift  ff      +22.443        -0.028         2 hold
-=====  ======  =============  =============  ================
+=====  ======  ==============  =============  ================
+Mode   Corner  Setup WNS (ns)  Hold WNS (ns)  Failing
+=====  ======  ==============  =============  ================
+func   ss      -2.708          +0.161         9 setup
+func   tt      +0.471          -0.028         2 hold
+func   ff      +1.860          -0.028         2 hold
+shift  ss      +14.715         +0.161         0
+shift  tt      +21.359         -0.028         2 hold
+shift  ff      +22.443         -0.028         2 hold
+=====  ======  ==============  =============  ================
 
 ==============================  ===================================================
 Figure                          Value
@@ -115,16 +115,72 @@ Antennas. Five rounds of repair left two nets:
 The slew, capacitance, hold and antenna misses are repaired on the routed database by the
 scripted stage ``make eco`` (``flow/eco.tcl``), which the next section records.
 
+Last repairs on the routed database
+-----------------------------------
+
+``make eco`` reads the routed database and the flow's SPEF, repairs slew, capacitance and fanout,
+then setup and hold, legalizes only the new and resized cells, routes again every net that gained,
+lost or moved a pin and the two nets that broke an antenna rule, and repairs antennas until none
+is left. The flow's finishing steps then take the result to GDS in the variant ``base_eco``.
+
+The first attempt stopped on a router option that this OpenROAD no longer takes. The second
+stopped in the router, because parasitics extracted in the same session had dropped the
+router's patches from the wires, which the router then read back as diagonal segments:
+
+::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1.38, 707.54) end=(2.3, 708.22), layer met3 on net die5_dq_oe
+
+The parasitics now come from the flow's final report. A third attempt routed clean and stopped
+at the final placement check on the padding of one ``conb_1``, which is now taken off before
+fill.
+
+====================================  =======================================================
+Step                                  Result
+====================================  =======================================================
+repair_design                         270 slew, 41 capacitance and 12 fanout violations;
+                                      194 cells resized, 72 buffers in 205 nets
+repair_timing -hold (0.05 ns margin)  60 endpoints, 63 hold buffers
+cells held in place                   51,624
+nets routed again                     1,563, router from 5,860 violations to 0
+antennas                              35 nets after routing, 0 after the repair rounds
+flow timing, slow / fast              setup +0.137 / +3.028 ns, hold +0.174 / +0.045 ns
+====================================  =======================================================
+
+The sign-off run on the result passed ``antenna``, ``drc``, ``lvs`` and hold at every corner, and
+left these misses:
+
+::
+
+  fail setup/func/ss_100C_1v60: -0.032573 ns (at least 0), g_port[4].u_gbx_rd.read_binary_q[0]_reg/Q
+       to g_port[4].gearbox_word[22]_reg/D; 1 of 27731 endpoints miss, by 0.03257 ns in all
+  fail slew/func/ss_100C_1v60: 240 pins over; worst ANTENNA_1017/DIODE 5.633 ns (at most 0.75)
+  fail capacitance/func/ss_100C_1v60: 30 pins over; worst place13062/X 760 fF (at most 353.4)
+  fail crossings/func: core_clk to stka_clk: no bound on the paths to
+       g_port[1].u_gbx_rd.g_entry[10].data_q[1]_reg/SCD, ...
+
+The worst slew is on ``net13061``, a ``buf_4`` driving ``u_deframer.deframe_data_q[0]_reg`` and
+nine diodes over 760 fF. The repair in ``make eco`` ran with wire-load estimates on the nets that
+it changed (``EST-0027``) and with the flow's nominal extraction elsewhere, while sign-off reads
+the slow corner with maximum RC. It found 270 violations where the first sign-off run had counted
+810. Repairing on
+global-route estimates of every net, as the flow's own route stage does, is the next step.
+
+The crossing miss came from the false path that the func SDC had first set from the scan
+inputs to the stack and ring clocks: the command holds every path between clocks to a bound. The
+SDC now bounds those paths at 20 ns, the scan inputs' budget in ``shift``, in place of a false
+path.
+
 Clock trees on the routed layout
 --------------------------------
 
 ``make clock-report`` on the routed database, with the flow's SPEF and without derates:
 
-================  ==============  ==============  ==============  ==============
-Corner, mode      core ins / skew stka ins / skew stkb ins / skew ring ins / skew
-================  ==============  ==============  ==============  ==============
-ss_100C_1v60 func 4.653 / 0.922   3.472 / 0.604   3.424 / 0.480   3.398 / 0.718
-================  ==============  ==============  ==============  ==============
+=================  ===============  ===============  ===============  ===============
+Corner, mode       core ins / skew  stka ins / skew  stkb ins / skew  ring ins / skew
+=================  ===============  ===============  ===============  ===============
+ss_100C_1v60 func  4.653 / 0.922    3.472 / 0.604    3.424 / 0.480    3.398 / 0.718
+=================  ===============  ===============  ===============  ===============
 
 The skew met at placement (0.475 ns on the core tree) grew to 0.922 ns once the tree was routed.
 The earliest core sink is ``u_deframer.rx_data_q[8]_reg`` at 3.731 ns, the latest

@@ -1,32 +1,37 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is the
-worst setup or hold slack of ``core_clk`` at ss_100C_1v60 (hold at
-ff_n40C_1v95), in ns, from ``constraints/flow.sdc``. Before the clock tree it
-is read with ideal clocks and placement wire estimates, so hold says little
-there. Area is the core area.
+Each run that decided something has a record beside this table. Up to the
+clock trees, slack is the flow's worst ``core_clk`` setup slack at
+ss_100C_1v60 and hold slack at ff_n40C_1v95, in ns, from
+``constraints/flow.sdc``, read with ideal clocks and placement wire estimates
+before the tree, so hold says little there. For routed runs it is the
+sign-off command's worst setup and hold slack over both modes and all three
+corners, with the TNS of the worst setup group. Area is the core area. DRC
+counts the markers of the kit's deck where it ran, and the router's own
+violations otherwise.
 
 .. table:: Runs
 
-   ==============================  =========  =====================  ======  =======  ===========  =====  ==========
-   Run (record)                    Commit     Stage reached          WNS     TNS      Hold (ff)    Over-  Core area
-                                                                                                   flow   (mm2)
-   ==============================  =========  =====================  ======  =======  ===========  =====  ==========
-   trial, depth 8 (placement)      93848d1    detailed placement     +2.276  0        +0.052       \-     5.942
-   depth 16 (placement_depth16)    a20be37    detailed placement     +1.021  0        +0.051       \-     6.286
-   depth 16, tops on the die grid  d67879a    detailed placement     +1.158  0        +0.051       \-     6.286
-   first pass at depth 8           earlier    GDS, router DRC 0      0 fail  0        -6.95 TNS,   0      5.942
-                                   scripts                                             127 ends
-   ==============================  =========  =====================  ======  =======  ===========  =====  ==========
+   ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
+   Run (record)                    Commit     Stage reached          WNS     TNS      Hold      Overflow  DRC    Core area
+                                                                                                                   (mm2)
+   ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
+   trial, depth 8 (placement)      93848d1    detailed placement     +2.276  0        +0.052    \-        \-     5.942
+   depth 16 (placement_depth16)    a20be37    detailed placement     +1.021  0        +0.051    \-        \-     6.286
+   depth 16, tops on the die grid  d67879a    detailed placement     +1.158  0        +0.051    \-        \-     6.286
+   first pass at depth 8           earlier    GDS                    0 fail  0        127 ends  0         0      5.942
+   (first_pass)                    scripts                                            fail      (router)
+   depth 16, tops 0.8 um above     f740e8b    global route           \-      \-       \-        27 cells  \-     6.286
+   the grid (first_pass)                                                                        (217)
+   stack fences (first_pass)       not kept   global placement       \-      \-       \-        \-        \-     6.286
+   first full pass (full_pass)     8423342    GDS, SIGNOFF FAIL      -2.708  -16.53   -0.028    0         0      6.286
+   ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
-The last row is the CI flow on a clean clone of commit d67879a (empty
-``build/`` and home directory), which ended ``2 passed, 0 failed`` in 28
-minutes. Its figures are in the depth-16 record. The first-pass row ran in a flow variant of its own on the depth-8
-placement with earlier back-end scripts; its hold figures rest on clock
-parasitics that were partly unread (First pass after placement). The
-depth-16 placements were not routed: the first overflowed at the SRAM tops
-(103 to 430), and the one with the tops on the router's grid still had 26
-overflows at the top edges of the port 4 and 5 SRAMs after pin access. The depth-8 run placed an
-earlier RTL (before the sequencer and abort changes); its netlist is not
-the one in the repository now.
+The first three rows are placements only. The depth-8 pass ran in a flow
+variant of its own with earlier back-end scripts and an earlier RTL, and its
+hold figures rest on clock parasitics that were partly unread. The fence run
+stopped in the global placer (GPL-0305) and the fences were taken out. The
+first full pass is the first run on the frozen RTL to reach GDS and a full
+sign-off run. Its setup miss is a scan-input path that the func SDC now
+excludes, and its hold miss two endpoints at tt and ff.

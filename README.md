@@ -12,51 +12,63 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, signed off at
 ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Placed Chafer-NBR at GEARBOX_DEPTH 16: the SRAM field in the middle, logic in blue](runs/placement_depth16.png)
+![Chafer-NBR after routing: the SRAM field in the middle, logic in blue, the stack logic in the west band](runs/full_pass.png)
 
 ## Targets and results
 
-Each figure names the run that produced it and the commit it ran on. Figures
-on SRAM paths rest on the SRAM's typical-only Liberty with a 10% derate, so
-they are estimates.
+Each figure names the run that produced it. The routed figures come from
+the first full pass (runs/full_pass.rst): the flow on commit 8423342 to GDS,
+the last repairs (`make eco`) on commit 7627c10, and `signoff run` on the
+result. Figures on SRAM paths rest on the SRAM's typical-only Liberty with a
+10% derate, and power and IR drop on its 5 mW per macro, so they are
+estimates.
 
-| Item | Target | Measured | Run, commit |
+| Item | Target | Measured | Run |
 |---|---|---|---|
-| Size | about 36,000 instances | 38,053 cells after synthesis at depth 16 (26,473 at depth 8) | runs/placement_depth16.rst, a20be37 |
-| Outline | 1.3 : 1, 45% at first placement | core 2860.3 x 2197.8 um, die 2887.88 x 2228.08 um, 45.8% | runs/placement_depth16.rst, CI flow on d67879a |
-| SRAM row pitch and offset | 510.6 um, tops 0.8 um above the 6.9 um grid | 510.6 um, 0.80 um on all eight | `make check-floorplan`, CI flow on d67879a |
-| Core clock at placement | WNS no worse than -0.63 ns at ss | +1.158 ns at ss, +4.713 ns at ff, TNS 0 (ideal clocks) | runs/placement_depth16.rst, CI flow on d67879a |
-| Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload`, b4e8360 |
-| Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted`, b4e8360 |
-| Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,993 cycles | bench `stop_restart`, b4e8360 |
-| Stop/restart word errors | 0 | 0 | bench `stop_restart`, b4e8360 |
-| Stack B pauses during stop/restart | 0 | 0 | bench `stop_restart`, b4e8360 |
+| Size | about 36,000 instances | 37,721 cells after synthesis (36,121 logic cells, 13,225 registers); 51,822 placed after routing | full pass, sign-off `size` and `placement` |
+| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 45.9% at placement, 47.7% after routing | `make check-floorplan`, sign-off `placement` |
+| SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
+| Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
+| Setup, every mode and corner | 0 failing | 1 endpoint at func ss, -0.033 ns, after the last repairs | sign-off `slack` |
+| Hold, every mode and corner | 0 failing | met, worst +0.161 ns at ss | sign-off `slack` |
+| Recovery and removal | met in both modes at ss and ff | met | sign-off `slack` |
+| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.889 ns, stack A 0.593 ns missed; stack B 0.473 ns met | `make clock-report`, routed |
+| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.618 ns, stack A 3.458 ns, stack B 3.420 ns, missed | `make clock-report`, routed |
+| Clock-pin slew at tt | 150 ps | 98.5 ps | sign-off `clocks` |
+| Slew and capacitance | Liberty's and the SDC's limits | 240 pins over the 0.75 ns slew limit and 30 over a capacitance limit at ss | sign-off `electrical` |
+| Antennas, DRC, LVS | none | none | sign-off `antenna`, `drc`, `lvs` |
+| Global route overflow | 0 | 0 | full pass |
+| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.330%, VSS 0.316% (first full pass) | sign-off `ir` |
+| Power on the workload | none set | 107.2 mW, of which 75.5 mW in the SRAMs (first full pass) | sign-off `power` |
+| Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
+| Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
+| Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,993 cycles | bench `stop_restart` |
+| Stop/restart word errors | 0 | 0 | bench `stop_restart` |
+| Stack B pauses during stop/restart | 0 | 0 | bench `stop_restart` |
 | Read latency | at most 6 core cycles | 6, fixed by the pipeline registers | Chafer-NBR design specification, Read path |
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only ... coverage`, b4e8360 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only ... mutants`, b4e8360 |
-| Bench run time | ten runs under 40 s together | 40.0 s of Verilator time on a loaded machine, 27 to 35 s on a quieter one | `signoff run --only bench`, b4e8360 |
-| Skew and insertion delay at ss | core 0.6 and 3.5 ns, each stack 0.5 and 3.0 ns | skew 0.49, 0.47, 0.44 ns met; insertion 4.48, 3.34, 3.54 ns missed (placement estimates, no derate) | runs/first_pass.rst, depth-16 tree, f740e8b scripts |
-| Global route overflow | 0 | 0 at depth 8; 26 at depth 16, at the port 4 and 5 SRAM tops | runs/first_pass.rst |
-| Static IR drop | 3% per rail, 5 mW per SRAM | not yet run | open |
-| Sign-off | SIGNOFF PASS | no full run yet | open |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | sign-off `mutants` |
+| Gate-level simulation | the bench on both netlists | passes | sign-off `gatesim` |
+| Scan shift and four-state reset | every chain, no unknown control output | see the pending list | `make check-scan`, `make check-xprop` on the final netlist |
 
 ## Status
 
-Closed: the specification (`doc/`), the protocol models (`make model`), the
-RTL at full size, the testbench with its reference model, the constraints of
-both modes, and the flow through placement on the designed floorplan with
-scan chains. CI holds all of these.
+The RTL is frozen at commit ac466d2, with the outline above (Chafer-NBR
+design specification, Floorplan, Freeze). The first full pass has been
+made: the frozen RTL went through synthesis, scan, the designed clock
+trees, routing on met1 to met4, antenna repair, fill and GDS, then the
+last repairs on the routed database, and a full `signoff run` in both modes
+at the three corners. That run is not clean, and the block is not signed
+off. Each miss stands in `signoff/pending` with its figure: sign-off items
+under `chafer_nbr:CHECK:ITEM`, and misses of the project's own scripts
+under keys without a colon. The bench has no open item (`tb/pending` is
+empty).
 
-Open: the clock trees meet skew but not insertion delay at ss, because the
-logic of the eight ports spreads across the west band and up to the east
-SRAM column instead of keeping to each stack's quarter; the depth-16 layout
-stops at global route with 26 overflows at two SRAM top edges; only the
-depth-8 placement has been taken to GDS (router DRC 0, hold not trusted on
-incomplete clock parasitics); no full sign-off run, power, IR drop, DRC or
-LVS has been made, and the RTL is not frozen. The block is not signed off.
-Misses of the bench stand in `tb/pending` (empty now); misses of the full
-sign-off run will stand in `signoff/pending` with their figures.
+The main open items are the clock trees' insertion delay and skew at ss,
+which trace back to logic spread across the die (runs/full_pass.rst and
+runs/first_pass.rst), and the slew and capacitance that antenna diodes add
+after the last repair.
 
 ## Test command
 
@@ -70,13 +82,31 @@ sign-off run will stand in `signoff/pending` with their figures.
 
 It closes with a line `N passed, N failed`. On a clean clone of d67879a it took 28 minutes (function checks 5, flow 23).
 
-Other targets: `make cts`, `make route` and `make finish` continue the flow
-to GDS, `make clock-report` measures every clock tree at every corner in both
-modes, `make model` runs the two Murphi models (outside CI), `make
-check-xprop` and `make check-scan` run the project's own four-state and scan
-shift simulations on the placed netlist, `make timing` reports slack by path
-group after placement, and `make power-sources` prints the grid's feed points
-for the sign-off configuration.
+## Sign-off and other targets
+
+`make signoff` is the full sign-off, outside CI. From a clean checkout it
+runs the flow to GDS (`make finish`), the last repairs on the routed
+database (`make eco`, `flow/eco.tcl`, in the flow variant `base_eco`), the
+hand-off views (`make handoff`, into `build/handoff/`), `signoff run
+signoff/chafer_nbr.toml`, and the project's own checks on the final
+layout: `make check-floorplan` (utilization against the 45% start, keep-outs,
+pin sides, macro offsets and orientation, chains), `make clock-report`
+(insertion delay, skew and clock-path slew of every tree at every corner in
+both modes, macro clock pins counted), `make check-scan` (a pattern through
+every chain, lengths and contents) and `make check-xprop` (four-state reset
+simulation in Icarus), each with its fault target. It fails if any step
+fails. In the first full pass these steps were run one at a time; `make
+signoff` itself has not yet run from a clean checkout in one go. The flow
+to GDS took about 100 minutes on 8 threads, the last repairs 40 and the
+sign-off run 25 on 10 cores.
+
+The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
+signed off. The project's own scripts cover what it does not measure. The
+block is a single flat level, so the command's own timing is flat timing.
+
+`make model` runs the two Murphi models (outside CI), `make timing` reports
+slack by path group after placement, and `make power-sources` prints the
+grid's feed points for the sign-off configuration.
 
 ## Tools
 
