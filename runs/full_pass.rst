@@ -160,11 +160,15 @@ left these misses:
        g_port[1].u_gbx_rd.g_entry[10].data_q[1]_reg/SCD, ...
 
 The worst slew is on ``net13061``, a ``buf_4`` driving ``u_deframer.deframe_data_q[0]_reg`` and
-nine diodes over 760 fF. The repair in ``make eco`` ran with wire-load estimates on the nets that
-it changed (``EST-0027``) and with the flow's nominal extraction elsewhere, while sign-off reads
-the slow corner with maximum RC. It found 270 violations where the first sign-off run had counted
-810. Repairing on
-global-route estimates of every net, as the flow's own route stage does, is the next step.
+nine diodes. The flow's extractions give it 0.092 pF before the repairs and 0.767 pF after them,
+so the net was routed again on a much longer path. Comparing the two SPEF files, eight nets more
+than doubled by over 50 fF in the same way, among them ``net13017`` (0.114 to 0.687 pF) and
+``read_credit_port[2]`` (0.069 to 0.633 pF), and their drivers hold the worst slew and
+capacitance misses. Why the router took those paths was not found in this pass. The repair
+itself ran with the flow's nominal extraction and with wire-load estimates on the nets that it
+changed (``EST-0027``), and found 270 slew violations where the first sign-off run had counted
+810 at ss with maximum RC. Repairing on global-route estimates of every net, as the flow's own
+route stage does, and keeping the rerouted nets to their old length are the next steps.
 
 The crossing miss came from the false path that the func SDC had first set from the scan
 inputs to the stack and ring clocks: the command holds every path between clocks to a bound. The

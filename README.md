@@ -62,13 +62,14 @@ last repairs on the routed database, and a full `signoff run` in both modes
 at the three corners. That run is not clean, and the block is not signed
 off. Each miss stands in `signoff/pending` with its figure: sign-off items
 under `chafer_nbr:CHECK:ITEM`, and misses of the project's own scripts
-under keys without a colon. The bench has no open item (`tb/pending` is
-empty).
+under keys without a colon, among them the four mutants that survive the
+sign-off draw, which still need better tests (the command keeps one list
+of open items, so these stand there and not in `tb/`).
 
 The main open items are the clock trees' insertion delay and skew at ss,
 which trace back to logic spread across the die (runs/full_pass.rst and
-runs/first_pass.rst), and the slew and capacitance that antenna diodes add
-after the last repair.
+runs/first_pass.rst), and the slew and capacitance misses on eight nets that
+the last repairs routed again on much longer paths.
 
 ## Test command
 
@@ -122,7 +123,7 @@ needs rumur, from Debian.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `chafer_nbr` |
-| `tb/` | top-level testbench, NAND die, channel and ring agents, reference model; `tb/pending` |
+| `tb/` | top-level testbench, NAND die, channel and ring agents, reference model |
 | `doc/` | design specification, interface specification, integration notes, protocol models, review table |
 | `model/` | Murphi models of the message protocol and the scheduling pipeline |
 | `constraints/` | SDC of modes `func` and `shift`, and the flow's own SDC |
