@@ -17,13 +17,13 @@ the clock from the mux at the east pin along the channel between SRAM rows 1 and
 the centre of the core sinks, and the tree builder built the tree below the root and a tree below
 every clock gate.
 
-================  ==============  ==============  ==============  ===================
-Corner            core ins / skew stka ins / skew stkb ins / skew core clock-pin slew
-================  ==============  ==============  ==============  ===================
-ss_100C_1v60      5.536 / 1.678   4.240 / 1.023   3.901 / 1.363   0.725
-tt_025C_1v80      3.177 / 0.960   2.374 / 0.558   2.192 / 0.735   0.492
-ff_n40C_1v95      2.180 / 0.650   1.619 / 0.383   1.497 / 0.483   0.391
-================  ==============  ==============  ==============  ===================
+================  ===============  ===============  ===============  ===================
+Corner            core ins / skew  stka ins / skew  stkb ins / skew  core clock-pin slew
+================  ===============  ===============  ===============  ===================
+ss_100C_1v60      5.536 / 1.678    4.240 / 1.023    3.901 / 1.363    0.725
+tt_025C_1v80      3.177 / 0.960    2.374 / 0.558    2.192 / 0.735    0.492
+ff_n40C_1v95      2.180 / 0.650    1.619 / 0.383    1.497 / 0.483    0.391
+================  ===============  ===============  ===============  ===================
 
 ::
 
@@ -49,13 +49,13 @@ Redesigned tree
 - After the tree, a buffer whose loads see over 0.5 ns of slew gets a copy beside it, and every
   leaf that is more than 0.4 ns (0.3 ns on the stacks) early gets a delay cell (610 of them).
 
-================  ==============  ==============  ==============  ==============
-Corner            core ins / skew stka ins / skew stkb ins / skew ring ins / skew
-================  ==============  ==============  ==============  ==============
-ss_100C_1v60      4.484 / 0.490   3.344 / 0.465   3.539 / 0.441   3.196 / 0.486
-tt_025C_1v80      2.583 / 0.287   1.885 / 0.264   2.031 / 0.279   1.800 / 0.256
-ff_n40C_1v95      1.767 / 0.209   1.272 / 0.177   1.381 / 0.196   1.228 / 0.171
-================  ==============  ==============  ==============  ==============
+================  ===============  ===============  ===============  ===============
+Corner            core ins / skew  stka ins / skew  stkb ins / skew  ring ins / skew
+================  ===============  ===============  ===============  ===============
+ss_100C_1v60      4.484 / 0.490    3.344 / 0.465    3.539 / 0.441    3.196 / 0.486
+tt_025C_1v80      2.583 / 0.287    1.885 / 0.264    2.031 / 0.279    1.800 / 0.256
+ff_n40C_1v95      1.767 / 0.209    1.272 / 0.177    1.381 / 0.196    1.228 / 0.171
+================  ===============  ===============  ===============  ===============
 
 Skew is met on every tree at every corner and in both modes. The clock-pin slew is at most 95 ps
 at typical, and the slew anywhere in a tree at most 0.62 ns at ss. The insertion limits are met

@@ -147,8 +147,22 @@ antennas                              35 nets after routing, 0 after the repair 
 flow timing, slow / fast              setup +0.137 / +3.028 ns, hold +0.174 / +0.045 ns
 ====================================  =======================================================
 
-The sign-off run on the result passed ``antenna``, ``drc``, ``lvs`` and hold at every corner, and
-left these misses:
+The sign-off run on the result passed ``antenna``, ``drc``, ``lvs`` and hold at every corner:
+
+=====  ======  ==============  =============
+Mode   Corner  Setup WNS (ns)  Hold WNS (ns)
+=====  ======  ==============  =============
+func   ss      -0.033          +0.203
+func   tt      +3.592          +0.105
+func   ff      +4.172          +0.054
+shift  ss      +15.255         +0.331
+shift  tt      +21.613         +0.125
+shift  ff      +22.485         +0.054
+=====  ======  ==============  =============
+
+Power in the workload window was 107.4 mW (SRAMs 75.5 mW, clock trees 16.4 mW), and the static
+drop 0.330% on VDD and 0.317% on VSS, both at the port 2 SRAM. 52,047 cells were placed
+(661,103 um2), 47.7% of the core with taps and macros. The run left these misses:
 
 ::
 

@@ -25,12 +25,12 @@ estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Size | about 36,000 instances | 37,721 cells after synthesis (36,121 logic cells, 13,225 registers); 51,822 placed after routing | full pass, sign-off `size` and `placement` |
+| Size | about 36,000 instances | 37,721 cells after synthesis (36,121 logic cells, 13,225 registers); 52,047 placed after the last repairs | full pass, sign-off `size` and `placement` |
 | Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 45.9% at placement, 47.7% after routing | `make check-floorplan`, sign-off `placement` |
 | SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
 | Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
 | Setup, every mode and corner | 0 failing | 1 endpoint at func ss, -0.033 ns, after the last repairs | sign-off `slack` |
-| Hold, every mode and corner | 0 failing | met, worst +0.161 ns at ss | sign-off `slack` |
+| Hold, every mode and corner | 0 failing | met, worst +0.054 ns at ff | sign-off `slack` |
 | Recovery and removal | met in both modes at ss and ff | met | sign-off `slack` |
 | Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.889 ns, stack A 0.593 ns missed; stack B 0.473 ns met | `make clock-report`, routed |
 | Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.618 ns, stack A 3.458 ns, stack B 3.420 ns, missed | `make clock-report`, routed |
@@ -38,8 +38,8 @@ estimates.
 | Slew and capacitance | Liberty's and the SDC's limits | 240 pins over the 0.75 ns slew limit and 30 over a capacitance limit at ss | sign-off `electrical` |
 | Antennas, DRC, LVS | none | none | sign-off `antenna`, `drc`, `lvs` |
 | Global route overflow | 0 | 0 | full pass |
-| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.330%, VSS 0.316% (first full pass) | sign-off `ir` |
-| Power on the workload | none set | 107.2 mW, of which 75.5 mW in the SRAMs (first full pass) | sign-off `power` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.330%, VSS 0.317% | sign-off `ir` |
+| Power on the workload | none set | 107.4 mW, of which 75.5 mW in the SRAMs and 16.4 mW in the clock trees | sign-off `power` |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
 | Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,993 cycles | bench `stop_restart` |
@@ -50,7 +50,7 @@ estimates.
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | sign-off `mutants` |
 | Gate-level simulation | the bench on both netlists | passes | sign-off `gatesim` |
-| Scan shift and four-state reset | every chain, no unknown control output | see the pending list | `make check-scan`, `make check-xprop` on the final netlist |
+| Scan shift and four-state reset | every chain, no unknown control output | 16 chains (8 core chains of 815 or 816 flops, 3 on each stack of 914, 2 on the ring of 609 and 610) shift with the right lengths and contents; no control output unknown after reset on the RTL, the synthesized and the final netlist | `make check-scan`, `make check-xprop` on the final netlist, each failing on its bad input |
 
 ## Status
 
