@@ -21,6 +21,8 @@ global route                14.0        overflow 0, repair, 4,256 antenna diodes
 detailed route              54.5        5 antenna rounds after the first route
 fill, report and GDS        2.7
 sign-off run                23.0        drc the longest check (1,379 s)
+last repairs (make eco)     18.3        repair, reroute of 1,563 nets, antenna rounds
+fill, report and GDS again  3.3
 ==========================  ==========  ====================================================
 
 The detailed router started at 31,434 violations and ended at 0 after its 9th pass. Each of the
@@ -49,16 +51,16 @@ The run ended ``SIGNOFF FAIL``, with 26 checks passed and ``antenna``, ``slack``
 violations), placement, grid, power, IR drop, clocks, equivalence, gate-level simulation,
 crossings, coverage and mutants passed.
 
-=====  ======  ==============  =============  ================
-Mode   Corner  Setup WNS (ns)  Hold WNS (ns)  Failing
-=====  ======  ==============  =============  ================
-func   ss      -2.708          +0.161         9 setup
-func   tt      +0.471          -0.028         2 hold
-func   ff      +1.860          -0.028         2 hold
-shift  ss      +14.715         +0.161         0
-shift  tt      +21.359         -0.028         2 hold
-shift  ff      +22.443         -0.028         2 hold
-=====  ======  ==============  =============  ================
+=====  ======  ==============  ==============  =============  =============  =========
+Mode   Corner  Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)  Hold TNS (ns)  Failing
+=====  ======  ==============  ==============  =============  =============  =========
+func   ss      -2.708          -16.53          +0.161         0              9 setup
+func   tt      +0.471          0               -0.028         -0.043         2 hold
+func   ff      +1.860          0               -0.028         -0.047         2 hold
+shift  ss      +14.715         0               +0.161         0              0
+shift  tt      +21.359         0               -0.028         -0.043         2 hold
+shift  ff      +22.443         0               -0.028         -0.047         2 hold
+=====  ======  ==============  ==============  =============  =============  =========
 
 ==============================  ===================================================
 Figure                          Value
@@ -149,16 +151,16 @@ flow timing, slow / fast              setup +0.137 / +3.028 ns, hold +0.174 / +0
 
 The sign-off run on the result passed ``antenna``, ``drc``, ``lvs`` and hold at every corner:
 
-=====  ======  ==============  =============
-Mode   Corner  Setup WNS (ns)  Hold WNS (ns)
-=====  ======  ==============  =============
-func   ss      -0.033          +0.203
-func   tt      +3.592          +0.105
-func   ff      +4.172          +0.054
-shift  ss      +15.255         +0.331
-shift  tt      +21.613         +0.125
-shift  ff      +22.485         +0.054
-=====  ======  ==============  =============
+=====  ======  ==============  ==============  =============  =============
+Mode   Corner  Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)  Hold TNS (ns)
+=====  ======  ==============  ==============  =============  =============
+func   ss      -0.033          -0.033          +0.203         0
+func   tt      +3.592          0               +0.105         0
+func   ff      +4.172          0               +0.054         0
+shift  ss      +15.255         0               +0.331         0
+shift  tt      +21.613         0               +0.125         0
+shift  ff      +22.485         0               +0.054         0
+=====  ======  ==============  ==============  =============  =============
 
 Power in the workload window was 107.4 mW (SRAMs 75.5 mW, clock trees 16.4 mW), and the static
 drop 0.330% on VDD and 0.317% on VSS, both at the port 2 SRAM. 52,047 cells were placed
@@ -183,6 +185,10 @@ itself ran with the flow's nominal extraction and with wire-load estimates on th
 changed (``EST-0027``), and found 270 slew violations where the first sign-off run had counted
 810 at ss with maximum RC. Repairing on global-route estimates of every net, as the flow's own
 route stage does, and keeping the rerouted nets to their old length are the next steps.
+
+A last full run on the same layout, with the SDC below and the open items listed, ended
+``SIGNOFF OPEN``: 27 checks passed, and ``slack`` and ``electrical`` stayed open with the
+figures above. Its figures are in ``runs/signoff.csv`` (written with ``--record``).
 
 The crossing miss came from the false path that the func SDC had first set from the scan
 inputs to the stack and ring clocks: the command holds every path between clocks to a bound. The

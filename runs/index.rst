@@ -26,7 +26,7 @@ violations otherwise.
    the grid (first_pass)                                                                        (217)
    stack fences (first_pass)       not kept   global placement       \-      \-       \-        \-        \-     6.286
    first full pass (full_pass)     8423342    GDS, SIGNOFF FAIL      -2.708  -16.53   -0.028    0         0      6.286
-   last repairs (full_pass)        3fcc695    GDS, SIGNOFF FAIL      -0.033  -0.033   +0.054    0         0      6.286
+   last repairs (full_pass)        3c6f430    GDS, SIGNOFF OPEN      -0.033  -0.033   +0.054    0         0      6.286
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -37,4 +37,5 @@ first full pass is the first run on the frozen RTL to reach GDS and a full
 sign-off run. Its setup miss is a scan-input path that the func SDC now
 bounds apart, and its hold miss two endpoints at tt and ff. The last row is
 ``make eco`` on that routed database, signed off again in full; its one
-setup miss is a gearbox path at func ss.
+setup miss is a gearbox path at func ss, and with the slew and capacitance
+misses it stands open in ``signoff/pending``.

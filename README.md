@@ -37,6 +37,7 @@ estimates.
 | Clock-pin slew at tt | 150 ps | 98.5 ps | sign-off `clocks` |
 | Slew and capacitance | Liberty's and the SDC's limits | 240 pins over the 0.75 ns slew limit and 30 over a capacitance limit at ss | sign-off `electrical` |
 | Antennas, DRC, LVS | none | none | sign-off `antenna`, `drc`, `lvs` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, `slack` and `electrical` open with their rows in `signoff/pending` | full `signoff run` on the repaired layout, commit 3c6f430 |
 | Global route overflow | 0 | 0 | full pass |
 | Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.330%, VSS 0.317% | sign-off `ir` |
 | Power on the workload | none set | 107.4 mW, of which 75.5 mW in the SRAMs and 16.4 mW in the clock trees | sign-off `power` |
@@ -81,7 +82,8 @@ the last repairs routed again on much longer paths.
   illegal macros, unconnected supplies), `make check-floorplan` and its fault
   target, and `signoff run --early` on the placed database.
 
-It closes with a line `N passed, N failed`. On a clean clone of d67879a it took 28 minutes (function checks 5, flow 23).
+It closes with a line `N passed, N failed`. On a clean clone of a5d6cfb,
+with an empty home directory, it ended `2 passed, 0 failed` in 24 minutes.
 
 ## Sign-off and other targets
 
@@ -98,8 +100,8 @@ every chain, lengths and contents) and `make check-xprop` (four-state reset
 simulation in Icarus), each with its fault target. It fails if any step
 fails. In the first full pass these steps were run one at a time; `make
 signoff` itself has not yet run from a clean checkout in one go. The flow
-to GDS took about 100 minutes on 8 threads, the last repairs 40 and the
-sign-off run 25 on 10 cores.
+to GDS took about 100 minutes on 8 threads, the last repairs about 22 and
+the sign-off run about 25 on 10 cores.
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
 signed off. The project's own scripts cover what it does not measure. The
