@@ -110,6 +110,7 @@ module nbr_gbx_rd #(
   // core read pointer
   pointer_t read_binary_q;
   pointer_t read_gray_q;
+  logic [DEPTH-1:0] read_select_q;
   pointer_t read_binary_next;
   pointer_t write_gray_core;
   logic     core_empty;
@@ -132,17 +133,30 @@ module nbr_gbx_rd #(
     if (!core_rst_n) begin
       read_binary_q <= '0;
       read_gray_q <= '0;
+      read_select_q <= DEPTH'(1);
     end else if (load) begin
       read_binary_q <= read_binary_next;
       read_gray_q <= to_gray(read_binary_next);
+      read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
     end
   end
 
+  // head entry select
+  // The entries are selected by the one-hot read_select_q, not by read_binary_q,
+  // because a binary select bit drives every bit of the entry mux and limits
+  // setup into core_data.
+  logic [32:0]            head_entry;
+  logic [32:0][DEPTH-1:0] head_column;
+
+  for (genvar b = 0; b < 33; b++) begin : g_head
+    for (genvar e = 0; e < DEPTH; e++) begin : g_select
+      assign head_column[b][e] = entry_data[e][b] && read_select_q[e];
+    end
+
+    assign head_entry[b] = |head_column[b];
+  end
+
   // output register
-  logic [32:0] head_entry;
-
-  assign head_entry = entry_data[read_binary_q[ADDR_BITS-1:0]];
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_valid <= 1'b0;
