@@ -38,7 +38,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.tcl $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_stitch.tcl flow/legalize.tcl
+PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/domains.tcl flow/place_seed.tcl flow/place_bands.tcl \
+  flow/scan_stitch.tcl flow/legalize.tcl
 
 # A stage runs again when the hash of its inputs differs from its stamp.
 # $(1) stage, $(2) hashed files, $(3) stamp of the stage before, $(4) product, $(5) recipe
@@ -98,7 +99,7 @@ check-floorplan-fault: place
 	  $(OPENROAD) tests/cases/damage_floorplan.tcl
 	-RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/3_place_damaged.odb SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
 	  $(OPENROAD) flow/check_floorplan.tcl > $(REPORTS)/check_floorplan_fault.log 2>&1
-	@for rule in orientation top_offset sram_supplies pin_sides scan_connected; do \
+	@for rule in orientation top_offset sram_supplies pin_sides scan_connected band_stka1; do \
 	  grep "^FAIL $$rule:" $(REPORTS)/check_floorplan_fault.log || \
 	    { echo "check_floorplan missed the damage to $$rule"; exit 1; }; \
 	done

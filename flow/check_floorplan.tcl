@@ -182,6 +182,39 @@ foreach inst [$block getInsts] {
 }
 check [expr {$far == 0}] taps "$far cells out of reach of a tap"
 
+# floorplan groups: every register within its band, legalization allowed for
+source [file join $flow_dir domains.tcl]
+floorplan_bands band
+set band_tolerance 10.0
+foreach inst [$block getInsts] {
+  set group [register_group $inst]
+  if {$group eq "core" && [east_register $inst]} {
+    set group east
+  }
+  if {$group eq "" || ![info exists band($group)]} {
+    continue
+  }
+  incr registers($group)
+  lassign $band($group) x0 y0 x1 y1
+  set box [$inst getBBox]
+  if {[dbu_to_um [$box xMin]] < $x0 - $band_tolerance || [dbu_to_um [$box xMax]] > $x1 + $band_tolerance ||
+      [dbu_to_um [$box yMin]] < $y0 - $band_tolerance || [dbu_to_um [$box yMax]] > $y1 + $band_tolerance} {
+    incr outside($group)
+    if {![info exists example($group)]} {
+      set example($group) [$inst getName]
+    }
+  }
+}
+foreach group [lsort [array names registers]] {
+  set count [expr {[info exists outside($group)] ? $outside($group) : 0}]
+  set detail [format "%d of %d registers outside (%s) um" $count $registers($group) \
+    [join [lmap value $band($group) {format %.1f $value}]]]
+  if {$count} {
+    append detail ", such as $example($group)"
+  }
+  check [expr {$count == 0}] band_$group $detail
+}
+
 # pins
 set die [$block getDieArea]
 array unset side

@@ -27,7 +27,13 @@ export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_DI
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 override export LIB_FILES = $(SLOW_LIB_FILES)
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# The flow's estimates and its extraction read lighter than sign-off's max calibre rules: the
+# last setup miss read +0.137 ns in the flow and -0.033 ns at sign-off, and the flow found 270
+# slew violations where sign-off counted 810. Repairs before the routed database work to these
+# margins for that reason.
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -66,7 +72,8 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_seed.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_bands.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
 export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_chains.txt
 include $(FLOW_DIR)/backend.mk

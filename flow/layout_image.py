@@ -8,7 +8,12 @@ boxes_file, image_file = sys.argv[1:]
 # drawing order and style of each kind of box
 styles = {
     "die": (0x000000, 1),
-    "cell": (0x4060b0, 0),
+    "cell": (0xa0a0a0, 0),
+    "stka": (0x2050d0, 0),
+    "stkb": (0x20a0d0, 0),
+    "gearbox": (0xe07020, 0),
+    "core": (0xc03030, 0),
+    "ring": (0x9040c0, 0),
     "blockage": (0xe0a040, 2),
     "sram": (0x40a040, 0),
     "pin": (0xd02020, 0),

@@ -85,3 +85,8 @@ proc clock_root {net} {
   set clock_roots($start) $root
   return $root
 }
+
+# floorplan bands
+set ::stack_band_width 300.0
+set ::gearbox_band_width 250.0
+set ::east_band_height 600.0

@@ -86,6 +86,12 @@ output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
+# outline fixed at RTL freeze: die 2887.88 x 2228.08 um, 1.3 : 1, 45% at the first placement
+[[goal]]
+figure = "die_area_um2"
+min = 6434427
+max = 6434428
+
 # sustained read workload: 8 ports at 33 MB/s over a 320 MB/s channel is 82.5% of the slots
 [[goal]]
 figure = "bench_read_slot_pct"

@@ -42,4 +42,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a stack A register of port 1 moved beside the east SRAM column
+source [file join [file dirname [info script]] .. .. flow domains.tcl]
+foreach inst [$block getInsts] {
+  if {[register_group $inst] eq "stka1"} {
+    $inst setLocation [um 2200.0] [um 1800.0]
+    break
+  }
+}
+
 write_db $::env(DAMAGED)
