@@ -70,7 +70,10 @@ export MAX_ROUTING_LAYER = met4
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement repairs the design when overflow first falls below its threshold. With
+# the registers held in their bands, the initial placement is already below it, and that repair
+# on overlapping cells had not finished after 30 minutes. Repair waits for the resize step.
+export GPL_TIMING_DRIVEN = 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_seed.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_bands.tcl
