@@ -113,8 +113,9 @@ timing: place
 	    $(OPENROAD) flow/report_timing.tcl 2>&1 | grep -v "^\[" | tee $(REPORTS)/$$stage.timing.txt; \
 	done
 
+# placement picture, cells in the colour of their floorplan group
 image: place
-	ODB=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/3_place.boxes $(OPENROAD) flow/image.tcl
+	ODB=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/3_place.boxes BY_GROUP=1 $(OPENROAD) flow/image.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(REPORTS)/3_place.boxes $(REPORTS)/3_place.png
 
 # feed points of the grid for signoff/chafer_nbr.toml

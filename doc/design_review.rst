@@ -277,3 +277,66 @@ Hazards found while the RTL was written
        after the last word.
      - pipeline model (variant commit_to_write_pointer must fail);
        ``review``, case commit_to_write_pointer
+
+Findings of the first full pass
+-------------------------------
+
+The first full pass took the frozen RTL to a routed and repaired layout and
+ran sign-off on it (run record First full pass). Each row below is a fault
+that a report of that pass showed, with the change made and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 22
+     - The placer spread each domain beyond its band: about 3,500 core
+       registers lay west of x = 0.4 mm, 1,148 stack A registers beside the
+       east SRAM column, and the east band stayed nearly empty. The core
+       tree then measured 4.62 ns of insertion delay and the stack trees
+       3.46 and 3.42 ns at ss. Fence regions diverged (GPL-0305), because
+       the placer subtracts the fixed area of the whole core from a
+       region's area.
+     - high
+     - Every register is held to its group's band through global placement
+       (design specification, Floorplan groups).
+     - ``make check-floorplan`` (band rule per group, fails on a moved
+       stack A register in ``make check-floorplan-fault``); ``make
+       clock-report``
+   * - 23
+     - The core tree had eight stages below its driver, from leaf clusters
+       of 50 um and a tree level that drove 0.53 pF into a 0.8 ns slew, and
+       its skew grew from 0.475 ns at placement to 0.889 ns once routed.
+     - medium
+     - Stage budget in the design specification (Stage budget), leaf
+       clusters of 150 um, bands that shorten each tree's span.
+     - ``make clock-report`` on the routed layout at ss, tt and ff in both
+       modes
+   * - 24
+     - The repair stage on the routed database rerouted eight nets on paths
+       several times longer (net13061 from 0.092 to 0.767 pF), which held
+       the worst of 240 slew and 30 capacitance misses at ss. The SRAM
+       ``dout1`` pins drove up to 108 fF against the macro's 27.56 fF.
+     - high
+     - The repair stage checks each rerouted net's length against the
+       routed database and fails on a detour (run record Reroutes of the
+       repair stage). Each ``dout1`` register is held beside its pin
+       through global placement.
+     - sign-off electrical check at ss, tt and ff
+   * - 25
+     - Setup failed by 0.033 ns at ``g_port[4].gearbox_word[22]`` from
+       ``read_binary_q[0]``, which drove 268 mux inputs, and the flow read
+       +0.137 ns there. The flow's repairs ran on a lighter extraction than
+       sign-off's, with no setup margin.
+     - medium
+     - One-hot entry select in ``nbr_gbx_rd`` (34 loads a bit). Setup,
+       slew and capacitance margins set from the measured gap, and the
+       repair stage extracts as sign-off does.
+     - sign-off slack check; ``rtl`` and ``equiv`` checks on the new
+       netlist; bench runs

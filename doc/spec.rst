@@ -344,8 +344,7 @@ defines its clocks on the pins, so no generated clock sits on a mux output.
 Every clock gate is an ``sdlclkp_4`` with ``scan_en`` on its test enable,
 so every gate is open during shift. Gearbox entries are gated through
 ``nbr_clock_gate``, and synthesis infers gates for other enables of four or
-more flops, whose test enable the scan step connects to ``scan_en``. A gate
-drives its registers directly, without a leaf buffer.
+more flops, whose test enable the scan step connects to ``scan_en``.
 
 Clock trees
 ~~~~~~~~~~~
@@ -361,27 +360,53 @@ east. The stack clocks drive compact trees over their quarters of the west
 band, the ring clock a small tree in the north band, and ``scan_clk``
 reaches the four muxes from the south edge.
 
-The core budget below is taken at ss from the cells' Liberty tables, with
-each net as a lumped load and no wire resistance, so it is an estimate.
+Every tree has the same shape below its root. The tree builder balances a
+tree over the clock gates and over twins, ``clkbuf_4`` cells that stand in
+for a gate in front of free registers, so that gated and free registers sit
+at the same depth. Each gate or twin drives up to four leaf buffers
+(``clkbuf_16``), and each leaf up to 20 registers within 150 um, which
+keeps the clock-pin slew near 120 ps at tt.
 
-=====================================  =============  ================
-Stage                                  Load, pF       Delay, ns
-=====================================  =============  ================
-root mux ``mux2_4``                    0.02           0.44
-trunk, two ``clkbuf_16``               0.13, 0.20     0.39, 0.51
-H-tree, three ``clkbuf_16``            0.15 to 0.09   0.50, 0.41, 0.36
-``sdlclkp_4`` driving its registers    0.07           0.56
-total                                                 3.16
-=====================================  =============  ================
+Stage budget
+~~~~~~~~~~~~
 
-A leaf buffer behind each gate would raise the total to 3.40 ns, which is
-why gates drive their registers directly. The stack trees need the mux,
-three buffer levels and a gate, about 2.2 ns. The limits are 3.5 ns of
-insertion delay and 0.6 ns of skew on the core, and 3.0 ns and 0.5 ns on
-each stack, at every corner and with the SRAM clock pins included. The
-core structure is redesigned if the first clock-tree run measures more
-than 3.2 ns. The measured insertion delay and skew of each tree come from
-that run.
+The stage delays below were measured at ss on the routed layout of the
+first full pass, with sign-off's extraction, on the paths to the latest
+core and stack A sinks.
+
+===================================  ================  ==============
+Stage                                Load (pF)         Delay (ns)
+===================================  ================  ==============
+pin and clock mux ``mux2_4``         0.016             0.34 to 0.36
+driver ``buf_16`` into the trunk     0.20 to 0.24      0.39 to 0.43
+tree ``buf_16``, input slew < 0.4    0.10 to 0.27      0.35 to 0.60
+tree ``buf_16``, input slew 0.8      0.11              0.81
+gate ``sdlclkp_4`` or twin           0.02 to 0.07      0.41 to 0.53
+leaf ``clkbuf_16``, 8 to 14 flops    0.05 to 0.06      0.30 to 0.42
+===================================  ================  ==============
+
+Mux and driver take 0.75 ns, which leaves 2.75 ns of the core's 3.5 ns
+and 2.25 ns of a stack's 3.0 ns. At about 0.45 ns a stage with a clean
+input slew, that is six stages below the driver on the core (root, three
+tree levels, gate or twin, leaf) and five on a stack (root, one tree level,
+a cluster buffer, gate or twin, leaf). A tree level can drive about
+0.25 pF, or 800 um of met3 with its loads, before its own delay passes
+0.5 ns and its output slew degrades the next stage. The core's three levels
+below the root therefore cover sinks within about 2.4 mm of the root,
+which the core sinks from x = 0.44 mm to the east pins fit. A stack's
+sinks lie within its 300 by 1100 um band and its gearboxes' 250 um strip,
+which one level covers.
+
+The first full pass had eight stages below the core driver and measured
+4.62 ns. Its extra levels came from leaf clusters of at most 50 um, which
+gave 243 cluster buffers over 1,700 gates and twins, and from a tree level
+that drove 0.53 pF into a 0.8 ns slew. Clusters of 150 um take one level
+out. Its stack trees had five stages below the driver but spanned stack
+registers from the west edge to the east SRAM column, with 0.27 and
+0.34 pF on the first two levels. The limits are 3.5 ns of insertion delay
+and 0.6 ns of skew on the core, and 3.0 ns and 0.5 ns on each stack, at
+every corner and with the SRAM clock pins included. ``make clock-report``
+measures them.
 
 Resets
 ------
@@ -799,12 +824,13 @@ Bands and macro field
 ============  =========================================================================
 Area          Contents
 ============  =========================================================================
-west band     stack A logic in the north half, stack B in the south half, each port
-              beside its pins, the core side of every gearbox at the band's east side
+west band     each port's stack logic in its eighth of the band beside its die pins
+              (stack A north, stack B south), the core side of its gearboxes against
+              the macro field
 macro field   two columns of four SRAMs in R0, centred in the core
-east band     scheduler, port select stages, framer and deframer, by the channel pins
-north band    register ring and the read registers of SRAM row 0
-south band    write side of SRAM row 3, test pins on the edge
+east band     scheduler, framer, deframer and read select, by the channel pins
+north band    register ring, and the read register of each SRAM beside its ``dout1``
+              pins
 ============  =========================================================================
 
 Row *r*, counted from the north, holds the SRAMs of ports 2\ *r* and
@@ -827,6 +853,53 @@ is centred in the core and then moved down to the nearest top edge at the
 2085.00 um from the die origin. The highest is 129.28 um below the north
 edge of the core, and the lowest row starts 120.34 um above its south
 edge.
+
+Floorplan groups
+~~~~~~~~~~~~~~~~
+
+A register belongs to the domain at the root of its clock tree. Core
+registers of a port's gearboxes form that port's gearbox group, stack
+registers form their port's stack group, and the scheduler, framer,
+deframer and read select form the east group. A combinational cell goes
+with the group of the registers it feeds when they all share one. The
+areas below were measured on the placement of the frozen RTL (run record
+First full pass), with each combinational cell counted in its group.
+
+=====================  ===========  ================  ===========================  ======
+Group                  Registers    Cell area (um2)   Band (um, x by y)            Fill
+=====================  ===========  ================  ===========================  ======
+stack A or B, a port   666          21,600            300 x 274.7                  0.26
+stack A or B, shared   76           7,900             300 x 1098.9 (half band)     --
+gearbox, a port        599          20,800            250 x 274.7                  0.30
+ring                   1,219        43,500            1490 x 119                   0.25
+east                   490          with the next     665 x 600                    --
+other core logic       1,208        90,400            east of the stack bands      --
+=====================  ===========  ================  ===========================  ======
+
+The west band is 684.94 um wide. A port's stack logic and the core side of
+its gearboxes each need about 21,000 um2, which at a fill of 0.3 is 75,000
+um2 or 270 um of the 274.7 um slice. The stack band is therefore 300 um
+wide from the core's west edge and the gearbox band 250 um wide against the
+field's halo (x = 438.7 to 688.7 um). The 125 um strip between them carries
+the 33-bit entry buses and takes repair and clock buffers. A fill near 0.3
+leaves room for the tree and for repair, which added 7 points of
+utilization in the first full pass. The ring is placed north of the field,
+between the top SRAM row's halo and the core edge. The east group is given
+600 um about the core's mid-height, between the ``ch_rx`` and ``ch_tx``
+pins. Reassembly logic is left to the placer and settles at its SRAM.
+
+The placer cannot fence these groups. It gives a fence region the area of
+its bounding box and subtracts the fixed area of the whole core (2.49 mm2,
+the SRAMs and taps), so any fence smaller than the SRAMs gets a negative
+target density (GPL-0302, GPL-0305). The flow therefore places the design
+once without bands, spreads each group's registers evenly over its band in
+the order that placement gave them (by x into columns, by y within a
+column), and holds them there while global placement places the rest of the
+logic. The registers are released for legalization and repair. The SRAM
+read registers are fixed for global placement too, each 11 to 16 um north
+of its ``dout1`` pin, so that the pin drives a few micrometres of wire.
+``make check-floorplan`` fails if any register lies more than 10 um outside
+its band.
 
 Channels
 ~~~~~~~~
