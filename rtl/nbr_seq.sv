@@ -273,7 +273,7 @@ module nbr_seq #(
       end
     end
 
-    operation_next = strobe || (state_d != STATE_IDLE && state_d != STATE_ABORT);
+    operation_next = strobe || take_write || (state_d != STATE_IDLE && state_d != STATE_ABORT);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
