@@ -89,7 +89,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=ring",
-      "+test=review"
+      "+test=review",
+      "+test=aborts"
     ]
   },
   "spec": "doc/spec.rst",

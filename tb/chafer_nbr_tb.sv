@@ -445,12 +445,13 @@ module chafer_nbr_tb;
   // ring helpers
   task automatic wait_taken(bit core, bit stka, bit stkb, real limit);
     real start = $realtime;
-    real loaded_at;
-    ring.wait_loaded(loaded_at);
+    real seen;
+    ring.wait_loaded(seen);
+    seen = ring.loaded_since;
     forever begin
-      ring.next_status();
-      if (ring.status_load_time > loaded_at &&
-          !(core && ring.status.core_update_pending) &&
+      ring.status_since(seen);
+      seen = ring.status_load_time;
+      if (!(core && ring.status.core_update_pending) &&
           !(stka && ring.status.stack_update_pending[0]) &&
           !(stkb && ring.status.stack_update_pending[1]))
         break;
@@ -533,6 +534,8 @@ module chafer_nbr_tb;
   // the controller acknowledges the events it reads and sends again what was lost
   task automatic acknowledge_and_resume(bit [PORTS-1:0] ports);
     real start = $realtime;
+    // a capture within 1 us of the call may come before the core has raised the flags of the event
+    real seen = $realtime + 1000.0;
     bit done = 0;
     for (int p = 0; p < PORTS; p++) begin
       if (ports[p]) begin
@@ -540,13 +543,13 @@ module chafer_nbr_tb;
         ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
       end
     end
+    // the flags are read as they leave the ring, ahead of the rest of the status
     while (!done) begin
-      ring.next_status();
-      done = !ring.status.core_update_pending;
+      bit set;
+      ring.flags_since(ports, seen, seen, set);
+      done = !set;
       for (int p = 0; p < PORTS; p++) begin
         if (!ports[p]) continue;
-        if (ring.status.reset_flag[p] || ring.status.error_flag[p]) done = 0;
-        if (ring.status.in_reset[stack_of(p)]) done = 0;
         if (ring.desired.event_ack[p] != int'(4'(scoreboard.event_count[p]))) begin
           ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
           done = 0;
@@ -566,19 +569,19 @@ module chafer_nbr_tb;
     end
   endtask
 
-  // wait until every operation has finished and every committed word has been sent
-  task automatic drain(real limit);
+  // wait until every operation of these ports has finished and every committed word has been sent
+  task automatic drain(real limit, bit [PORTS-1:0] ports = 8'hff);
     real start = $realtime;
     bit busy = 1;
     while (busy) begin
       busy = 0;
       for (int p = 0; p < PORTS; p++) begin
-        if (channel.queued(p) > 0 || scoreboard.live[p].size() > 0 || !scoreboard.settled(p)) busy = 1;
+        if (ports[p] && (channel.queued(p) > 0 || scoreboard.live[p].size() > 0 || !scoreboard.settled(p))) busy = 1;
       end
       if (busy) #1000.0;
       if ($realtime - start > limit) begin
         for (int p = 0; p < PORTS; p++) begin
-          if (channel.queued(p) > 0 || scoreboard.live[p].size() > 0 || !scoreboard.settled(p))
+          if (ports[p] && (channel.queued(p) > 0 || scoreboard.live[p].size() > 0 || !scoreboard.settled(p)))
             scoreboard.fail($sformatf("port %0d not drained after %0.1f us: %0d words queued, %0d operations open, %0d committed words left",
                                       p, limit / 1000.0, channel.queued(p), scoreboard.live[p].size(),
                                       scoreboard.committed_words(p)));
@@ -586,7 +589,7 @@ module chafer_nbr_tb;
         break;
       end
     end
-    wait_settled(8'hff);
+    wait_settled(ports);
     #2000.0;
   endtask
 
@@ -606,7 +609,8 @@ module chafer_nbr_tb;
 
   task automatic finish();
     scoreboard.final_check();
-    $display("ring statuses checked %0d, write credits learned %0d per port", ring.statuses, channel.depth);
+    $display("ring statuses checked %0d, frames started again %0d, write credits learned %0d per port", ring.statuses,
+             ring.restarts, channel.depth);
     $display("ring_out checked in %0d cycles, ce_n between operations %0d times, first strobes after the guard %0d times",
              ring.out_checks, scoreboard.ce_gap_checks, scoreboard.prompt_checks);
     $display("FIGURE cycles %0d", channel.cycle);
@@ -630,11 +634,13 @@ module chafer_nbr_tb;
 
   task automatic wait_quiescent(int s);
     real start = $realtime;
-    real when;
-    ring.wait_loaded(when);
+    real seen;
+    ring.wait_loaded(seen);
+    seen = ring.loaded_since;
     forever begin
-      ring.next_status();
-      if (ring.status_load_time > when && ring.status.quiescent[s]) break;
+      ring.status_since(seen);
+      seen = ring.status_load_time;
+      if (ring.status.quiescent[s]) break;
       if ($realtime - start > 300000.0) begin
         scoreboard.fail($sformatf("stack %s not quiescent 300 us after the stop request", s == 0 ? "A" : "B"));
         break;
@@ -808,6 +814,27 @@ module chafer_nbr_tb;
     drain(200000.0);
   endtask
 
+  // no die port has made a read strobe for 2 us
+  task automatic wait_strobes_still(real limit);
+    real start = $realtime;
+    real still_since = $realtime;
+    longint seen[PORTS];
+    forever begin
+      bit moved = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (scoreboard.die_strobes[p] != seen[p]) moved = 1;
+        seen[p] = scoreboard.die_strobes[p];
+      end
+      if (moved) still_since = $realtime;
+      if ($realtime - still_since >= 2000.0) break;
+      if ($realtime - start > limit) begin
+        scoreboard.fail("die ports still strobing with every SRAM full");
+        break;
+      end
+      #100.0;
+    end
+  endtask
+
   // at weight 0 every SRAM fills and every read gearbox behind it, except on port 5, which gets one
   // burst only. when the weights return to 1 the seven urgent ports take turns ahead of port 5.
   task automatic urgent_order();
@@ -827,12 +854,12 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) channel.credit_budget[p] = -1;
     first = sum_over(channel.words_received, 0, PORTS - 1);
     wait_started(0, 7, 200000.0);
-    #100000.0;
+    wait_strobes_still(200000.0);
+    #10000.0;
     if (sum_over(channel.words_received, 0, PORTS - 1) != first)
       scoreboard.fail("read words sent at weight 0");
     // the weights must change in one load, so the frame starts after they are set
-    ring.running = 0;
-    wait (!ring.busy);
+    ring.halt();
     for (int p = 0; p < PORTS; p++) ring.desired.weight[p] = 1;
     channel.order_log.delete();
     channel.order_logging = 1;
@@ -1042,76 +1069,111 @@ module chafer_nbr_tb;
     int lengths[PORTS] = '{64, 64, 16, 512, 512, 16, 16, 512};
     int full_ports[2] = '{0, 7};
     nbr_op op;
-    nbr_op first;
-    real start;
     start_up();
     ring.running = 1;
     for (int p = 0; p < PORTS; p++) ring.desired.burst_length[p] = lengths[p];
-    wait_taken(0, 1, 1, 200000.0);
+    // port 3 has no traffic before its zero-weight case, so its weight goes to 0 with the lengths
+    ring.desired.weight[3] = 0;
+    wait_taken(1, 1, 1, 200000.0);
     adopt_lengths();
     for (int p = 0; p < PORTS; p++) channel.credit_target[p] = p == 2 ? 0 : 1000;
 
-    $display("case parity error on an operation word");
-    op = scoreboard.make_command(0, 2, 3'b010, 24'h001205);
-    channel.corrupt_serial = op.serial;
-    channel.corrupt_index = 0;
-    channel.enqueue(op);
-    channel.enqueue(scoreboard.make_command(0, 1, 3'b000, 24'h0000ee));
-    channel.enqueue(scoreboard.make_write(0, 64));
-    wait_sent(0);
+    // four ports, each with its own parity error, acknowledged together
+    fork
+      begin
+        nbr_op bad = scoreboard.make_command(0, 2, 3'b010, 24'h001205);
+        $display("case parity error on an operation word (port 0)");
+        channel.corrupt_words[bad.serial] = 0;
+        channel.enqueue(bad);
+        channel.enqueue(scoreboard.make_command(0, 1, 3'b000, 24'h0000ee));
+        channel.enqueue(scoreboard.make_write(0, 64));
+        wait_sent(0);
+      end
+      begin
+        nbr_op bad = scoreboard.make_write(1, 64);
+        $display("case parity error on a data word of a write burst (port 1)");
+        channel.corrupt_words[bad.serial] = 21;
+        channel.enqueue(bad);
+        channel.enqueue(scoreboard.make_command(1, 2, 3'b000, 24'h003344));
+        channel.enqueue(scoreboard.make_read(1, 64));
+        wait_sent(1);
+      end
+      begin
+        nbr_op burst = scoreboard.make_read(4, 512);
+        nbr_op bad = scoreboard.make_nop(4);
+        $display("case parity error during a read burst (port 4)");
+        channel.enqueue(burst);
+        while (burst.cycles_seen < 400) #200.0;
+        channel.corrupt_words[bad.serial] = 0;
+        channel.enqueue(bad);
+        wait_sent(4);
+      end
+      begin
+        nbr_op burst = scoreboard.make_read(7, 512);
+        nbr_op bad = scoreboard.make_nop(7);
+        $display("case parity error in the first words of a read burst (port 7)");
+        channel.enqueue(burst);
+        while (burst.cycles_seen == 0) #200.0;
+        channel.corrupt_words[bad.serial] = 0;
+        channel.enqueue(bad);
+        wait_sent(7);
+      end
+    join
     #3000.0;
-    acknowledge_and_resume(8'h01);
+    acknowledge_and_resume(8'h93);
 
-    $display("case parity error on a data word of a write burst");
-    op = scoreboard.make_write(1, 64);
-    channel.corrupt_serial = op.serial;
-    channel.corrupt_index = 21;
-    channel.enqueue(op);
-    channel.enqueue(scoreboard.make_command(1, 2, 3'b000, 24'h003344));
-    channel.enqueue(scoreboard.make_read(1, 64));
-    wait_sent(1);
-    #3000.0;
-    acknowledge_and_resume(8'h02);
+    // stack B in reset while stack A ports 2 and 3 run their credit and weight cases
+    fork
+      begin
+        $display("case words for ports whose stack is in reset");
+        stkb_rst_n = 1'b0;
+        scoreboard.reset_since[1] = $realtime;
+        scoreboard.stack_reset(1, $realtime);
+        #200.0;
+        for (int i = 0; i < 3; i++) begin
+          channel.enqueue(scoreboard.make_command(5, 1, 3'b000, 24'h0000a1));
+          channel.enqueue(scoreboard.make_write(6, 16));
+        end
+        wait_sent(5);
+        wait_sent(6);
+        #2000.0;
+        @(negedge stkb_clk);
+        stkb_rst_n = 1'b1;
+        acknowledge_and_resume(8'hf0);
+      end
+      begin
+        nbr_op short;
+        nbr_op first;
+        nbr_op second;
+        $display("case zero read credits");
+        short = scoreboard.make_read(2, 16);
+        channel.enqueue(short);
+        wait_die_done(short, 100000.0);
+        #5000.0;
+        if (channel.words_received[2] != 0)
+          scoreboard.fail($sformatf("port 2 sent %0d read words with no read credit", channel.words_received[2]));
+        channel.credit_budget[2] = channel.credits_given[2] + 5;
+        channel.credit_target[2] = 1000;
+        #3000.0;
+        if (channel.words_received[2] != 5)
+          scoreboard.fail($sformatf("port 2 sent %0d read words for 5 read credits", channel.words_received[2]));
+        channel.credit_budget[2] = -1;
 
-    $display("case parity error during a read burst");
-    first = scoreboard.make_read(4, 512);
-    channel.enqueue(first);
-    while (first.cycles_seen < 400) #200.0;
-    op = scoreboard.make_nop(4);
-    channel.corrupt_serial = op.serial;
-    channel.corrupt_index = 0;
-    channel.enqueue(op);
-    wait_sent(4);
-    #3000.0;
-    acknowledge_and_resume(8'h10);
-
-    $display("case parity error in the first words of a read burst");
-    first = scoreboard.make_read(7, 512);
-    channel.enqueue(first);
-    while (first.cycles_seen == 0) #200.0;
-    op = scoreboard.make_nop(7);
-    channel.corrupt_serial = op.serial;
-    channel.corrupt_index = 0;
-    channel.enqueue(op);
-    wait_sent(7);
-    #3000.0;
-    acknowledge_and_resume(8'h80);
-
-    $display("case words for ports whose stack is in reset");
-    stkb_rst_n = 1'b0;
-    scoreboard.reset_since[1] = $realtime;
-    scoreboard.stack_reset(1, $realtime);
-    #200.0;
-    for (int i = 0; i < 3; i++) begin
-      channel.enqueue(scoreboard.make_command(5, 1, 3'b000, 24'h0000a1));
-      channel.enqueue(scoreboard.make_write(6, 16));
-    end
-    wait_sent(5);
-    wait_sent(6);
-    #2000.0;
-    @(negedge stkb_clk);
-    stkb_rst_n = 1'b1;
-    acknowledge_and_resume(8'hf0);
+        $display("case zero weight, also while the port is urgent");
+        scoreboard.metrics_on[3] = 0;
+        first = scoreboard.make_read(3, 512);
+        channel.enqueue(first);
+        second = scoreboard.make_read(3, 512);
+        channel.enqueue(second);
+        wait_die_done(first, 200000.0);
+        #10000.0;
+        if (second.cycles_seen == 0 || second.cycles_seen > 4 * (channel.depth + 2))
+          scoreboard.fail($sformatf("port 3 at weight 0 with a full SRAM made %0d strobes of its next burst", second.cycles_seen));
+        if (channel.words_received[3] != 0)
+          scoreboard.fail($sformatf("port 3 at weight 0 sent %0d read words", channel.words_received[3]));
+        ring.desired.weight[3] = 1;
+      end
+    join
 
     $display("case a word sent without a credit to a full write gearbox, on ports 0 and 7");
     stop_clock(0);
@@ -1135,36 +1197,6 @@ module chafer_nbr_tb;
     start_clock(1);
     wait_sent(0);
     wait_sent(7);
-
-    $display("case zero read credits");
-    op = scoreboard.make_read(2, 16);
-    channel.enqueue(op);
-    wait_die_done(op, 100000.0);
-    #5000.0;
-    if (channel.words_received[2] != 0)
-      scoreboard.fail($sformatf("port 2 sent %0d read words with no read credit", channel.words_received[2]));
-    channel.credit_budget[2] = channel.credits_given[2] + 5;
-    channel.credit_target[2] = 1000;
-    #3000.0;
-    if (channel.words_received[2] != 5)
-      scoreboard.fail($sformatf("port 2 sent %0d read words for 5 read credits", channel.words_received[2]));
-    channel.credit_budget[2] = -1;
-
-    $display("case zero weight, also while the port is urgent");
-    ring.desired.weight[3] = 0;
-    wait_taken(1, 0, 0, 200000.0);
-    scoreboard.metrics_on[3] = 0;
-    first = scoreboard.make_read(3, 512);
-    channel.enqueue(first);
-    op = scoreboard.make_read(3, 512);
-    channel.enqueue(op);
-    wait_die_done(first, 200000.0);
-    #10000.0;
-    if (op.cycles_seen == 0 || op.cycles_seen > 4 * (channel.depth + 2))
-      scoreboard.fail($sformatf("port 3 at weight 0 with a full SRAM made %0d strobes of its next burst", op.cycles_seen));
-    if (channel.words_received[3] != 0)
-      scoreboard.fail($sformatf("port 3 at weight 0 sent %0d read words", channel.words_received[3]));
-    ring.desired.weight[3] = 1;
 
     $display("case bursts of 16 and 512 words");
     for (int p = 4; p < PORTS; p++) begin
@@ -1192,13 +1224,14 @@ module chafer_nbr_tb;
     $display("case event_number of port 6 wrapped to 0, acknowledged by the defaults of a ring reset");
     while (scoreboard.event_count[6] % 16 != 0 || !scoreboard.error_flag[6]) begin
       op = scoreboard.make_nop(6);
-      channel.corrupt_serial = op.serial;
-      channel.corrupt_index = 0;
+      channel.corrupt_words[op.serial] = 0;
       channel.enqueue(op);
       wait_sent(6);
       #200.0;
     end
     wait_started(0, 7, 100000.0);
+    // the defaults must acknowledge more than 1 us after the last event, so that the order is known
+    #1000.0;
     ring_reset_mid_traffic();
     if (ring.status.error_flag[6] !== 1'b0 || ring.status.event_number[6] !== 0)
       scoreboard.fail($sformatf("port 6 after the ring reset: error_flag %0d, event_number %0d (expected 0 and 0)",
@@ -1217,8 +1250,7 @@ module chafer_nbr_tb;
     nbr_op op = scoreboard.make_write(p, bench_length[p]);
     for (int i = 1; i < op.words.size(); i++)
       op.words[i] = {3'd1, 2'd3, 3'b000, random_command(), random_command(), random_command()};
-    channel.corrupt_serial = op.serial;
-    channel.corrupt_index = channel.depth - 1;
+    channel.corrupt_words[op.serial] = channel.depth - 1;
     stop_clock(s);
     channel.enqueue(op);
     wait_sent(p);
@@ -1269,8 +1301,7 @@ module chafer_nbr_tb;
   // 10 words when the bad one arrives
   task automatic abort_with_queued_words(int p);
     nbr_op op = command_like_write(p);
-    channel.corrupt_serial = op.serial;
-    channel.corrupt_index = 12;
+    channel.corrupt_words[op.serial] = 12;
     channel.enqueue(op);
     channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h000071));
     wait_sent(p);
@@ -1318,7 +1349,6 @@ module chafer_nbr_tb;
   // one directed case for each review finding and for the interface cases
   task automatic test_review();
     nbr_op op;
-    real when;
     longint pauses;
     start_up();
     ring.running = 1;
@@ -1367,117 +1397,130 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) channel.enqueue(scoreboard.make_read(p, bench_length[p]));
     drain(400000.0);
 
-    $display("case finding_3: stack B reset at the last word of one burst and in a word of another");
-    set_lengths(4, 7, 16);
-    for (int p = 4; p < 8; p++) channel.hold_ops[p] = 1;
-    wait_taken(0, 0, 1, 200000.0);
-    adopt_lengths();
-    for (int p = 4; p < 8; p++) channel.hold_ops[p] = 0;
-    op = scoreboard.make_read(6, 16);
-    channel.enqueue(op);
-    #150.0;
-    channel.enqueue(scoreboard.make_read(7, 16));
-    while (op.cycles_seen < 64) @(negedge stkb_clk);
-    #($urandom_range(0, 120) * 1.0);
-    stack_reset_pulse(1, 125.0);
-    acknowledge_and_resume(8'hf0);
-    drain(400000.0);
+    // stack A and stack B cases in two threads, each on its own stack's ports
+    fork
+      begin
+        real loaded_at;
+        nbr_op bad = scoreboard.make_write(1, bench_length[1]);
+        $display("case finding_4: parity error on a data word of a write burst");
+        channel.corrupt_words[bad.serial] = 100;
+        channel.enqueue(bad);
+        channel.enqueue(scoreboard.make_command(1, 3, 3'b110, 24'h020180));
+        channel.enqueue(scoreboard.make_read(1, bench_length[1]));
+        wait_sent(1);
+        #3000.0;
+        acknowledge_and_resume(8'h02);
+        drain(400000.0, 8'h0f);
 
-    $display("case finding_4: parity error on a data word of a write burst");
-    op = scoreboard.make_write(1, bench_length[1]);
-    channel.corrupt_serial = op.serial;
-    channel.corrupt_index = 100;
-    channel.enqueue(op);
-    channel.enqueue(scoreboard.make_command(1, 3, 3'b110, 24'h020180));
-    channel.enqueue(scoreboard.make_read(1, bench_length[1]));
-    wait_sent(1);
-    #3000.0;
-    acknowledge_and_resume(8'h02);
-    drain(400000.0);
-    check_credits("finding_4");
+        $display("case finding_6: two ring loads while stack A is stopped");
+        stop_clock(0);
+        ring.desired.stka_stop = 1;
+        ring.desired.burst_length[0] = 100;
+        ring.wait_loaded(loaded_at);
+        ring.desired.stka_stop = 0;
+        ring.desired.burst_length[0] = 48;
+        ring.wait_loaded(loaded_at);
+        if (stack_run[0]) scoreboard.fail("stack A clock ran during the two loads");
+        channel.hold_ops[0] = 1;
+        ring.next_status();
+        if (ring.status.stack_update_pending[0] !== 1'b1)
+          scoreboard.fail("stka_update_pending is 0 while stack A is stopped with a load pending");
+        start_clock(0);
+        wait_taken(0, 1, 0, 200000.0);
+        adopt_lengths();
+        channel.hold_ops[0] = 0;
+        marked_write(0, 48);
+        channel.enqueue(scoreboard.make_read(0, 48));
+        drain(400000.0, 8'h0f);
 
-    $display("case finding_6: two ring loads while stack A is stopped");
-    stop_clock(0);
-    ring.desired.stka_stop = 1;
-    ring.desired.burst_length[0] = 100;
-    ring.wait_loaded(when);
-    ring.desired.stka_stop = 0;
-    ring.desired.burst_length[0] = 48;
-    ring.wait_loaded(when);
-    if (stack_run[0]) scoreboard.fail("stack A clock ran during the two loads");
-    channel.hold_ops[0] = 1;
-    ring.next_status();
-    if (ring.status.stack_update_pending[0] !== 1'b1)
-      scoreboard.fail("stka_update_pending is 0 while stack A is stopped with a load pending");
-    start_clock(0);
-    wait_taken(0, 1, 0, 200000.0);
-    adopt_lengths();
-    channel.hold_ops[0] = 0;
-    marked_write(0, 48);
-    channel.enqueue(scoreboard.make_read(0, 48));
-    drain(400000.0);
+        $display("case c: burst length change while stack A is stopped, write burst after the update");
+        stop_clock(0);
+        ring.desired.burst_length[1] = 40;
+        channel.hold_ops[1] = 1;
+        ring.wait_loaded(loaded_at);
+        ring.next_status();
+        if (ring.status.stack_update_pending[0] !== 1'b1)
+          scoreboard.fail("stka_update_pending is 0 while stack A is stopped with a new burst length");
+        #($urandom_range(1000, 5000) * 1.0);
+        start_clock(0);
+        wait_taken(0, 1, 0, 200000.0);
+        adopt_lengths();
+        channel.hold_ops[1] = 0;
+        marked_write(1, 40);
+        drain(100000.0, 8'h0f);
 
-    $display("case a: strobe enables give one byte per enabled cycle at the full rate");
-    set_lengths(5, 5, 64);
-    channel.hold_ops[5] = 1;
-    wait_taken(0, 0, 1, 200000.0);
-    adopt_lengths();
-    channel.hold_ops[5] = 0;
-    pauses = scoreboard.pause_cycles[5];
-    channel.enqueue(scoreboard.make_write(5, 64));
-    channel.enqueue(scoreboard.make_read(5, 64));
-    channel.enqueue(scoreboard.make_write(5, 64));
+        $display("case e: a one-cycle command between a three-cycle command and a write burst, all words waiting");
+        channel.enqueue(scoreboard.make_command(2, 3, 3'b110, 24'h000080));
+        channel.enqueue(scoreboard.make_command(2, 1, 3'b000, 24'h000085));
+        channel.enqueue(scoreboard.make_write(2, bench_length[2]));
+        drain(100000.0, 8'h0f);
+      end
+      begin
+        nbr_op burst;
+        $display("case finding_3: stack B reset at the last word of one burst and in a word of another");
+        set_lengths(4, 7, 16);
+        for (int p = 4; p < 8; p++) channel.hold_ops[p] = 1;
+        wait_taken(0, 0, 1, 200000.0);
+        adopt_lengths();
+        for (int p = 4; p < 8; p++) channel.hold_ops[p] = 0;
+        burst = scoreboard.make_read(6, 16);
+        channel.enqueue(burst);
+        #150.0;
+        channel.enqueue(scoreboard.make_read(7, 16));
+        while (burst.cycles_seen < 64) @(negedge stkb_clk);
+        #($urandom_range(0, 120) * 1.0);
+        stack_reset_pulse(1, 125.0);
+        acknowledge_and_resume(8'hf0);
+        drain(400000.0, 8'hf0);
+
+        $display("case a: strobe enables give one byte per enabled cycle at the full rate");
+        set_lengths(5, 5, 64);
+        channel.hold_ops[5] = 1;
+        wait_taken(0, 0, 1, 200000.0);
+        adopt_lengths();
+        channel.hold_ops[5] = 0;
+        pauses = scoreboard.pause_cycles[5];
+        channel.enqueue(scoreboard.make_write(5, 64));
+        channel.enqueue(scoreboard.make_read(5, 64));
+        channel.enqueue(scoreboard.make_write(5, 64));
+        drain(100000.0, 8'hf0);
+        if (scoreboard.pause_cycles[5] != pauses)
+          scoreboard.fail($sformatf("port 5 paused %0d cycles in bursts at the full rate", scoreboard.pause_cycles[5] - pauses));
+
+        $display("case b: read burst after a page read with a busy delay of 100 ns");
+        g_die[6].die.set_busy(100.0, 100.0, 60.0, 900.0);
+        for (int i = 0; i < 3; i++) begin
+          g_die[6].die.expect_prompt_start();
+          page_read(6, 16);
+          drain(100000.0, 8'hf0);
+        end
+        g_die[6].die.set_busy(0.0, 100.0, 150.0, 1500.0);
+        $display("case b: read burst right after a command that leaves the die ready");
+        channel.enqueue(scoreboard.make_command(6, 1, 3'b000, 24'h0000e7));
+        channel.enqueue(scoreboard.make_read(6, bench_length[6]));
+        drain(100000.0, 8'hf0);
+
+        $display("case d: second stack reset during a write burst after the first was acknowledged");
+        stack_reset_pulse(1, 125.0);
+        acknowledge_and_resume(8'hf0);
+        burst = scoreboard.make_write(4, bench_length[4]);
+        channel.enqueue(burst);
+        while (burst.cycles_seen < 2 * bench_length[4]) @(negedge stkb_clk);
+        stack_reset_pulse(1, 125.0);
+        wait_sent(4);
+        ring.next_status();
+        ring.next_status();
+        if (ring.status.reset_flag[4] !== 1'b1)
+          scoreboard.fail("port 4 reset_flag cleared by the ring's repeated update after the second reset");
+        acknowledge_and_resume(8'hf0);
+        drain(400000.0, 8'hf0);
+
+        $display("case commit_to_write_pointer: read gearbox backlog across a burst boundary as a full SRAM drains");
+        backlog_across_boundary(7);
+      end
+    join
     drain(100000.0);
-    if (scoreboard.pause_cycles[5] != pauses)
-      scoreboard.fail($sformatf("port 5 paused %0d cycles in bursts at the full rate", scoreboard.pause_cycles[5] - pauses));
-
-    $display("case b: read burst after a page read with a busy delay of 100 ns");
-    g_die[6].die.set_busy(100.0, 100.0, 60.0, 900.0);
-    for (int i = 0; i < 3; i++) begin
-      g_die[6].die.expect_prompt_start();
-      page_read(6, 16);
-      drain(100000.0);
-    end
-    g_die[6].die.set_busy(0.0, 100.0, 150.0, 1500.0);
-    $display("case b: read burst right after a command that leaves the die ready");
-    channel.enqueue(scoreboard.make_command(6, 1, 3'b000, 24'h0000e7));
-    channel.enqueue(scoreboard.make_read(6, bench_length[6]));
-    drain(100000.0);
-
-    $display("case c: burst length change while stack A is stopped, write burst after the update");
-    stop_clock(0);
-    ring.desired.burst_length[1] = 40;
-    channel.hold_ops[1] = 1;
-    ring.wait_loaded(when);
-    ring.next_status();
-    if (ring.status.stack_update_pending[0] !== 1'b1)
-      scoreboard.fail("stka_update_pending is 0 while stack A is stopped with a new burst length");
-    #($urandom_range(1000, 5000) * 1.0);
-    start_clock(0);
-    wait_taken(0, 1, 0, 200000.0);
-    adopt_lengths();
-    channel.hold_ops[1] = 0;
-    marked_write(1, 40);
-    drain(100000.0);
-
-    $display("case d: second stack reset during a write burst after the first was acknowledged");
-    stack_reset_pulse(1, 125.0);
-    acknowledge_and_resume(8'hf0);
-    op = scoreboard.make_write(4, bench_length[4]);
-    channel.enqueue(op);
-    while (op.cycles_seen < 2 * bench_length[4]) @(negedge stkb_clk);
-    stack_reset_pulse(1, 125.0);
-    wait_sent(4);
-    ring.next_status();
-    ring.next_status();
-    if (ring.status.reset_flag[4] !== 1'b1)
-      scoreboard.fail("port 4 reset_flag cleared by the ring's repeated update after the second reset");
-    acknowledge_and_resume(8'hf0);
-    drain(400000.0);
     check_credits("end of review");
-
-    $display("case commit_to_write_pointer: read gearbox backlog across a burst boundary as a full SRAM drains");
-    backlog_across_boundary(7);
   endtask
 
   // at weight 0 the SRAM fills with 20-word bursts, which leaves a burst boundary inside the read gearbox.
@@ -1513,14 +1556,12 @@ module chafer_nbr_tb;
       scoreboard.fail($sformatf("port %0d sent %0d read words with its stack stopped, %0d were committed", p,
                                 channel.words_received[p], committed));
     start_clock(s);
-    drain(200000.0);
-    check_credits("commit_to_write_pointer");
+    drain(200000.0, s == 0 ? 8'h0f : 8'hf0);
   endtask
 
   // ring reset with the controller's words all started; the defaults reach every destination
   task automatic ring_reset_mid_traffic();
-    ring.running = 0;
-    wait (!ring.busy);
+    ring.halt();
     #($urandom_range(0, 99) * 1.0);
     ring_rst_n = 1'b0;
     ring.reset_state();
@@ -1633,8 +1674,7 @@ module chafer_nbr_tb;
     $display("case all resets together");
     traffic_all(0);
     wait_started(0, 7, 600000.0);
-    ring.running = 0;
-    wait (!ring.busy);
+    ring.halt();
     all_resets(125.0, 125.0, 125.0, 200.0, 0.0, 0.0, 0.0);
     traffic_all(1);
     #15000.0;
@@ -1646,8 +1686,7 @@ module chafer_nbr_tb;
       if (subset[3]) begin
         traffic_all(0);
         wait_started(0, 7, 600000.0);
-        ring.running = 0;
-        wait (!ring.busy);
+        ring.halt();
       end
       all_resets(subset[0] ? 125.0 + $urandom_range(0, 125) : 0.0,
                  subset[1] ? 125.0 + $urandom_range(0, 125) : 0.0,
@@ -1711,6 +1750,110 @@ module chafer_nbr_tb;
     end
     for (int p = 0; p < PORTS; p++) if (scoreboard.reset_flag[p] || scoreboard.error_flag[p]) acknowledge[p] = 1;
     if (acknowledge != 0) acknowledge_and_resume(acknowledge);
+  endtask
+
+  // every port holds a committed 2 KB burst without a read credit, so the next read burst stops with its
+  // first words in the read gearbox. each round aborts that burst with 16 parity errors on every port, which
+  // brings event_number back to its value, so the defaults of a ring reset acknowledge the round without a
+  // ring frame. 130 rounds take aborted_bursts past 128.
+  localparam int ABORT_ROUNDS = 130;
+  localparam int ABORT_WORDS = 16;
+
+  // the ports take words again about 600 ns after the ring reset ends. a round resumes 1.2 us after it
+  // without reading a status, because a status costs two ring frames.
+  localparam real ABORT_RESUME_NS = 1200.0;
+
+  task automatic test_aborts();
+    start_up();
+    ring.running = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      scoreboard.metrics_on[p] = 0;
+      channel.credit_target[p] = 1000;
+      channel.credit_budget[p] = channel.credits_given[p];
+      channel.enqueue(scoreboard.make_read(p, 512));
+      channel.enqueue(scoreboard.make_read(p, 512));
+    end
+    $display("case %0d read bursts aborted on every port with their first words in the read gearbox", ABORT_ROUNDS);
+    for (int round = 0; round < ABORT_ROUNDS; round++) begin
+      wait_gathered(200000.0);
+      #200.0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < ABORT_WORDS; i++) begin
+          nbr_op op = scoreboard.make_nop(p);
+          channel.corrupt_words[op.serial] = -1;
+          channel.enqueue(op);
+        end
+      end
+      for (int p = 0; p < PORTS; p++) wait_sent(p);
+      channel.corrupt_words.delete();
+      for (int p = 0; p < PORTS; p++) channel.hold[p] = 1;
+
+      // the acknowledge must come more than 1 us after the last event, or the model cannot tell the order
+      #1200.0;
+      ring_reset_pulse();
+      if (round == 0 || round == ABORT_ROUNDS - 1) begin
+        read_after_ring_reset();
+        for (int p = 0; p < PORTS; p++) begin
+          if (scoreboard.aborted_lo[p] != round + 1 || scoreboard.aborted_hi[p] != round + 1)
+            scoreboard.fail($sformatf("port %0d: model counts %0d to %0d aborted bursts after %0d rounds", p,
+                                      scoreboard.aborted_lo[p], scoreboard.aborted_hi[p], round + 1));
+          if (ring.status.aborted_bursts[p] != (round + 1) % 256)
+            scoreboard.fail($sformatf("port %0d: aborted_bursts %0d after %0d rounds", p,
+                                      ring.status.aborted_bursts[p], round + 1));
+        end
+      end else begin
+        #(ABORT_RESUME_NS);
+      end
+
+      // the bursts of the last round are not sent again
+      if (round == ABORT_ROUNDS - 1) break;
+      for (int p = 0; p < PORTS; p++) begin
+        drop_dead_nops(p);
+        channel.reissue(p);
+        scoreboard.resume(p);
+        channel.hold[p] = 0;
+      end
+    end
+    $display("aborted_bursts read back %0d on every port", ring.status.aborted_bursts[0]);
+    for (int p = 0; p < PORTS; p++) channel.credit_budget[p] = -1;
+    drain(400000.0);
+    check_credits("end of aborts");
+  endtask
+
+  // the spoiled no-operations are not sent again
+  function automatic void drop_dead_nops(int p);
+    nbr_op keep[$];
+    foreach (scoreboard.dead[p][i]) if (scoreboard.dead[p][i].kind != OP_NOP) keep.push_back(scoreboard.dead[p][i]);
+    scoreboard.dead[p] = keep;
+  endfunction
+
+  // the newest read burst of every port has passed two words to the core, behind a committed burst
+  task automatic wait_gathered(real limit);
+    real start = $realtime;
+    bit ready = 0;
+    while (!ready) begin
+      ready = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        int count = scoreboard.bursts[p].size();
+        if (count < 2 || scoreboard.bursts[p][count - 1].state != BURST_FILLING ||
+            scoreboard.bursts[p][count - 1].bytes.size() < 8)
+          ready = 0;
+      end
+      if (!ready) #50.0;
+      if ($realtime - start > limit) begin
+        scoreboard.fail("read bursts not started behind the committed bursts");
+        break;
+      end
+    end
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring.halt();
+    ring_rst_n = 1'b0;
+    ring.reset_state();
+    #200.0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
   endtask
 
   // a stack reset swept over the last words of a burst and the transfer of its last word
@@ -1947,8 +2090,7 @@ module chafer_nbr_tb;
     check_credits("end of ring");
 
     $display("case the ring on scan_clk in test mode, with its reset taken from the pin");
-    ring.running = 0;
-    wait (!ring.busy);
+    ring.halt();
     ring.busy = 1;
     ring.monitor_on = 0;
     test_mode = 1'b1;
@@ -1986,6 +2128,7 @@ module chafer_nbr_tb;
       "reset_sweep": test_reset_sweep();
       "ring": test_ring();
       "review": test_review();
+      "aborts": test_aborts();
       default: scoreboard.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

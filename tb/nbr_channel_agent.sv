@@ -24,8 +24,8 @@ module nbr_channel_agent (
   bit hold[PORTS];
   bit hold_ops[PORTS];
   int max_outstanding[PORTS];
-  int corrupt_serial = -1;
-  int corrupt_index = -1;
+  // the word of an operation, by serial, that goes out with a parity error; -1 spoils every word
+  int corrupt_words[int];
   int word_interval = 1;
   int since_word = 0;
   int round_robin = 0;
@@ -246,10 +246,10 @@ module nbr_channel_agent (
         ch_rx_port = 3'(port);
         ch_rx_data = op.words[index];
         ch_rx_parity = odd_parity(op.words[index]);
-        if (op.serial == corrupt_serial && index == corrupt_index) begin
+        if (corrupt_words.exists(op.serial) && corrupt_words[op.serial] inside {-1, index}) begin
           int flip = $urandom_range(0, 3);
           ch_rx_parity[flip] = ~ch_rx_parity[flip];
-          corrupt_serial = -1;
+          if (corrupt_words[op.serial] == index) corrupt_words.delete(op.serial);
           scoreboard.word_sent(op, index, 1, $realtime);
         end else begin
           scoreboard.word_sent(op, index, 0, $realtime);

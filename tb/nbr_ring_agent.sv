@@ -21,6 +21,8 @@ module nbr_ring_agent (
   int loads = 0;
   int statuses = 0;
   realtime load_time = 0.0;
+  realtime load_frame_start = 0.0;
+  realtime loaded_since = 0.0;
   realtime previous_load_time = 0.0;
   realtime status_load_time = 0.0;
   event status_read;
@@ -30,6 +32,17 @@ module nbr_ring_agent (
   bit through_valid = 0;
   realtime last_drive = -1000.0;
   nbr_prediction early_for_check;
+
+  // status as it leaves the ring
+  realtime shifting_load = -1.0;
+  int shifted_bits = 0;
+  event bit_read;
+
+  // frame restarts and halts
+  int restarts = 0;
+  realtime held_load = -1.0;
+  int held_bits = 0;
+  bit halting = 0;
 
   initial begin
     ring_in = 0;
@@ -44,8 +57,10 @@ module nbr_ring_agent (
     bit was_capture;
     bit was_through;
     logic extra_bit;
+    realtime started;
     busy = 1;
     @(negedge ring_clk);
+    started = $realtime;
     // a frame that does not follow the last one at once sees a shifted register
     if ($realtime - last_drive > 150.0) begin
       capture_valid = 0;
@@ -53,9 +68,37 @@ module nbr_ring_agent (
     end
     was_capture = capture_valid;
     was_through = through_valid;
+    shifting_load = was_capture ? load_time : -1.0;
+    shifted_bits = 0;
     for (int i = 0; i <= FRAME_BITS; i++) begin
       if (i > 0) @(negedge ring_clk);
       if (i >= 1) frame_out[i-1] = ring_out;
+      shifted_bits = i;
+      ->bit_read;
+
+      if (halting) begin
+        capture_valid = 0;
+        through_valid = 0;
+        shifting_load = -1.0;
+        busy = 0;
+        return;
+      end
+
+      // a change to a bit that has already gone out starts the frame again, so the next load carries it.
+      // the status that was coming out is lost, so the restart waits for flags that a caller is reading.
+      if (load && i > 0) begin
+        logic [CONFIG_BITS-1:0] now_bits = config_in.pack();
+        logic [CONFIG_BITS-1:0] sent_mask = i >= CONFIG_BITS ? '1 : (CONFIG_BITS'(1) << i) - CONFIG_BITS'(1);
+        if (((now_bits ^ bits) & sent_mask) != '0 && (held_load != shifting_load || i > held_bits)) begin
+          capture_valid = 0;
+          through_valid = 0;
+          shifting_load = -1.0;
+          restarts++;
+          busy = 0;
+          return;
+        end
+      end
+
       if (i == FRAME_BITS - 20 && scoreboard != null) early = scoreboard.predict();
       if (i < CONFIG_BITS) begin
         logic [CONFIG_BITS-1:0] now_bits = config_in.pack();
@@ -97,9 +140,11 @@ module nbr_ring_agent (
       late = scoreboard != null ? scoreboard.predict() : null;
       previous_loaded = loaded;
       shifted.unpack(bits);
+      if (shifted.pack() !== loaded.pack()) loaded_since = $realtime;
       loaded = shifted;
       previous_load_time = load_time;
       load_time = $realtime;
+      load_frame_start = started;
       loads++;
       if (scoreboard != null) scoreboard.ring_loaded(loaded, load_time);
       ->load_done;
@@ -174,25 +219,57 @@ module nbr_ring_agent (
     frame(desired, 1);
   end
 
-  // wait for a status captured by a load that came after this call
-  task automatic next_status();
-    realtime start = $realtime;
-    do @(status_read); while (status_load_time <= start);
+  // stop the frames at once: the frame in progress ends without a load, and its status is lost
+  task automatic halt();
+    running = 0;
+    halting = 1;
+    wait (!busy);
+    halting = 0;
   endtask
 
-  // wait until the configuration as it is now has been loaded
+  // wait for a status captured by a load that came after this call
+  task automatic next_status();
+    status_since($realtime);
+  endtask
+
+  // wait for a status captured by a load later than the given time, unless the last one read was
+  task automatic status_since(realtime after);
+    while (!status_valid || status_load_time <= after) @(status_read);
+  endtask
+
+  // wait until the configuration as it is now has been loaded, or a frame that started after the call has
   task automatic wait_loaded(output realtime when);
+    realtime start = $realtime;
     logic [CONFIG_BITS-1:0] want = desired.pack();
-    while (loaded.pack() !== want) @(load_done);
+    while (loaded.pack() !== want && load_frame_start <= start) @(load_done);
     when = load_time;
+  endtask
+
+  // wait until the flags of these ports leave the ring in a status captured after the given time
+  task automatic flags_since(bit [PORTS-1:0] ports, realtime after, output realtime captured, output bit set);
+    int needed = 0;
+    for (int p = 0; p < PORTS; p++) if (ports[p]) needed = CONFIG_BITS + 30 * p + 2;
+    while (shifting_load <= after || shifted_bits < needed) begin
+      if (shifting_load > after && (held_load != shifting_load || held_bits < needed)) begin
+        held_load = shifting_load;
+        held_bits = needed;
+      end
+      @(bit_read);
+    end
+    captured = shifting_load;
+    set = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && (frame_out[CONFIG_BITS + 30 * p] || frame_out[CONFIG_BITS + 30 * p + 1])) set = 1;
   endtask
 
   function automatic void reset_state();
     if (scoreboard != null) scoreboard.ring_reset($realtime);
+    shifting_load = -1.0;
     capture_valid = 0;
     through_valid = 0;
     status_valid = 0;
     loaded.set_defaults();
+    loaded_since = $realtime;
     early_for_check = null;
     late = null;
   endfunction
