@@ -85,9 +85,10 @@ place: floorplan
 model:
 	$(MAKE) -C model
 
+# CHECK_ODB names a later database of the same floorplan, such as the final one
 check-floorplan: place
-	RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/3_place.odb SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
-	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
+	RESULTS_DIR=$(RESULTS) ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb) SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
+	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan$(if $(CHECK_ODB),_$(CHECK_STAGE)).log
 
 check-flow: place
 	REPORTS_DIR=$(REPORTS) ODB=$(RESULTS)/3_place.odb SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -142,7 +143,8 @@ ci-flow:
 
 # Full sign-off, outside CI: the layout to GDS with the last repairs, the hand-off views, the command, and the
 # project's own checks on the final layout. Every step runs, and the target fails if one failed.
-SIGNOFF_STEPS := check-floorplan clock-report check-scan check-scan-fault check-xprop check-xprop-fault
+SIGNOFF_STEPS := check-floorplan clock-report check-scan check-scan-fault check-xprop check-xprop-fault \
+  check-handoff check-handoff-fault
 
 signoff: eco
 	@status=0; \

@@ -3,32 +3,129 @@ Chafer-NBR integration notes
 
 Chafer-NBR is delivered as one hard block, ``chafer_nbr``, placed between
 the channel-side I/O cells on its east edge and the die-side I/O cells on
-its west edge. The function of every pin is given in the Chafer-NBR
-interface specification, Ports. These notes give what the chip around the
-block must provide.
+its west edge. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros in the middle of the outline. The function of every pin is given in
+the Chafer-NBR interface specification, Ports. These notes give what the
+chip around the block must provide, and what the hand-off views contain.
+Every measured figure is collected under Measured figures, with the run that
+produced it.
 
-Pins and edges
---------------
+Outline and pins
+----------------
 
-=====  =====  =====  ======================================================================
-Edge   Layer  Pins   Order
-=====  =====  =====  ======================================================================
-west   met3   186    die ports 0 to 7 from north to south, each port's 23 pins together,
-                     ``stka_clk`` between die1 and die2, ``stkb_clk`` between die5 and die6
-east   met3   89     ``ch_rx_*`` in the north half, ``core_clk`` in the middle, ``ch_tx_*``
-                     in the south half
-north  met2   8      ``stka_rst_n`` and ``stkb_rst_n``, then the ring pins, then
-                     ``core_rst_n``, from west to east
-south  met2   35     ``scan_in`` and ``scan_out`` bits interleaved, ``scan_clk``,
-                     ``test_mode`` and ``scan_en`` in the middle
-=====  =====  =====  ======================================================================
+The outline is 2887.88 um (west to east) by 2228.08 um, with its origin at
+the lower left corner. The block routes its signals on met1 to met4 and its
+grid on met4 and met5. The abstract blocks li1 to met4 over the whole
+outline and leaves met5 open except for the supply straps, so the chip can
+route on met5 between the straps but never across the block below met5.
 
-Every input is registered at the boundary and every output but
+=====  =====  ====  ========================================================================
+Edge   Layer  Pins  Order
+=====  =====  ====  ========================================================================
+west   met3   186   die ports 0 to 7 from north to south, each port's 23 pins together,
+                    ``stka_clk`` between die1 and die2, ``stkb_clk`` between die5 and die6
+east   met3   89    ``ch_rx_*`` in the north half, ``core_clk`` in the middle, ``ch_tx_*``
+                    in the south half
+north  met2   8     ``stka_rst_n``, ``stkb_rst_n``, ``ring_clk``, ``ring_in``, ``ring_load``,
+                    ``ring_out``, ``ring_rst_n`` and ``core_rst_n``, from west to east
+south  met2   35    ``scan_in`` and ``scan_out`` bits interleaved, with ``scan_clk``,
+                    ``test_mode`` and ``scan_en`` in the middle
+=====  =====  ====  ========================================================================
+
+Every input is registered at the boundary, and every output but
 ``scan_out`` comes from a register. Each ``scan_out`` bit is gated with
 ``test_mode``, so it is 0 in functional operation. The block is timed with
 a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on each output,
-which stands for a few hundred micrometres of chip wire. A stronger load
-or a weaker driver must be checked at the chip level.
+which stands for a few hundred micrometres of chip wire. A larger load or a
+weaker driver must be checked at the chip level.
+
+Clocks
+------
+
+All clocks are asynchronous to each other. Every crossing inside the block
+goes through a synchronizer, so the chip needs no phase relation between
+them.
+
+==============  ===========  ==================  ============================================
+Pin             Period (ns)  Uncertainty setup   Source and use
+                             / hold (ns)
+==============  ===========  ==================  ============================================
+``core_clk``    12.5         0.4 / 0.05          channel PHY, running whenever the block is
+                                                 in use
+``stka_clk``    30.3         1.0 / 0.05          stack A's die-side PHY, may stop
+``stkb_clk``    30.3         1.0 / 0.05          stack B's die-side PHY, may stop
+``ring_clk``    100          3.0 / 0.05          running whenever ``ring_rst_n`` rises or the
+                                                 ring is used
+``scan_clk``    50           1.0 / 0.05          test only, drives every domain in ``shift``
+==============  ===========  ==================  ============================================
+
+The uncertainty holds the chip's jitter and its skew up to the block's
+clock pin. A stack clock may stop at any edge and restart at any time, but
+never with a high or low phase shorter than that of the running clock. The
+insertion delay and skew of each tree are listed under Measured figures.
+Each tree is balanced to its own sinks, and the SRAM clock pins are sinks of
+the core tree.
+
+Modes
+-----
+
+==========  =============  ===========  ====================================================
+Mode        ``test_mode``  ``scan_en``  Operation
+==========  =============  ===========  ====================================================
+``func``    0              0            the four functional clocks, reset pins through
+                                        their synchronizers
+``shift``   1              1            every domain on ``scan_clk``, 16 chains shifted from
+                                        ``scan_in`` to ``scan_out``, reset pins held high
+capture     1              0            one ``scan_clk`` edge with the reset synchronizers
+                                        bypassed, so the reset pins drive the domain resets
+==========  =============  ===========  ====================================================
+
+``test_mode`` is a static pin. It selects ``scan_clk`` at every domain's
+clock mux, so it is set before a test starts and held until the test ends.
+The block is signed off in ``func`` and ``shift``, and capture is timed
+within ``shift``, whose SDC leaves ``scan_en`` free.
+
+Resets
+------
+
+All four resets are active low and asynchronous, and each is released
+inside the block through its own synchronizer, two edges of its clock
+after the pin rises. The Chafer-NBR interface specification, Resets, gives
+what each reset does in full, and the Chafer-NBR design specification,
+Minimum lengths, derives the lengths below.
+
+==============  ==========  ===============================================================
+Pin             Minimum     Use
+                low time
+==============  ==========  ===============================================================
+``core_rst_n``  125 ns      power-up, or a restart of the whole bridge. Resets the core,
+                            both stacks and every gearbox; the ring keeps its configuration
+                            and sends it again.
+``stka_rst_n``  125 ns      a restart of stack A alone, with its clock running or stopped.
+                            The core and stack B run on.
+``stkb_rst_n``  125 ns      the same for stack B
+``ring_rst_n``  200 ns      power-up, or a return of the configuration to its defaults,
+                            which are sent to every domain as an ordinary update
+==============  ==========  ===============================================================
+
+At power-up all four resets are held low together, with ``core_clk`` and
+``ring_clk`` running, and they may be released in any order. The channel
+accepts nothing until the bridge has issued its first write credit, and a
+stack starts no operation until it holds its configuration (its
+``update_pending`` bit is 0). A stack reset is used as follows.
+
+1. Hold ``stka_rst_n`` low for at least 125 ns. The stack's die outputs go
+   idle at once.
+2. Release it. The stack's write gearboxes are flushed, with their credits
+   returned, once the stack clock runs.
+3. Wait until ``stka_in_reset`` reads 0. Each port of the stack then shows
+   ``reset_flag`` and a new event number.
+4. Reissue what was lost and acknowledge each port's event.
+5. Send new operations once ``core_update_pending`` and
+   ``stka_update_pending`` read 0.
+
+Port budgets
+------------
 
 ======================  ==========  =========================================
 Pins                    Clock       Budget outside the block, in and out
@@ -37,49 +134,32 @@ Pins                    Clock       Budget outside the block, in and out
 ``die*``                own stack   12 ns
 ``ring_*``              ring        40 ns
 resets                  none        asynchronous
-``scan_*``              scan        20 ns, in test only
+``scan_*``              scan        20 ns, in ``shift`` only
 ======================  ==========  =========================================
 
-Budgets count from the mean clock arrival at the block's port registers.
+Budgets count from the mean clock arrival at the block's registers, so an
+input may arrive its budget after the clock edge as the registers see it.
+In ``func`` the scan inputs keep the channel's budget against ``core_clk``,
+since nothing samples them there. The reset pins are bounded by a 10 ns
+``set_max_delay`` from the pin to their synchronizers.
 
-Clocks and resets
------------------
+Supply
+------
 
-==============  ========================================================================
-Pin             Requirement
-==============  ========================================================================
-``core_clk``    80 MHz from the channel PHY, running whenever the block is in use,
-                with jitter and chip skew inside 0.4 ns
-``stka_clk``,   33 MHz (30.3 ns) from the stack's die-side PHY, jitter inside 1.0 ns.
-``stkb_clk``    May stop at any edge and restart at any time, but never with a high or
-                low phase shorter than the running clock's
-``ring_clk``    10 MHz, running whenever ``ring_rst_n`` rises or the ring is used,
-                jitter inside 3 ns
-``scan_clk``    20 MHz, in test only
-``test_mode``,  held at 0 in functional operation
-``scan_en``
-==============  ========================================================================
+The supply pins are the block's met5 straps: 80 for ``VDD`` and 81 for
+``VSS``, 1.6 um wide, running west to east over the full width at a pitch
+of 27.2 um for each net, and ending at the die edge. The SRAMs take
+``vccd1`` and ``vssd1`` from this grid. The chip grid must join both ends
+of every strap, on the west and the east edge. The block's static drop was
+analysed with the feed points at those ends (0.8 um inside the outline) and
+is listed under Measured figures. The chip grid's own drop up to the strap
+ends adds to the block's, so the two together must stay inside the chip's
+limit.
 
-All four resets are active low and asynchronous, and each is released
-inside the block through its own synchronizer.
-
-==============  ==========  ===========================================================
-Pin             Minimum     Use
-                low time
-==============  ==========  ===========================================================
-``core_rst_n``  125 ns      power-up, or a restart of the whole bridge, which also
-                            resets both stacks
-``stka_rst_n``  125 ns      a restart of stack A alone, with its clock running or
-                            stopped
-``stkb_rst_n``  125 ns      the same for stack B
-``ring_rst_n``  200 ns      power-up, or a return of the configuration to its defaults
-==============  ==========  ===========================================================
-
-At power-up all four resets are held low together, with ``core_clk`` and
-``ring_clk`` running, and may be released in any order. The channel accepts
-nothing until the bridge has issued its first write credit, and a stack
-starts no operation until it holds its configuration (its
-``update_pending`` bit is 0).
+The power of the sustained read workload is listed under Measured figures.
+It comes from the workload run's activity at tt_025C_1v80 in ``func``. The
+SRAMs take most of it, and their figure rests on the SRAM's typical-only
+Liberty.
 
 Die-side PHY
 ------------
@@ -108,9 +188,6 @@ Die-bus cycles.
 Controller
 ----------
 
-Channel
-~~~~~~~
-
 * After the core reset the bridge issues ``GEARBOX_DEPTH`` (16) write
   credits for every port, once. The controller starts from these, sends a
   word to a port only while it holds a credit for it, and keeps its own
@@ -124,80 +201,187 @@ Channel
   of one port in the order the die returned them.
 * The controller may take up to 130 core cycles from a write credit to
   the word that uses it before a write burst pauses.
-
-Register ring
-~~~~~~~~~~~~~
-
-* A new setting is in force for an operation only once the destination's
-  ``update_pending`` bit reads 0. A burst keeps the length latched at its
-  start.
+* A new ring setting is in force for an operation only once the
+  destination's ``update_pending`` bit reads 0. A burst keeps the length
+  latched at its start.
 * After an event the controller reads the status, reissues what was lost,
-  and writes the port's ``event_ack`` with the event number it read. The
-  port accepts words again once the core has taken that update. The
-  controller must acknowledge before 16 further events of the port, since
-  event numbers wrap at 16.
+  and writes the port's ``event_ack`` with the event number it read. It must
+  acknowledge before 16 further events of the port, since event numbers wrap
+  at 16. A ring reset sends the default ``event_ack`` of 0, which
+  acknowledges a port whose event number has wrapped to 0, so the
+  controller reads the status again after a ring reset.
 * ``aborted_bursts`` counts bursts of which at least one word reached the
-  core. A read operation that was still waiting for ready/busy, or whose
-  bytes had not yet formed a word, is lost without being counted, so the
-  controller reissues every read burst of the port that it has not received
-  in full.
-* The default ``event_ack`` of 0 that a ring reset sends acknowledges a
-  port whose event number has wrapped to 0 after a multiple of 16 events,
-  so the controller reads the status again after a ring reset.
+  core. A read that was still waiting for ready/busy, or whose bytes had not
+  yet formed a word, is lost without being counted, so the controller
+  reissues every read burst of the port that it has not received in full.
 
-Stack reset
-~~~~~~~~~~~
+Timing models
+-------------
 
-1. Hold ``stka_rst_n`` low for at least 125 ns. The stack's die outputs go
-   idle at once.
-2. Release it. The stack's write gearboxes are flushed, with their credits
-   returned, once the stack clock runs.
-3. Wait until ``stka_in_reset`` reads 0. Each port of the stack then shows
-   ``reset_flag`` and a new event number.
-4. Reissue what was lost and acknowledge each port's event.
-5. Send new operations once ``core_update_pending`` and
-   ``stka_update_pending`` read 0.
+Each Liberty view holds one mode at one corner and was written by OpenSTA's
+``write_timing_model`` in a session with only that corner's libraries and
+that corner's extracted parasitics loaded. The SDC that it read has no
+``set_driving_cell``, so the arcs start at the pins and the chip's own
+driver is timed against each input's pin capacitance. Inputs carry setup
+and hold arcs against their clock, outputs carry clock-to-output tables
+against load, and each clock pin carries the tree's insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``. OpenSTA counts that
+insertion into the port timing only when the chip's clocks are propagated,
+so the block must be timed with ``set_propagated_clock``. With ideal
+clocks the outputs come out earlier, and the inputs are required earlier,
+by the whole insertion delay.
 
-Supply
-------
+The models are not the signed-off timing, in two ways that the chip level
+must allow for.
 
-The block's supply pins are its met5 straps, VDD and VSS, 1.6 um wide,
-running west to east at 27.2 um per net and ending at the die edge. The
-chip grid must connect to both ends of every strap, on the west and the
-east edges. The block's static drop limit of 3% per rail is counted from
-the strap ends, so the chip grid's own drop up to those ends comes on top
-and must be budgeted at the chip level. The SRAMs take their ``vccd1`` and
-``vssd1`` from the block's grid.
+* ``write_timing_model`` leaves out the SDC's derates, 5% on every cell
+  and net and 10% on the SRAMs. The models are therefore optimistic
+  against the signed-off flat timing, by the margins listed under Measured
+  figures, and the chip must hold those margins at the block's ports. A
+  derate on the block's instance does not stand in for them, because it
+  scales an input's setup arc and not the paths folded into it.
+* Each output arc lumps the port's wire inside the block into the pin's
+  capacitance, so its delay comes out later than the flat timing's, as
+  listed under Measured figures. That is pessimistic for setup and
+  optimistic for hold, and the hold margins above include it.
+
+Where these margins are too coarse, the chip can time the block flat, with
+the final netlist in place of the model and the corner's SPEF read for the
+block's instance.
+
+The SRAM timing rests on the SRAM's typical-only Liberty with a 10% derate,
+so any arc of the models that passed through an SRAM would be an estimate.
+Every port is registered, so none does, and ``make check-handoff`` confirms
+that for the worst path at each port. The block's internal paths through
+the SRAMs, the arrival of the core tree at the SRAM clock pins and the SRAM
+power are estimates for the same reason.
+
+The reset pins come out with setup arcs against the clocks. Their 10 ns
+bound to the synchronizers stands only in the SDC.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-routed database (after ``make eco``).
+routed database (``base_eco/6_final.odb``, after ``make eco``), and ``make
+check-handoff`` checks them. None is kept in the repository.
 
-========================  ===============================================================
-View                      Contents
-========================  ===============================================================
-``chafer_nbr.gds``        the routed block with the SRAM layouts merged
-``chafer_nbr.lef``        abstract with the pins above and the met5 supply straps, every
-                          layer that carries a shape blocked over the whole outline
-timing models             ``chafer_nbr_MODE_CORNER.lib``, one for each mode (``func``,
-                          ``shift``) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
-                          written in an OpenROAD session of its own, with VDD and VSS as
-                          supply pins
-``chafer_nbr_MODE.sdc``   the block's constraints for ``func`` and ``shift``, written
-                          after reading with the port budgets resolved to reference pins
-``chafer_nbr.v``          the final Verilog netlist, scan chains included, without fill,
-                          tap, decap and antenna cells; ``chafer_nbr.pg.v`` keeps them
-                          with their supplies
-``chafer_nbr.spef``       the flow's extracted parasitics (one RC model for all corners)
-stop/restart              the ``stop_restart`` bench report with its figures
-========================  ===============================================================
+==================================  ==============================================================
+View                                Contents
+==================================  ==============================================================
+``chafer_nbr.gds``                  the routed block with the SRAM layouts merged, the final
+                                    database's own GDS
+``chafer_nbr.lef``                  abstract: signal pins on their edges and layers, ``VDD`` and
+                                    ``VSS`` as the met5 straps, li1 to met4 blocked
+``chafer_nbr.v``                    the final netlist, scan chains included, without fill, tap,
+                                    decap and antenna cells
+``chafer_nbr.pg.v``                 the same with every cell and its supply connections, as LVS
+                                    reads it
+``chafer_nbr_CORNER.spef``          parasitics extracted from the final database at each corner:
+                                    ss_100C_1v60 with the maximum, tt_025C_1v80 with the nominal
+                                    and ff_n40C_1v95 with the minimum calibre rules of the PDK, with
+                                    the PDK's cut resistances set first
+``chafer_nbr_MODE_CORNER.lib``      timing models for ``func`` and ``shift`` at the three corners,
+                                    with ``VDD`` and ``VSS`` as supply pins and the outline's area
+``chafer_nbr_MODE.sdc``             the block's constraints for ``func`` and ``shift``, driving
+                                    cell included, written after reading at ss with the port
+                                    budgets resolved to reference pins, so that they read without
+                                    the sign-off scripts
+==================================  ==============================================================
 
-The timing models carry the SDC's 5% derates inside the block, so the chip
-level must not derate the block's internal paths again. The reset pins come
-out with setup arcs against the clocks, and their 10 ns crossing bound stands
-only in the SDC.
+``make check-handoff`` compares each view with the final database.
 
-Timing that passes through an SRAM rests on its typical-only Liberty with a
-10% derate, and those figures are estimates.
+================  =======================================================  ==========================
+View              Compared                                                 Tolerance
+================  =======================================================  ==========================
+GDS               bytes against the final database's GDS                   none
+LEF               outline size; each pin's name, use, direction, layer,    none (database units)
+                  edge and shapes; every met5 strap in the supply pins;
+                  li1 to met4 blocked over the outline; nothing on met5
+                  but the straps
+netlists          instance, net and port counts and names, and each        none
+                  instance's cell, against the database (the logical
+                  netlist without physical-only cells and supplies)
+Liberty           read back by OpenSTA; ports, supply pins and area;       inputs 0.01 ns,
+                  at every port the latest and earliest input arrival      outputs 0.15 ns
+                  that meet setup and hold, and each output's latest and
+                  earliest arrival, against the flat block with the same
+                  SDC and parasitics and without derates
+SPEF              read in the Liberty check's flat runs, where every       none
+                  driver with a load must be annotated
+SDC               not checked beyond being written                         \-
+================  =======================================================  ==========================
+
+``make check-handoff-fault`` damages a copy of the abstract (a pin moved to
+another layer and another to another edge, met2 left open), of the netlist
+(one cell removed) and of the ``func`` model at ss (one output 0.5 ns late,
+one setup arc removed), and fails unless each check reports each fault.
+
+The stop/restart results are in the run record Stop and restart of stack A.
+
+Open items
+----------
+
+The block is not signed off. The last sign-off run on the final database
+ended ``SIGNOFF OPEN``, with these items still open. Their figures are
+listed under Measured figures.
+
+* Setup in ``func`` at ss misses on one gearbox path.
+* Slew and capacitance are over their limits on a few hundred pins, on nets
+  that the last repairs routed again on longer paths.
+* The insertion delay of the core and both stack trees is over its target
+  at ss, and so is the skew of the core and stack A trees. Both meet their
+  targets at tt and ff.
+* Four mutants of the sign-off draw survive the bench.
+
+Measured figures
+----------------
+
+The layout figures come from the first full pass (run record First full
+pass at depth 16): the flow on commit 8423342, the last repairs (``make
+eco``) on commit 7627c10, and the sign-off run on that database, recorded at
+commit e36b873. The clock figures come from ``make clock-report`` and the
+model margins from ``make check-handoff``, both run on the same final
+database (``base_eco/6_final.odb``). A model margin is how far the model
+is optimistic against the signed-off flat timing at its worst port: for
+setup, how much later an input may arrive or how much earlier an output
+arrives in the model, and for hold the reverse.
+
+.. table:: Figures of the final database
+
+   ==============================================  ======================================  ==========================
+   Figure                                          Value                                   Run
+   ==============================================  ======================================  ==========================
+   core_clk insertion / skew, ss / tt / ff         4.618 / 0.889, 2.675 / 0.520,           ``make clock-report``,
+                                                   1.827 / 0.368 ns                        flow SPEF, no derates
+   stka_clk insertion / skew, ss / tt / ff         3.458 / 0.593, 1.939 / 0.318,           ``make clock-report``
+                                                   1.304 / 0.210 ns
+   stkb_clk insertion / skew, ss / tt / ff         3.420 / 0.473, 1.928 / 0.267,           ``make clock-report``
+                                                   1.300 / 0.178 ns
+   ring_clk insertion / skew, ss / tt / ff         3.371 / 0.693, 1.918 / 0.409,           ``make clock-report``
+                                                   1.323 / 0.298 ns
+   setup WNS, func ss                              -0.033 ns, 1 endpoint                   ``signoff run``, slack
+   hold WNS, all modes and corners                 +0.054 ns (func ff)                     ``signoff run``, slack
+   slew over the 0.75 ns limit, ss                 240 pins, worst 5.633 ns                ``signoff run``, electrical
+   capacitance over the limit, ss                  30 pins, worst 760 fF                   ``signoff run``, electrical
+   mutants caught                                  28 of 30, 18 of 20 in control logic;    ``signoff run``, mutants
+                                                   4 survivors listed as open
+   static drop, VDD / VSS                          0.330% / 0.317%, at the port 2 SRAM     ``signoff run``, ir
+   power, workload window                          107.4 mW (SRAMs 75.5 mW, clock trees    ``signoff run``, power
+                                                   16.4 mW)
+   utilization after routing                       47.7%                                   ``signoff run``, placement
+   model margin, ss, inputs setup / hold           func 0.340 / 0.339, shift 0.785 /       ``make check-handoff``
+                                                   0.406 ns
+   model margin, ss, outputs setup / hold          func 0.288 / 0.478, shift 0.399 /       ``make check-handoff``
+                                                   0.545 ns
+   model margin, tt, inputs setup / hold           func 0.184 / 0.185, shift 0.410 /       ``make check-handoff``
+                                                   0.225 ns
+   model margin, tt, outputs setup / hold          func 0.150 / 0.259, shift 0.226 /       ``make check-handoff``
+                                                   0.298 ns
+   model margin, ff, inputs setup / hold           func 0.120 / 0.122, shift 0.281 /       ``make check-handoff``
+                                                   0.147 ns
+   model margin, ff, outputs setup / hold          func 0.088 / 0.169, shift 0.145 /       ``make check-handoff``
+                                                   0.195 ns
+   output arcs later than flat without derates,    0.123 / 0.075 / 0.055 ns                ``make check-handoff``
+   ss / tt / ff, at most
+   ==============================================  ======================================  ==========================

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
   set area [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER" && ![regexp {__(fill|decap)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {![$inst isPlaced]} {
@@ -53,7 +53,18 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-check [expr {$utilization >= 44.0 && $utilization <= 50.0}] utilization \
+# The core is sized for 45% at the first placement. The tree, repair and fill cells of a routed
+# database come on top, so only the upper bound of a routed layout is checked.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set floor [expr {$routed ? 0.0 : 44.0}]
+set ceiling [expr {$routed ? 65.0 : 50.0}]
+check [expr {$utilization >= $floor && $utilization <= $ceiling}] utilization \
   [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 check [expr {$unplaced == 0}] placed "$unplaced instances not placed"
 
@@ -331,6 +342,9 @@ foreach net [list $::power_net $::ground_net] {
 }
 
 # scan: every flop a scan flop on a chain that the order file gives
+# Chains and the enable are traced through buffers, and on a repaired database through the
+# delay cells of hold repair too.
+set ::buffer_pattern {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
 set flops {}
 set plain {}
 foreach inst [$block getInsts] {
@@ -380,7 +394,7 @@ if {![file exists $order_file]} {
         lappend found [$inst getName]
       } elseif {$pin eq "D" && [regexp $::lockup_pattern $master]} {
         lappend found [$inst getName]
-      } elseif {$pin eq "A" && ([regexp {__(buf|clkbuf)_[0-9]+$} $master] || [string match scan_out_gate_* [$inst getName]])} {
+      } elseif {$pin eq "A" && ([regexp $::buffer_pattern $master] || [string match scan_out_gate_* [$inst getName]])} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend found {*}[shifts_into $output]
@@ -462,7 +476,7 @@ proc driven_by_port {net port} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp $::buffer_pattern [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

@@ -1,24 +1,55 @@
 set design chafer_nbr
 set out $::env(OUT)
-set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "timing"}]
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set views $::env(VIEWS)
 
-# design
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# parasitics, one corner a session
+if {$views eq "parasitics"} {
+  read_db $::env(ODB)
+
+  # The technology LEF gives the cut layers no resistance, so each cut gets
+  # the kit's value before extraction.
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+
+  define_process_corner -ext_model_index 0 $::env(CORNER)
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $out/${design}_$::env(CORNER).spef
+  exit
 }
-read_db $::env(ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 if {$views eq "abstract"} {
+  read_db $::env(ODB)
+
   # abstract
-  # Every layer that carries a shape is blocked over the whole outline. The signals use met1 to
-  # met4 and the grid met4 and met5, so the parent routes nothing across the block.
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef.raw
+
+  # The parent routes signals on met1 to met4 and joins the grid on met5, so
+  # the layers up to met4 are blocked over the whole outline and met5 carries
+  # only the supply straps, which are the pins VDD and VSS.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "%g %g %g %g" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set obstructions "  OBS\n"
+  foreach layer {li1 met1 met2 met3 met4} {
+    append obstructions "    LAYER $layer ;\n     RECT  $outline ;\n"
+  }
+  append obstructions "  END\n"
+  set file [open $out/$design.lef.raw]
+  set text [read $file]
+  close $file
+  if {![regsub {  OBS\n.*?\n  END\n} $text $obstructions text]} {
+    utl::error FLW 962 "the abstract has no obstruction section"
+  }
+  set file [open $out/$design.lef w]
+  puts -nonewline $file $text
+  close $file
+  file delete $out/$design.lef.raw
 
   # netlists
-  # Fill, tap, decap and antenna cells are left out of the logical netlist and kept in the
-  # power-aware one, which LVS reads.
+  # Fill, tap, decap and antenna cells are left out of the logical netlist and
+  # kept in the power-aware one, which LVS reads.
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -29,59 +60,36 @@ if {$views eq "abstract"} {
   }
   write_verilog -remove_cells $physical_only $out/$design.v
   write_verilog -include_pwr_gnd $out/$design.pg.v
-
-  # parasitics
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {$spef ne ""} {
-    file copy -force $spef $out/$design.spef
-  } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/$design.spef
-  } else {
-    utl::warn FLW 960 "[file tail $::env(ODB)] has no routing, so $design.spef holds placement estimates"
-    estimate_parasitics -placement -spef_file $out/$design.spef
-  }
   exit
 }
 
+# timing views, one mode and corner a session
 set mode $::env(MODE)
 set corner $::env(CORNER)
-
-# parasitics
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
+foreach lib $::env(LIBS) {
+  read_liberty $lib
 }
+read_db $::env(ODB)
+read_spef $::env(SPEF)
 
-# constraints
-# The SDC takes its port budgets from the mean clock arrival, so it is read after the parasitics.
-# A database without the tree's clknet_* nets keeps ideal clocks, and the port delays then count
-# from the clock edge.
-set tree_built [expr {[llength [get_nets -quiet clknet_*]] > 0}]
-set ::clock_tree_built $tree_built
+# The SDC places its port budgets at the mean clock arrival, so it is read
+# after the parasitics.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
-if {[info exists ::env(SDC_OUT)] && $::env(SDC_OUT) ne ""} {
-  write_sdc -no_timestamp $::env(SDC_OUT)
+set_propagated_clock [all_clocks]
+
+if {$views eq "constraints"} {
+  write_sdc -no_timestamp $out/${design}_$mode.sdc
+  exit
 }
 
 # timing model
 set model $out/${design}_${mode}_$corner.lib
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
 
-# The model lists the supply ports as signal inputs and gives the cell area of the logic without
-# its closing semicolon. The supplies are rewritten as supply pins at the corner's voltage, and
-# the area becomes that of the outline.
+# The model lists the supply ports as signal inputs and gives the cell area of
+# the logic without its closing semicolon. The supplies are rewritten as supply
+# pins at the corner's voltage, and the area becomes that of the outline.
 set file [open $model]
 set text [read $file]
 close $file
