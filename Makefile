@@ -144,7 +144,7 @@ ci-flow:
 # Full sign-off, outside CI: the layout to GDS with the last repairs, the hand-off views, the command, and the
 # project's own checks on the final layout. Every step runs, and the target fails if one failed.
 SIGNOFF_STEPS := check-floorplan clock-report check-scan check-scan-fault check-xprop check-xprop-fault \
-  check-handoff check-handoff-fault
+  check-handoff check-handoff-fault check-eco-lengths
 
 signoff: eco
 	@status=0; \

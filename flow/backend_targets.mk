@@ -2,7 +2,8 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl f
   flow/cts_repair.tcl flow/stage_timing.tcl $(FLOW_SDC)
 ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.tcl flow/antennas.tcl flow/stage_timing.tcl
 FINISH_INPUTS = flow/config.mk flow/backend.mk flow/final_timing.tcl $(FILL_LYT)
-ECO_INPUTS = flow/eco.tcl flow/setup.tcl flow/stage_timing.tcl $(FLOW_SDC)
+ECO_INPUTS = flow/eco.tcl flow/eco_balance.tcl flow/eco_lengths.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl \
+  flow/stage_timing.tcl $(FLOW_SDC)
 ECO_RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/$(VARIANT)_eco
 ECO_REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/$(VARIANT)_eco
 ORFS_ECO := $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS))
@@ -13,7 +14,7 @@ CLOCK_ODB ?= $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $
 CLOCK_REPORT = ODB=$(CLOCK_ODB) MACRO_LIBS="$(SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
   SPEF=$(if $(findstring 6_final,$(CLOCK_ODB)),$(wildcard $(dir $(CLOCK_ODB))6_final.spef))
 
-.PHONY: cts route finish eco route-image clock-report clock-report-fault
+.PHONY: cts route finish eco route-image clock-report clock-report-fault check-eco-lengths
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(STAMPS)/place,$(RESULTS)/4_cts.odb,$(ORFS) do-cts)
@@ -29,12 +30,28 @@ finish: route $(FILL_LYT)
 eco: finish
 	$(call run_stage,eco,$(ECO_INPUTS),$(STAMPS)/finish,$(ECO_RESULTS)/6_final.gds,\
 	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
-	  ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/6_final.spef OUT_ODB=$(ECO_RESULTS)/5_route.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
+	  for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	    ODB=$(RESULTS)/5_route.odb OUT_SPEF=$(ECO_RESULTS)/eco_in.$${corner%:*}.spef \
+	      EXT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
+	      $(OPENROAD) -no_splash flow/extract.tcl > $(ECO_REPORTS)/extract_in.$${corner%:*}.log 2>&1 || exit 1; \
+	  done && \
+	  ODB=$(RESULTS)/5_route.odb OUT_ODB=$(ECO_RESULTS)/5_route.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
+	    SLOW_SPEF=$(ECO_RESULTS)/eco_in.ss_100C_1v60.spef FAST_SPEF=$(ECO_RESULTS)/eco_in.ff_n40C_1v95.spef \
 	    REPORTS_DIR=$(ECO_REPORTS) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	    FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	    $(OPENROAD) -no_splash flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 && \
-	  grep -h "^6_eco" $(ECO_REPORTS)/6_eco_before_timing.txt $(ECO_REPORTS)/6_eco_after_timing.txt && \
+	  grep -A12 "^net lengths" $(ECO_REPORTS)/eco.log && \
+	  for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	    ODB=$(ECO_RESULTS)/5_route.odb OUT_SPEF=$(ECO_RESULTS)/eco_out.$${corner%:*}.spef \
+	      EXT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
+	      $(OPENROAD) -no_splash flow/extract.tcl > $(ECO_REPORTS)/extract_out.$${corner%:*}.log 2>&1 || exit 1; \
+	  done && \
+	  ODB=$(ECO_RESULTS)/5_route.odb SDC=$(abspath $(FLOW_SDC)) STAGE=6_eco_after REPORTS_DIR=$(ECO_REPORTS) \
+	    SLOW_SPEF=$(ECO_RESULTS)/eco_out.ss_100C_1v60.spef FAST_SPEF=$(ECO_RESULTS)/eco_out.ff_n40C_1v95.spef \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    $(OPENROAD) -no_splash flow/eco_timing.tcl > $(ECO_REPORTS)/eco_timing.log 2>&1 && \
+	  grep -h "^6_eco" $(ECO_REPORTS)/6_eco_before_timing.txt $(ECO_REPORTS)/eco_timing.log && \
 	  $(ORFS_ECO) do-finish && $(ORFS_ECO) do-gds)
 
 # Fill comes out of the DEF as met1.FILL to met5.FILL, which the platform's .lyt maps to no
@@ -78,3 +95,10 @@ clock-report-fault:
 route-image: finish
 	ODB=$(RESULTS)/6_final.odb PNG=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash flow/route_image.tcl
+
+# nets that the repair stage left at over twice their routed length, listed by flow/eco.tcl
+check-eco-lengths:
+	@test -f $(ECO_REPORTS)/6_eco_grown.txt || { echo "check-eco-lengths: no list of grown nets in $(ECO_REPORTS)"; exit 1; }
+	@if [ -s $(ECO_REPORTS)/6_eco_grown.txt ]; then \
+	  echo "check-eco-lengths: FAIL, nets at over twice their length:"; cat $(ECO_REPORTS)/6_eco_grown.txt; exit 1; \
+	else echo "check-eco-lengths: PASS"; fi

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_timing.tcl]
+source [file join [file dirname [info script]] eco_lengths.tcl]
 
 # design
 define_corners slow fast
@@ -11,16 +12,71 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# layers
+# The route stage's adjustments keep room on met1 and met2 for the detailed router of a new
+# layout. Here they made the channels between the SRAM rows look full, and the nets routed again
+# went round the SRAMs, so this stage routes globally on the full track count.
 set_routing_layers -signal met1-met4 -clock met3-met4
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-# parasitics of the routed layout
-# They come from the flow's final report. Extraction in this session would drop the router's
-# patches from the wires, and the router then stops on them as non-orthogonal wires (DRT-1010).
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+# nets that still break an antenna rule are routed afresh with the rest
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_before.log
+set antenna_nets {}
+set file [open $::env(REPORTS_DIR)/6_eco_antennas_before.log]
+while {[gets $file line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line -> name]} {
+    lappend antenna_nets $name
+  }
+}
+close $file
+
+set lengths_before [net_lengths]
+write_net_lengths $lengths_before $::env(REPORTS_DIR)/6_eco_lengths_before.txt
+
+# Nets that the route stage took far round their pins are routed again with the rest. Some SRAM
+# dout1 nets ran 400 um along the channel and back to a register 14 um from the pin.
+set detour_nets {}
+dict for {name figures} $lengths_before {
+  lassign $figures length span
+  if {$length > 3.0 * $span && $length - $span > 100.0} {
+    lappend detour_nets $name
+  }
+}
+utl::info FLW 972 "[llength $detour_nets] nets routed at over three times their pin span"
+remove_fillers
+
+# global routes of every net
+# On a routed database the global router counts every wire as a blockage, the old wires of the
+# nets routed again among them, and then sends those nets round the SRAMs. The wires are detached
+# while every net is routed globally, as at the route stage, and attached again once the
+# incremental session is open.
+set detached {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    $wire detach
+    lappend detached $net $wire
+  }
+}
+global_route -congestion_iterations 30 -verbose
+global_route -start_incremental
+foreach {net wire} $detached {
+  $wire attach $net
+}
+
+# parasitics of the routed layout, extracted per corner as sign-off does
+# They are read after the global route, which drops the annotations of the nets that it routes.
+# Extraction in this session would drop the router's patches from the wires, and the router then
+# stops on them as non-orthogonal wires (DRT-1010).
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 report_stage_timing 6_eco_before
 
 # master, location and nets of a cell
@@ -39,24 +95,10 @@ proc instance_state {inst} {
 
 # The antenna diodes that routing added load their nets after the last repair, so slew and
 # capacitance are repaired again on the routed database, then hold.
-set block [ord::get_db_block]
-
-# nets that still break an antenna rule are routed afresh with the rest
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_before.log
-set antenna_nets {}
-set file [open $::env(REPORTS_DIR)/6_eco_antennas_before.log]
-while {[gets $file line] >= 0} {
-  if {[regexp {^Net: (\S+)} $line -> name]} {
-    lappend antenna_nets $name
-  }
-}
-close $file
-
-remove_fillers
 foreach inst [$block getInsts] {
   set before([$inst getName]) [instance_state $inst]
 }
-global_route -start_incremental
+source [file join [file dirname [info script]] eco_balance.tcl]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
@@ -99,7 +141,7 @@ foreach inst [$block getInsts] {
     dict set touched $net 1
   }
 }
-foreach name $antenna_nets {
+foreach name [concat $antenna_nets $detour_nets] {
   dict set touched $name 1
 }
 foreach name [array names before] {
@@ -116,15 +158,58 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 970 "[llength $locked] cells held, $rerouted nets routed again"
-global_route -end_incremental
+
+# A few routing cells can stay over capacity once the new buffers join the full channels. The
+# detailed router settles them, since the nets routed again no longer hold their old tracks.
+# Without -allow_congestion here and in the antenna rounds, the global router gives up on them
+# (GRT-0232) or the detailed router refuses its guides (DRT-0352).
+global_route -end_incremental -allow_congestion -verbose
 
 # routing, then antennas until none is left or three rounds have passed
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# No net may be much longer than before. Grown nets get one more round, alone, and what is left
+# is written for the length check of make signoff.
+set grown [check_net_lengths $lengths_before 2.0 25.0]
+if {[llength $grown]} {
+  set detached {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $wire detach
+      lappend detached $net $wire
+    }
+  }
+  global_route -congestion_iterations 30
+  global_route -start_incremental
+  foreach {net wire} $detached {
+    $wire attach $net
+  }
+  foreach row $grown {
+    set net [$block findNet [lindex $row 0]]
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+  set grown [check_net_lengths $lengths_before 2.0 25.0]
+}
+foreach name $detour_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lassign [dict get $lengths_before $name] length span
+    puts [format "detour: %s %.1f um before, %.1f um now, pins %.1f um" $name $length [wire_length $net] $span]
+  }
+}
+set file [open $::env(REPORTS_DIR)/6_eco_grown.txt w]
+foreach row $grown {
+  puts $file $row
+}
+close $file
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -133,10 +218,6 @@ check_placement
 write_db $::env(OUT_ODB)
 write_sdc -no_timestamp $::env(OUT_SDC)
 
-# timing of the patched layout, once it is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS_DIR)/eco_after.spef
-read_spef -corner slow $::env(REPORTS_DIR)/eco_after.spef
-read_spef -corner fast $::env(REPORTS_DIR)/eco_after.spef
-report_stage_timing 6_eco_after
+if {[llength $grown]} {
+  utl::warn FLW 971 "[llength $grown] nets routed again at over twice their length"
+}

@@ -1,0 +1,98 @@
+# clock balancing on the extracted layout
+# Each leaf driver (a leaf buffer or a clock gate that drives registers or SRAM clock pins) whose
+# sinks arrive more than the budget ahead of their tree's latest sink gets one delay cell at its
+# clock input. Only early branches are delayed, and never past the tree's latest sink, so the
+# insertion delay does not grow. The budgets leave 0.1 ns of the skew limits for the repairs
+# that follow and for the slow corner's spread.
+set balance_budget [dict create core_clk 0.5 stka_clk 0.4 stkb_clk 0.4]
+set balance_limit 150
+
+# Delays at ss with a 0.15 ns input slew and one clkbuf_16 input as load, from OpenSTA on the
+# cells alone. The order is the order in which cells are tried.
+set balance_delay [dict create \
+  sky130_fd_sc_hd__clkbuf_1 0.25 \
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.41 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.54 \
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.89]
+set balance_cells [dict keys $balance_delay]
+
+proc clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set inserted 0
+dict for {clock budget} $balance_budget {
+  set drivers {}
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    if {![dict exists $drivers $inst]} {
+      dict set drivers $inst [list $arrival $arrival]
+    }
+    lassign [dict get $drivers $inst] earliest last
+    dict set drivers $inst [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}]]
+    set latest [expr {max($latest, $arrival)}]
+  }
+
+  set candidates {}
+  dict for {name span} $drivers {
+    lassign $span earliest last
+    set need [expr {$latest - $budget - $earliest}]
+    if {$need > 0.0} {
+      lappend candidates [list $name $need [expr {$latest - $last}]]
+    }
+  }
+
+  # A spread that many branches share is the tree's shape, not a few early branches, and is
+  # left for the tree itself.
+  set delayed 0
+  if {[llength $candidates] > $balance_limit} {
+    utl::warn FLW 961 [format "%s: %d of %d leaf drivers early, over %d, left unbalanced" \
+      $clock [llength $candidates] [dict size $drivers] $balance_limit]
+    set candidates {}
+  }
+  foreach candidate $candidates {
+    lassign $candidate name need room
+    set choice ""
+    foreach cell $balance_cells {
+      if {[dict get $balance_delay $cell] <= $room} {
+        set choice $cell
+      }
+      if {[dict get $balance_delay $cell] >= $need} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [clock_input $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$input getAvgXY] found x y
+    incr inserted
+    insert_buffer -buffer_cell $choice -net [get_nets [[$input getNet] getName]] \
+      -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_$inserted -net_name clknet_balance_$inserted
+    incr delayed
+  }
+  utl::info FLW 960 [format "%s: latest sink %.3f ns, %d leaf drivers, %d delayed" \
+    $clock $latest [dict size $drivers] $delayed]
+}
