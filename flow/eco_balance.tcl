@@ -2,9 +2,11 @@
 # Each leaf driver (a leaf buffer or a clock gate that drives registers or SRAM clock pins) whose
 # sinks arrive more than the budget ahead of their tree's latest sink gets one delay cell at its
 # clock input. Only early branches are delayed, and never past the tree's latest sink, so the
-# insertion delay does not grow. The budgets leave 0.1 ns of the skew limits for the repairs
-# that follow and for the slow corner's spread.
-set balance_budget [dict create core_clk 0.5 stka_clk 0.4 stkb_clk 0.4]
+# insertion delay does not grow. A delayed branch also launches later into the clock gates,
+# which sit above the leaves, so the budgets stay close to the skew limits: on the first banded
+# layout, budgets of 0.4 ns on the stacks delayed 33 branches of trees already within 0.42 ns
+# and left gating and hold misses that the repairs, blind to the new nets, did not see.
+set balance_budget [dict create core_clk 0.55 stka_clk 0.45 stkb_clk 0.45]
 set balance_limit 150
 
 # Delays at ss with a 0.15 ns input slew and one clkbuf_16 input as load, from OpenSTA on the
