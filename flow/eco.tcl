@@ -21,9 +21,6 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 foreach layer {met1 met2 met3 met4} {
   set_global_routing_layer_adjustment $layer 0
 }
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # nets that still break an antenna rule are routed afresh with the rest
@@ -77,6 +74,14 @@ foreach {net wire} $detached {
 # stops on them as non-orthogonal wires (DRT-1010).
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
+
+# The port budgets count from a register whose clock arrives at the mean of its tree, and the SDC
+# picks that register when it is read. It is read on the extracted parasitics, as sign-off reads
+# it. Read before them, it picked another register, and the shift-mode hold of
+# read_credit_port[1]_reg read +0.280 ns here against -0.292 ns at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage_timing 6_eco_before
 
 # master, location and nets of a cell
