@@ -2,7 +2,7 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl f
   flow/cts_repair.tcl flow/stage_timing.tcl $(FLOW_SDC)
 ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.tcl flow/antennas.tcl flow/stage_timing.tcl
 FINISH_INPUTS = flow/config.mk flow/backend.mk flow/final_timing.tcl $(FILL_LYT)
-ECO_INPUTS = flow/eco.tcl flow/eco_balance.tcl flow/eco_lengths.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl \
+ECO_INPUTS = flow/eco.tcl flow/eco_balance.tcl flow/eco_scan_clock.tcl flow/clock_tree.tcl flow/eco_lengths.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl \
   flow/stage_timing.tcl $(FLOW_SDC)
 ECO_RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/$(VARIANT)_eco
 ECO_REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/$(VARIANT)_eco

@@ -104,6 +104,7 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [instance_state $inst]
 }
 source [file join [file dirname [info script]] eco_balance.tcl]
+source [file join [file dirname [info script]] eco_scan_clock.tcl]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
