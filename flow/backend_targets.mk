@@ -26,22 +26,33 @@ finish: route $(FILL_LYT)
 	$(call run_stage,finish,$(FINISH_INPUTS),$(STAMPS)/route,$(RESULTS)/6_final.gds,$(ORFS) do-finish && $(ORFS) do-gds)
 
 # The last repairs on the routed database, in a flow variant of their own, which the flow's
-# finishing steps then take to GDS.
+# finishing steps then take to GDS. Each round extracts its input as sign-off does and repairs on
+# it. The repairs size new buffers on wire-load estimates (EST-0027), and the routes they change
+# are only seen in the next round's extraction, so a second round takes what the first left.
+ECO_ROUNDS := 1 2
 eco: finish
 	$(call run_stage,eco,$(ECO_INPUTS),$(STAMPS)/finish,$(ECO_RESULTS)/6_final.gds,\
 	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
-	  for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
-	    ODB=$(RESULTS)/5_route.odb OUT_SPEF=$(ECO_RESULTS)/eco_in.$${corner%:*}.spef \
-	      EXT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
-	      $(OPENROAD) -no_splash flow/extract.tcl > $(ECO_REPORTS)/extract_in.$${corner%:*}.log 2>&1 || exit 1; \
+	  input=$(RESULTS)/5_route.odb && \
+	  for round in $(ECO_ROUNDS); do \
+	    mkdir -p $(ECO_REPORTS)/round$$round && \
+	    for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	      ODB=$$input OUT_SPEF=$(ECO_RESULTS)/eco_in$$round.$${corner%:*}.spef \
+	        EXT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
+	        $(OPENROAD) -no_splash flow/extract.tcl > $(ECO_REPORTS)/round$$round/extract_in.$${corner%:*}.log 2>&1 || exit 1; \
+	    done && \
+	    ODB=$$input OUT_ODB=$(ECO_RESULTS)/5_route_round$$round.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
+	      SLOW_SPEF=$(ECO_RESULTS)/eco_in$$round.ss_100C_1v60.spef FAST_SPEF=$(ECO_RESULTS)/eco_in$$round.ff_n40C_1v95.spef \
+	      REPORTS_DIR=$(ECO_REPORTS)/round$$round FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	      FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	      $(OPENROAD) -no_splash flow/eco.tcl > $(ECO_REPORTS)/round$$round/eco.log 2>&1 || exit 1; \
+	    grep -A12 "^net lengths" $(ECO_REPORTS)/round$$round/eco.log; \
+	    grep -h "^6_eco" $(ECO_REPORTS)/round$$round/6_eco_before_timing.txt; \
+	    input=$(ECO_RESULTS)/5_route_round$$round.odb; \
 	  done && \
-	  ODB=$(RESULTS)/5_route.odb OUT_ODB=$(ECO_RESULTS)/5_route.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
-	    SLOW_SPEF=$(ECO_RESULTS)/eco_in.ss_100C_1v60.spef FAST_SPEF=$(ECO_RESULTS)/eco_in.ff_n40C_1v95.spef \
-	    REPORTS_DIR=$(ECO_REPORTS) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	    FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	    $(OPENROAD) -no_splash flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 && \
-	  grep -A12 "^net lengths" $(ECO_REPORTS)/eco.log && \
+	  cp $$input $(ECO_RESULTS)/5_route.odb && \
+	  cat $(ECO_REPORTS)/round*/6_eco_grown.txt > $(ECO_REPORTS)/6_eco_grown.txt && \
 	  for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
 	    ODB=$(ECO_RESULTS)/5_route.odb OUT_SPEF=$(ECO_RESULTS)/eco_out.$${corner%:*}.spef \
 	      EXT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
@@ -51,7 +62,7 @@ eco: finish
 	    SLOW_SPEF=$(ECO_RESULTS)/eco_out.ss_100C_1v60.spef FAST_SPEF=$(ECO_RESULTS)/eco_out.ff_n40C_1v95.spef \
 	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	    $(OPENROAD) -no_splash flow/eco_timing.tcl > $(ECO_REPORTS)/eco_timing.log 2>&1 && \
-	  grep -h "^6_eco" $(ECO_REPORTS)/6_eco_before_timing.txt $(ECO_REPORTS)/eco_timing.log && \
+	  grep -h "^6_eco" $(ECO_REPORTS)/eco_timing.log && \
 	  $(ORFS_ECO) do-finish && $(ORFS_ECO) do-gds)
 
 # Fill comes out of the DEF as met1.FILL to met5.FILL, which the platform's .lyt maps to no
