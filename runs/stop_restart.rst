@@ -5,34 +5,7 @@ The target is that stack A's clock is stopped and restarted 10 times
 mid-burst, and the stack is reset twice, within 40,000 core cycles, while
 stack B carries full traffic. No word may be lost, duplicated or reordered,
 and stack B's throughput must not change. The ``stop_restart`` run of the
-top-level testbench makes this test, on the RTL and on the final netlist.
-
-How the run is made
--------------------
-
-The bench takes its test and seed from plusargs. ``design.json`` lists two
-stop/restart runs, ``+test=stop_restart`` (bench seed 1) and
-``+test=stop_restart +seed=2``, and the sign-off command adds
-``+period_ns=12.5``. The project has no target of its own that runs this
-testbench on a netlist. The gate-level runs are those of the sign-off group
-``gatesim``, which builds the same bench with Verilator around the
-synthesized netlist and around the final netlist, the one that sign-off
-writes from ``base_eco/6_final.odb``. Cells come from their Liberty
-functions without delays, and every run is repeated from three random
-start states of the flops and memories (``seed1`` to ``seed3``) and from
-all ones (``ones``).
-
-Both groups ran in one command on an export of commit e36b873 (``git
-archive``), so no uncommitted change entered the run. At that time the
-checkout had uncommitted changes in ``rtl/nbr_gbx_rd.sv`` and
-``signoff/chafer_nbr.limits.toml``, and none in ``tb/``.
-
-::
-
-  signoff run signoff/chafer_nbr.toml --only bench,gatesim -j 2 --out build/handoff_dev/signoff_stop_restart
-
-  PASS  bench        17 of 17 items passed, 291 s
-  PASS  gatesim      20 of 20 items passed, 893 s
+top-level testbench makes this test, on the RTL and on the netlists.
 
 Sequence
 --------
@@ -46,49 +19,123 @@ steps through these events on stack A.
 =====  ====================================  =========================================================
 Step   Event                                 Placement
 =====  ====================================  =========================================================
-1      stop 1, on request                    after the ring's stop request and the quiescent status;
-                                             two ring loads while stopped change the burst length of
-                                             ports 0 and 1 to 64 and then 32 words; restart 0.5 to
-                                             3 us after the second load
+1      stop 1, on request                    after the ring's stop request and the quiescent status.
+                                             Two ring loads while stopped change the burst length of
+                                             ports 0 and 1 to 64 and then 32 words, and the clock
+                                             restarts 0.5 to 3 us after the second load.
 2      stops 2 to 5, without request         each while a stack A burst runs with more than 8 strobes
-                                             left; held 0.3 to 4 us, 2 to 6 us apart
-3      reset 1, 125 ns                       while a burst runs; the controller then acknowledges the
-                                             events and reissues what was lost
+                                             left, held 0.3 to 4 us and 2 to 6 us apart
+3      reset 1, 125 ns                       while a burst runs. The controller then acknowledges the
+                                             events and reissues what was lost.
 4      stops 6 to 8, without request         as in step 2
 5      stop 9, on request                    at quiescence, held 1 to 4 us
 6      stop 10, without request              as in step 2
-7      reset 2, 125 ns                       while a burst runs; the window ends here
+7      reset 2, 125 ns                       as in step 3. The window ends at its release.
 =====  ====================================  =========================================================
 
-The window counts core cycles from the first stop to the second reset.
-Eight of the ten stops are placed by the bench while a burst is running.
-Stops 1 and 9 follow a stop request, which halts every sequencer after its
-current byte. A burst can be open across such a stop, but the bench does not
-check that one is, so only eight stops are known to be mid-burst.
+The window counts core cycles from the first stop to the end of the second
+reset pulse. A stop request halts every sequencer after its current byte,
+and the bench forbids any stack A strobe while the request is in force.
+
+Run
+---
+
+The run used commit 0c89a25 with one uncommitted change in
+``tb/chafer_nbr_tb.sv``, which prints a line at every stack A stop, restart
+and reset of this run. No other file of the work tree differed from the
+commit.
+
+::
+
+  signoff run signoff/chafer_nbr.toml --only lock,design,bench --out build/sr_dev/so -j 2
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        18 of 18 items passed, 46 s
+
+All eleven bench runs ended ``BENCH PASS``. The same command on an export
+of 0c89a25 (``git archive``, output in ``build/sr_dev/so_head``) gave bench
+logs that differ only by the new lines, the source path and the wall time,
+so the print changes no stimulus, draw or figure. The gate-level group was
+not run.
 
 Where the stops and resets fell
 -------------------------------
 
-The bench prints a line for each burst that a reset aborts, with its time,
-burst number and the strobes done. It prints nothing for the stops. Each
-strobe moves one byte, so a word is four strobes.
+Each new line gives the event and its number, whether a stop was requested
+through the ring, the time, the core cycle counted from the start of the
+simulation, and for each stack A port the running operation with its
+strobes done and in total, or ``idle``. One strobe moves one byte.
 
-=====  ===========  ==========  ====  ======================  ===================
-Seed   Time (ns)    Core cycle  Port  Burst                   Done at the reset
-=====  ===========  ==========  ====  ======================  ===================
-1      305,923.5    24,473      3     #30, 2048 strobes       617 strobes, 154 words
-1      635,080.7    50,806      0     #88, 128 strobes        101 strobes, 25 words
-1      635,080.7    50,806      1     #89, 128 strobes        95 strobes, 23 words
-1      635,080.7    50,806      3     #85, 2048 strobes       318 strobes, 79 words
-2      302,074.2    24,165      3     #29, 2048 strobes       555 strobes, 138 words
-2      634,547.6    50,763      0     #90, 128 strobes        18 strobes, 4 words
-2      634,547.6    50,763      1     #89, 128 strobes        111 strobes, 27 words
-2      634,547.6    50,763      2     #86, 2048 strobes       239 strobes, 59 words
-=====  ===========  ==========  ====  ======================  ===================
+::
 
-From the window and the second reset, the first stop fell about 160.2 us
-into the run (core cycle 12,813) for both seeds. The cycle, burst and word
-of each stop are not known from this run.
+  stka stop 8 no request, 374861.2 ns, core cycle 29988: port 0 read #43 107/128, port 1 read #42 108/128, port 2 read #36 245/2048, port 3 read #37 245/2048
+
+A restart line repeats the positions of its stop, since nothing moves on
+stack A while its clock is stopped. The tables give the hold time instead.
+
+.. table:: Seed 1
+
+   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+   Event             Time (ns)    Core cycle  Held (us)  Port 0                Port 1                Port 2                Port 3
+   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+   stop 1, request   151,076.3    12,086      80.1       idle                  idle                  idle                  idle
+   stop 2            231,971.8    18,557      2.7        idle                  idle                  idle                  read #26, 3/2048
+   stop 3            240,311.4    19,224      3.5        idle                  idle                  read #27, 180/2048    read #26, 190/2048
+   stop 4            249,339.5    19,947      1.6        idle                  idle                  read #27, 362/2048    read #26, 372/2048
+   stop 5            255,603.0    20,448      2.0        idle                  idle                  read #27, 516/2048    read #26, 526/2048
+   reset 1           259,906.3    20,792      \-         idle                  idle                  read #27, 593/2048    read #26, 603/2048
+   stop 6            363,440.7    29,075      2.1        read #38, 1/128       idle                  read #36, 4/2048      read #37, 4/2048
+   stop 7            369,493.3    29,559      2.0        idle                  idle                  read #36, 134/2048    read #37, 134/2048
+   stop 8            374,861.2    29,988      2.3        read #43, 107/128     read #42, 108/128     read #36, 245/2048    read #37, 245/2048
+   stop 9, request   496,935.8    39,754      3.3        idle                  read #70, 124/128     read #36, 1610/2048   read #37, 1610/2048
+   stop 10           536,348.5    42,907      2.1        idle                  read #70, 124/128     read #36, 1610/2048   read #37, 1610/2048
+   reset 2           538,440.8    43,075      \-         idle                  read #70, 124/128     read #36, 1610/2048   read #37, 1610/2048
+   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+
+.. table:: Seed 2
+
+   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+   Event             Time (ns)    Core cycle  Held (us)  Port 0                Port 1                Port 2                Port 3
+   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+   stop 1, request   151,061.1    12,084      80.3       idle                  idle                  idle                  idle
+   stop 2            232,284.4    18,582      2.3        idle                  idle                  idle                  write #25, 3/2048
+   stop 3            240,219.1    19,217      2.7        idle                  idle                  write #26, 185/2048   write #25, 190/2048
+   stop 4            245,660.0    19,652      2.5        idle                  idle                  write #26, 277/2048   write #25, 282/2048
+   stop 5            251,334.9    20,106      2.0        idle                  idle                  write #26, 381/2048   write #25, 386/2048
+   reset 1           255,386.2    20,430      \-         idle                  idle                  write #26, 447/2048   write #25, 452/2048
+   stop 6            358,780.0    28,702      2.0        read #37, 1/128       idle                  write #35, 4/2048     write #36, 4/2048
+   stop 7            363,074.4    29,045      1.7        read #37, 77/128      write #38, 75/128     write #35, 80/2048    write #36, 80/2048
+   stop 8            369,099.5    29,527      1.2        write #39, 83/128     read #40, 85/128      write #35, 222/2048   write #36, 222/2048
+   stop 9, request   491,834.8    39,346      3.0        write #70, 14/128     read #68, 31/128      write #35, 1645/2048  write #36, 1645/2048
+   stop 10           531,209.8    42,496      3.1        write #70, 14/128     read #68, 31/128      write #35, 1645/2048  write #36, 1645/2048
+   reset 2           534,297.2    42,743      \-         write #70, 14/128     read #68, 31/128      write #35, 1645/2048  write #36, 1645/2048
+   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+
+Stops 2 to 8 and the first reset fell while stack A bursts were moving.
+Stop 9 held bursts open on three ports (seed 1) and on all four (seed 2),
+because the request lets a sequencer stop inside a burst.
+
+Two placements are weaker than the target asks:
+
+- Stop 1 fell with no operation running on stack A in both seeds, since it
+  waits for the quiescent status. Only nine of the ten stops are mid-burst,
+  and ``stka_clock_stops`` counts all ten.
+- Stop 10 and the second reset found every burst at the strobe count of
+  stop 9, so no stack A strobe was made between stop 9 and the second
+  reset. After restart 9 the bench clears the request and waits for its
+  ring load, and its wait for a running burst then returns at once on the
+  bursts that the request had held open. The second reset falls 0.3 ns
+  after restart 10, before the first stack A edge, because the clock
+  resumes half a period after a restart.
+
+The reset lines of the scoreboard agree with the tables. In the seed 1 run,
+for example:
+
+::
+
+  259906.3 ns: port 2: read burst #27 of port 2 aborted after 593 of 2048 strobes, counts
+  538440.8 ns: port 2: read burst #36 of port 2 aborted after 1610 of 2048 strobes, counts
 
 Checks
 ------
@@ -97,7 +144,7 @@ The scoreboard compares every word on the channel and every byte on the die
 buses with the reference model, by port and in order, so a lost, duplicated
 or reordered word is an error. ``stop_restart_word_errors`` counts those
 errors. After the last reset the traffic drains, and the bench checks that
-every committed burst was sent and that every port holds exactly 16 write
+every committed burst was sent and that every port holds its 16 write
 credits. It also fails if fewer than two ring loads fell while stack A was
 stopped. Stack B's throughput is taken as unchanged when none of its
 sequencers pauses inside a burst for a full or empty gearbox
@@ -108,51 +155,71 @@ without stops.
 Results
 -------
 
-The final netlist and the synthesized netlist gave the same lines from all
-four start states, and those lines equal the RTL's.
+These are the RTL figures of the run above, from commit 0c89a25 with the
+print added, bench seeds 1 and 2.
 
-=================================  ==============  ==============  ==============  ==============
-FIGURE line                        RTL, seed 1     RTL, seed 2     Final, seed 1   Final, seed 2
-=================================  ==============  ==============  ==============  ==============
-``stka_clock_stops``               10              10              10              10
-``stka_resets``                    2               2               2               2
-``stka_loads_while_stopped``       2               2               2               2
-``stop_restart_core_cycles``       37,993          37,949          37,993          37,949
-``stop_restart_word_errors``       0               0               0               0
-``stkb_pause_cycles``              0               0               0               0
-``stkb_gap_cycles``                0               0               0               0
-``cycles``                         75,911          76,391          75,911          76,391
-=================================  ==============  ==============  ==============  ==============
+=================================  ==============  ==============
+FIGURE line                        RTL, seed 1     RTL, seed 2
+=================================  ==============  ==============
+``stka_clock_stops``               10              10
+``stka_resets``                    2               2
+``stka_loads_while_stopped``       2               2
+``stop_restart_core_cycles``       31,006          30,675
+``stop_restart_word_errors``       0               0
+``stkb_pause_cycles``              0               0
+``stkb_gap_cycles``                0               0
+``cycles``                         61,519          60,983
+=================================  ==============  ==============
 
-Every run ended ``BENCH PASS``. Stack A received 32 bursts in the seed 1 run
-and 29 in the seed 2 run, and stack B 38 and 34.
+Stack A received 29 read bursts in the seed 1 run and 18 in the seed 2
+run, and stack B 29 and 22. None was discarded.
 
 ::
 
-  FIGURE stop_restart_core_cycles 37993
+  FIGURE stop_restart_core_cycles 31006
   FIGURE stop_restart_word_errors 0
   FIGURE stkb_pause_cycles 0
-  stack A bursts received 32, discarded 0; stack B bursts received 38
+  stack A bursts received 29, discarded 0; stack B bursts received 29
   BENCH PASS
+
+Final netlist
+~~~~~~~~~~~~~
+
+The final netlist figures come from the ``gatesim`` group of the full
+sign-off run of the final layout. They are not yet filled in.
+
+=================================  ==============  ==============
+FIGURE line                        Final, seed 1   Final, seed 2
+=================================  ==============  ==============
+``stka_clock_stops``               not yet filled  not yet filled
+``stka_resets``                    not yet filled  not yet filled
+``stka_loads_while_stopped``       not yet filled  not yet filled
+``stop_restart_core_cycles``       not yet filled  not yet filled
+``stop_restart_word_errors``       not yet filled  not yet filled
+``stkb_pause_cycles``              not yet filled  not yet filled
+``stkb_gap_cycles``                not yet filled  not yet filled
+``cycles``                         not yet filled  not yet filled
+=================================  ==============  ==============
 
 Reset tests
 -----------
 
-The specification gives each reset's minimum length, 125 ns for
-``core_rst_n``, ``stka_rst_n`` and ``stkb_rst_n`` and 200 ns for
-``ring_rst_n``. The bench's pulses last at least that long and end at the
-next edge of the reset's own clock, so a pulse is up to about one clock
-period longer than the minimum. The same ``bench`` and ``gatesim`` command
-ran the cases below, which all passed.
+The Chafer-NBR design specification (Minimum lengths) gives each reset's
+minimum length, 125 ns for ``core_rst_n``, ``stka_rst_n`` and
+``stkb_rst_n`` and 200 ns for ``ring_rst_n``. The bench's pulses last at
+least that long and end at the next edge of the reset's own clock, so a
+pulse is up to about one clock period longer than the minimum. The bench
+run above ran the cases below, and all passed. Their gate-level runs were
+not made for this record.
 
 =============================================  ==================================================================
 Test                                           Run and case
 =============================================  ==================================================================
 core reset alone, mid-traffic                  ``resets``: core reset alone, with words and a read credit in the
                                                two cycles after it
-stack A and stack B resets alone, mid-traffic  ``resets``: stack A (and B) reset alone; ``stop_restart``: both
-                                               resets; ``review``: finding_1 and finding_3
-ring reset alone, mid-traffic                  ``resets``: ring reset alone; ``ring``: ring reset under traffic
+stack A and stack B resets alone, mid-traffic  ``resets``: stack A (and B) reset alone. ``stop_restart``: both
+                                               resets. ``review``: finding_1 and finding_3.
+ring reset alone, mid-traffic                  ``resets``: ring reset alone. ``ring``: ring reset under traffic.
 access in the first cycle after the core       ``resets``: words and a read credit are driven in the two core
 reset                                          cycles that the synchronizer samples after the pin rises, and
                                                must be ignored without using a credit
@@ -163,12 +230,14 @@ access in the first cycle after the ring       ``resets`` and ``ring``: ``ring_i
 reset                                          high in the three ring cycles after the release, with
                                                ``ring_out`` checked at 0
 each reset alone at the minimum length         ``resets`` (core and stacks at 125 ns, ring for two to three ring
-                                               cycles), ``stop_restart`` and ``reset_sweep`` (stacks at 125 ns)
+                                               cycles), ``stop_restart`` and ``reset_sweep`` (stacks at
+                                               125 ns), ``aborts`` (ring at 200 ns in each of 130 rounds, after
+                                               parity aborts on every port)
 all resets together at the minimum length      ``resets``: all resets together, at 125, 125, 125 and 200 ns
 resets from a random start state               ``resets``: three rounds of a random subset of the four resets
-                                               after random traffic, at 125 to 250 ns (ring 200 to 400 ns);
-                                               ``gatesim``: every run from three random power-up states and
-                                               all ones
+                                               after random traffic, at 125 to 250 ns (ring 200 to 400 ns).
+                                               ``gatesim`` runs every case from three random power-up states
+                                               and from all ones.
 a reset in each cycle of a transfer between    ``reset_sweep``: a stack reset moved in steps of 25 ns over the
 clocks                                         last strobe of a burst, the transfer of its last word to the
                                                core and the commit, on both stacks
@@ -177,10 +246,10 @@ clocks                                         last strobe of a burst, the trans
 No run covers these:
 
 - the core reset and the ring reset moved over each cycle of a transfer
-  between clocks (gearbox pointers, reset levels, configuration handshakes);
+  between clocks (gearbox pointers, reset levels, configuration handshakes)
 - a stack reset moved over each cycle of a write-gearbox transfer from the
-  core to the stack, or of a configuration handshake;
-- the random-state rounds at exactly the minimum lengths, since their lengths
-  are drawn from the minimum upward;
+  core to the stack, or of a configuration handshake
+- the random-state rounds at exactly the minimum lengths, since their
+  lengths are drawn from the minimum upward
 - every core cycle of the sweep, since its steps of 25 ns reach every second
-  core cycle (each stack cycle is reached).
+  core cycle (each stack cycle is reached)

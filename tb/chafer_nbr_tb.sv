@@ -344,6 +344,32 @@ module chafer_nbr_tb;
     end
   end
 
+  // stack A positions in the stop/restart run
+  bit trace_stack_a = 0;
+  bit stack_a_stop_requested = 0;
+  int stack_a_events[string];
+
+  function automatic void print_stack_a(string event_name);
+    string line;
+    string kinds[4] = '{"nop", "command", "write", "read"};
+    if (event_name == "stop") stack_a_stop_requested = ring.loaded.stka_stop;
+    stack_a_events[event_name]++;
+    line = $sformatf("stka %s %0d", event_name, stack_a_events[event_name]);
+    if (event_name != "reset") line = {line, stack_a_stop_requested ? " on request" : " no request"};
+    line = {line, $sformatf(", %0.1f ns, core cycle %0d:", $realtime, channel.cycle)};
+    for (int p = 0; p < 4; p++) begin
+      nbr_op op;
+      string position = "idle";
+      if (scoreboard.live[p].size() > 0) begin
+        op = scoreboard.live[p][0];
+        if (op.state == OP_RUNNING)
+          position = $sformatf("%s #%0d %0d/%0d", kinds[op.kind], op.serial, op.cycles_seen, op.total_cycles());
+      end
+      line = {line, $sformatf(" port %0d %s", p, position), p < 3 ? "," : ""};
+    end
+    $display("%s", line);
+  endfunction
+
   // reset pulses
   // the pin rises 3 ns before a core edge, so the two edges of the synchronizer are the next two;
   // a forced access is driven in the two cycles that those edges sample
@@ -384,6 +410,7 @@ module chafer_nbr_tb;
     #0.3;
     if (s == 0) stka_rst_n = 1'b0;
     else stkb_rst_n = 1'b0;
+    if (s == 0 && trace_stack_a) print_stack_a("reset");
     scoreboard.reset_since[s] = $realtime;
     scoreboard.stack_reset(s, $realtime);
     #(length);
@@ -427,6 +454,7 @@ module chafer_nbr_tb;
     #0.5;
     stack_run[s] = 0;
     update_domains();
+    if (s == 0 && trace_stack_a) print_stack_a("stop");
   endtask
 
   // the clock stops low, so it restarts with a rising edge half a period after start_clock
@@ -440,6 +468,7 @@ module chafer_nbr_tb;
   task automatic start_clock(int s);
     stack_run[s] = 1;
     update_domains();
+    if (s == 0 && trace_stack_a) print_stack_a("restart");
   endtask
 
   // ring helpers
@@ -887,6 +916,7 @@ module chafer_nbr_tb;
     real window_start;
     real window_end;
     real when;
+    trace_stack_a = 1;
     start_up();
     ring.running = 1;
     for (int p = 0; p < PORTS; p++) begin
