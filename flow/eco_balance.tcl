@@ -7,7 +7,10 @@
 # layout, budgets of 0.4 ns on the stacks delayed 33 branches of trees already within 0.42 ns
 # and left gating and hold misses that the repairs, blind to the new nets, did not see.
 set balance_budget [dict create core_clk 0.55 stka_clk 0.45 stkb_clk 0.45]
-set balance_limit 150
+# At most this many branches a tree, a few early ones. On the banded layout 80 delay cells in the
+# core tree were followed by a detailed-router abort in guide generation (an assertion in
+# GuideProcessor::genGuides) in the same round.
+set balance_limit 50
 
 # Delays at ss with a 0.15 ns input slew and one clkbuf_16 input as load, from OpenSTA on the
 # cells alone. The order is the order in which cells are tried.
