@@ -27,6 +27,12 @@ violations otherwise.
    stack fences (first_pass)       not kept   global placement       \-      \-       \-        \-        \-     6.286
    first full pass (full_pass)     8423342    GDS, SIGNOFF FAIL      -2.708  -16.53   -0.028    0         0      6.286
    last repairs (full_pass)        3c6f430    GDS, SIGNOFF OPEN      -0.033  -0.033   +0.054    0         0      6.286
+   bands, previous RTL             3b511ca    GDS, partial sign-off  +0.033  0        -0.436    0         0      6.286
+   (floorplan_bands)                                                                  (shift)
+   bands, repair stage on the      0c89a25    one round of the       -0.483  -15.89   -0.292    0         0      6.286
+   previous RTL (eco_reroute)                 repair stage                            (shift)
+   closure pass (closure)          952d0e8,   GDS; repair stage      -0.953  -40.59   -0.069    0         0      6.286
+                                   a16926f    aborted                                 (shift)
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -39,3 +45,11 @@ bounds apart, and its hold miss two endpoints at tt and ff. The last row is
 ``make eco`` on that routed database, signed off again in full; its one
 setup miss is a gearbox path at func ss, and with the slew and capacitance
 misses it stands open in ``signoff/pending``.
+
+The banded runs hold every register group to its band. The first of them
+ran on the RTL before the ``ce_n`` fix and was judged by ``signoff run
+--only`` on slack, electrical, clocks, antenna and routing, before and after
+one round of the repair stage; its setup miss after that round came from
+clock balancing with budgets since raised. The closure pass is the run of
+record. Its repair stage aborted in the detailed router, so its figures are
+those of the routed database before the last repairs.

@@ -1,0 +1,128 @@
+Closure pass
+============
+
+The closure pass took the misses of the first full pass one class at a time
+and changed each where it starts: the floorplan holds every register group
+to its band (run record Floorplan bands), the read pointer of every read
+gearbox is a one-hot select, the flow repairs to margins measured against
+sign-off, and the repair stage on the routed database extracts as sign-off
+does, routes globally on free tracks, reroutes detours and runs two rounds
+(run record Reroutes of the repair stage). A second RTL change came from the
+bench: ``ce_n`` rose for one cycle between a command and a waiting write
+(review case e).
+
+The run of record is a clean clone of commit 952d0e8 with an empty build
+folder, ``make finish``, followed in the same clone by ``git pull`` to
+commit a16926f, which changed only the repair stage's scripts, and ``make
+signoff``. Every stage up to the routed database was taken over from the
+first invocation by its content hash.
+
+Stage times
+-----------
+
+===========================  ==========  ============================================
+Stage                        Time        Note
+===========================  ==========  ============================================
+synthesis                    0.5 min     37,147 cells, 2.688 mm2 with the SRAMs
+floorplan, macros, grid      0.7 min
+global placement             4.5 min     with the band seeding, on a loaded machine
+resize                       48 min      repair_design, 30% slew and 20% cap margin
+detailed placement           1.8 min     47.5% utilization
+clock trees and repair       4.5 min
+global route and repair      9.5 min     overflow 0
+detailed route               41.5 min    0 violations
+fill, GDS, final report      3.5 min
+``make finish`` in all       115 min     8 threads
+repair stage                 aborted     see below
+sign-off run on the routed   about 25 m  ``-j 8``
+database
+===========================  ==========  ============================================
+
+The repair stage aborted
+------------------------
+
+The first round of the repair stage aborted in the detailed router on this
+layout, three times, each about eight minutes in:
+
+.. code-block:: text
+
+   [INFO DRT-0028]   Complete met5.
+   .../stl_vector.h:1130: ... Assertion '__n < this->size()' failed.
+   Signal 6 received
+    7# drt::io::GuideProcessor::genGuides(drt::frNet*, ...)
+
+The same scripts had run both rounds on the banded layout of the previous
+RTL. Runs of the round with one part left out each time, on this routed
+database at 4 and 3 threads:
+
+===============================================  ======================
+Round                                            Detailed router
+===============================================  ======================
+without clock balancing                          aborted
+without the scan clock buffers                   aborted
+without the detour reroute                       aborted
+reroute of the detours only, no repairs          passed guide generation
+repair_design only                               see the closing note
+===============================================  ======================
+
+The abort follows from the repairs and not from the steps added in this
+pass. The net that it stops on was not found. Its placement of new cells was
+reported legal, and the pin-access step reported 4 standard-cell pins
+without an access point, as it did on the layout where the round passed. So
+the routed database below has no last repairs, and the figures of this
+record are those of ``make finish``'s layout, judged by ``signoff run`` with
+``final`` set to it.
+
+Results
+-------
+
+All figures are at ss in both modes unless a corner is named. Clock figures
+come from ``flow/clock_report.tcl`` on the routed database with the flow's
+extraction, sign-off figures from the sign-off run above.
+
+=====================================  =========================  =========================  ==============
+Class                                  First full pass            Closure pass               Target
+=====================================  =========================  =========================  ==============
+core insertion / skew                  4.618 / 0.889 ns           4.343 / 0.695 ns           3.5 / 0.6 ns
+stack A insertion / skew               3.458 / 0.593 ns           2.877 / 0.433 ns           3.0 / 0.5 ns
+stack B insertion / skew               3.420 / 0.473 ns           2.901 / 0.440 ns           3.0 / 0.5 ns
+ring insertion / skew                  3.371 / 0.693 ns           2.595 / 0.460 ns           --
+slew pins over                         240, worst 5.63 ns         103, worst 1.18 ns         0
+capacitance pins over                  30, worst 760 fF           6, SRAM dout1 to 143 fF    0
+setup, func                            -0.033 ns, 1 endpoint      -0.953 ns, 58 endpoints    0 failing
+hold                                   met, +0.054 ns at ff       shift -0.069 ns at ff,     0 failing
+                                                                  39 endpoints
+surviving mutants                      4                          2, neither visible at      a test each
+                                                                  the ports
+bench simulation time (sign-off)       26.18 s                    22.24 s                    under 32 s
+=====================================  =========================  =========================  ==============
+
+The first full pass's electrical and setup figures are after its repair
+stage, the closure pass's before one, so the two columns are not like for
+like on those rows. The previous RTL's banded layout, through the repair
+stage's first round with the same scripts, ended with 21 slew pins over, no
+capacitance pin over and setup met in func apart from clock-gate checks that
+its balancing had caused (run record Reroutes of the repair stage).
+
+What remains
+------------
+
+* The core tree misses its insertion limit and skew limit. It has eight
+  stages below its driver where the budget allows six, because the builder's
+  binary tree takes five levels over the core's leaf clusters, and the
+  latest sinks are the gearbox registers at the west edge of the field, 2.4
+  mm from the core clock pin. This is the third attempt at it (the tree as
+  drawn, the redesigned tree, the bands and wider clusters).
+* Setup fails at 58 clock-gate enables of the write gearboxes' entries. The
+  enable path runs from the gearbox band (x = 0.65 mm) to logic at the east
+  band's edge (x = 2.2 mm) and back, 25 repeaters in all, because the east
+  group's registers were held in the east band. The gates take their clock
+  1.3 ns before the launching registers. A placement that leaves the east
+  group to the placer was started and stopped before it reached the tree.
+* Hold fails in shift at tt and ff on channel inputs, and slew and SRAM
+  ``dout1`` capacitance miss, all of which the repair stage addresses and
+  which stand because it aborted. The ``dout1`` nets are routed on detours
+  (up to 400 um of met3 to a register 14 um from the pin), which the repair
+  stage's detour reroute brought back to 30 to 56 um on the previous layout.
+
+Each stands in ``signoff/pending`` with these figures.

@@ -12,65 +12,60 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, signed off at
 ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Chafer-NBR after routing: the SRAM field in the middle, logic in blue, the stack logic in the west band](runs/full_pass.png)
+![Chafer-NBR after routing, closure pass: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/closure.png)
+
+The block is not signed off. Its last full run ended with open slack and
+electrical checks, and the repair stage on the routed database aborted on
+that layout (runs/closure.rst).
 
 ## Targets and results
 
-Each figure names the run that produced it. The routed figures come from
-the first full pass (runs/full_pass.rst): the flow on commit 8423342 to GDS,
-the last repairs (`make eco`) on commit 7627c10, and `signoff run` on the
-result. Figures on SRAM paths rest on the SRAM's typical-only Liberty with a
-10% derate, and power and IR drop on its 5 mW per macro, so they are
-estimates.
+Each figure names the run that produced it. The routed figures come from the
+closure pass (runs/closure.rst): a clean clone of commit 952d0e8 taken to GDS
+by `make finish`, then `make signoff` in the same clone on commit a16926f,
+whose repair stage aborted, and `signoff run` on the routed database that
+`make finish` wrote. Figures on SRAM paths rest on the SRAM's typical-only
+Liberty with a 10% derate, so they are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Size | about 36,000 instances | 37,721 cells after synthesis (36,121 logic cells, 13,225 registers); 52,047 placed after the last repairs | full pass, sign-off `size` and `placement` |
-| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 45.9% at placement, 47.7% after routing | `make check-floorplan`, sign-off `placement` |
+| Size | about 36,000 instances | 37,147 cells after synthesis | closure pass, sign-off `size` |
+| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 47.5% at placement | `make check-floorplan`, sign-off `placement` |
+| Floorplan groups | every register in its band | 0 outside in each of 21 groups | `make check-floorplan`, closure pass |
 | SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
 | Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
-| Setup, every mode and corner | 0 failing | 1 endpoint at func ss, -0.033 ns, after the last repairs | sign-off `slack` |
-| Hold, every mode and corner | 0 failing | met, worst +0.054 ns at ff | sign-off `slack` |
-| Recovery and removal | met in both modes at ss and ff | met | sign-off `slack` |
-| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.889 ns, stack A 0.593 ns missed; stack B 0.473 ns met | `make clock-report`, routed |
-| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.618 ns, stack A 3.458 ns, stack B 3.420 ns, missed | `make clock-report`, routed |
-| Clock-pin slew at tt | 150 ps | 98.5 ps | sign-off `clocks` |
-| Slew and capacitance | Liberty's and the SDC's limits | 240 pins over the 0.75 ns slew limit and 30 over a capacitance limit at ss | sign-off `electrical` |
-| Antennas, DRC, LVS | none | none | sign-off `antenna`, `drc`, `lvs` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, `slack` and `electrical` open with their rows in `signoff/pending` | full `signoff run` on the repaired layout, commit 3c6f430 |
-| Global route overflow | 0 | 0 | full pass |
-| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.330%, VSS 0.317% | sign-off `ir` |
-| Power on the workload | none set | 107.4 mW, of which 75.5 mW in the SRAMs and 16.4 mW in the clock trees | sign-off `power` |
+| Setup, every mode and corner | 0 failing | 58 clock-gate enables at func ss, worst -0.953 ns | sign-off `slack`, closure pass |
+| Hold, every mode and corner | 0 failing | 19 endpoints at shift tt (-0.060 ns), 39 at shift ff (-0.069 ns) | sign-off `slack`, closure pass |
+| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.343 ns missed; stack A 2.877 ns, stack B 2.901 ns met | `flow/clock_report.tcl`, routed, closure pass |
+| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.695 ns missed; stack A 0.433 ns, stack B 0.440 ns met | `flow/clock_report.tcl`, routed, closure pass |
+| Slew and capacitance | Liberty's and the SDC's limits | 103 pins over the 0.75 ns slew limit, 6 SRAM `dout1` pins over their capacitance limit at ss | sign-off `electrical`, closure pass |
+| Global route overflow | 0 | 0 | closure pass |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
-| Stop/restart | 10 stops and 2 resets of stack A in at most 40,000 core cycles | 10 stops, 2 resets, 37,993 cycles | bench `stop_restart` |
-| Stop/restart word errors | 0 | 0 | bench `stop_restart` |
-| Stack B pauses during stop/restart | 0 | 0 | bench `stop_restart` |
+| Stop/restart | 10 stops and 2 resets of stack A mid-burst in at most 40,000 core cycles | 10 stops (9 mid-burst), 2 resets, 31,006 cycles | bench `stop_restart`, runs/stop_restart.rst |
+| Stop/restart word errors, stack B pauses | 0, 0 | 0, 0 | bench `stop_restart` |
 | Read latency | at most 6 core cycles | 6, fixed by the pipeline registers | Chafer-NBR design specification, Read path |
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | sign-off `mutants` |
-| Gate-level simulation | the bench on both netlists | passes | sign-off `gatesim` |
-| Scan shift and four-state reset | every chain, no unknown control output | 16 chains (8 core chains of 815 or 816 flops, 3 on each stack of 914, 2 on the ring of 609 and 610) shift with the right lengths and contents; no control output unknown after reset on the RTL, the synthesized and the final netlist | `make check-scan`, `make check-xprop` on the final netlist, each failing on its bad input |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 on the RTL of this pass; two survivors that no port can show | sign-off `mutants` |
+| Bench time | within the command's 40 s | 22.24 s of simulation on a loaded machine | sign-off `bench` |
+
+Power, static IR drop, DRC and LVS of this layout come from the sign-off run
+of the closure pass and are given in runs/closure.rst where that run reached
+them.
 
 ## Status
 
-The RTL is frozen at commit ac466d2, with the outline above (Chafer-NBR
-design specification, Floorplan, Freeze). The first full pass has been
-made: the frozen RTL went through synthesis, scan, the designed clock
-trees, routing on met1 to met4, antenna repair, fill and GDS, then the
-last repairs on the routed database, and a full `signoff run` in both modes
-at the three corners. That run is not clean, and the block is not signed
-off. Each miss stands in `signoff/pending` with its figure: sign-off items
-under `chafer_nbr:CHECK:ITEM`, and misses of the project's own scripts
-under keys without a colon, among them the four mutants that survive the
-sign-off draw, which still need better tests (the command keeps one list
-of open items, so these stand there and not in `tb/`).
-
-The main open items are the clock trees' insertion delay and skew at ss,
-which trace back to logic spread across the die (runs/full_pass.rst and
-runs/first_pass.rst), and the slew and capacitance misses on eight nets that
-the last repairs routed again on much longer paths.
+The RTL changed twice after the freeze at ac466d2, each for a reason named
+in its commit: the read gearbox's one-hot entry select (bdfc516, setup at
+func ss) and `ce_n` held low while a write word is taken (0e1d212, review
+case e). The outline is unchanged. Every open item stands in
+`signoff/pending` with its figure: sign-off items under
+`chafer_nbr:CHECK:ITEM`, and misses of the project's own scripts under keys
+without a colon. The main open items are the setup of the write gearboxes'
+clock-gate enables, whose path the east band lengthened, the core clock
+tree, the repair stage's abort on the final layout, and the misses it would
+have repaired.
 
 ## Test command
 
@@ -82,14 +77,15 @@ the last repairs routed again on much longer paths.
   illegal macros, unconnected supplies), `make check-floorplan` and its fault
   target, and `signoff run --early` on the placed database.
 
-It closes with a line `N passed, N failed`. On a clean clone of a5d6cfb,
-with an empty home directory, it ended `2 passed, 0 failed` in 24 minutes.
+It closes with a line `N passed, N failed`. On a clean clone of 952d0e8,
+with an empty home directory, it ended `2 passed, 0 failed` in 59 minutes,
+of which the resize step of placement took about 45.
 
 ## Sign-off and other targets
 
 `make signoff` is the full sign-off, outside CI. From a clean checkout it
 runs the flow to GDS (`make finish`), the last repairs on the routed
-database (`make eco`, `flow/eco.tcl`, in the flow variant `base_eco`), the
+database (`make eco`, `flow/eco.tcl`, two rounds in the flow variant `base_eco`), the
 hand-off views (`make handoff`, into `build/handoff/`), `signoff run
 signoff/chafer_nbr.toml`, and the project's own checks on the final
 layout: `make check-floorplan` (utilization against the 45% start, keep-outs,
@@ -97,11 +93,11 @@ pin sides, macro offsets and orientation, chains), `make clock-report`
 (insertion delay, skew and clock-path slew of every tree at every corner in
 both modes, macro clock pins counted), `make check-scan` (a pattern through
 every chain, lengths and contents) and `make check-xprop` (four-state reset
-simulation in Icarus), each with its fault target. It fails if any step
-fails. In the first full pass these steps were run one at a time; `make
-signoff` itself has not yet run from a clean checkout in one go. The flow
-to GDS took about 100 minutes on 8 threads, the last repairs about 22 and
-the sign-off run about 25 on 10 cores.
+simulation in Icarus), the hand-off view checks (`make check-handoff` and
+its fault target) and `make check-eco-lengths`, each own check with its
+fault target. It fails if any step fails. In the closure pass `make finish`
+took 115 minutes on 8 threads from an empty build folder, and `make
+signoff` stopped in the repair stage (runs/closure.rst).
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
 signed off. The project's own scripts cover what it does not measure. The
