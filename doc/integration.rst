@@ -347,6 +347,28 @@ is optimistic against the signed-off flat timing at its worst port: for
 setup, how much later an input may arrive or how much earlier an output
 arrives in the model, and for hold the reverse.
 
+The closure pass (run record Closure pass) changed the floorplan and the RTL
+after these views were written, and its repair stage aborted, so no views
+were built from its layout. Its routed database, before the last repairs,
+gave these figures, from ``make clock-report`` and ``signoff run`` on it.
+
+.. table:: Figures of the closure pass
+
+   ==============================================  ======================================
+   Figure                                          Value
+   ==============================================  ======================================
+   core_clk insertion / skew, ss                   4.343 / 0.695 ns
+   stka_clk insertion / skew, ss                   2.877 / 0.433 ns
+   stkb_clk insertion / skew, ss                   2.901 / 0.440 ns
+   ring_clk insertion / skew, ss                   2.595 / 0.460 ns
+   setup WNS, func ss                              -0.953 ns, 58 clock-gate enables
+   hold WNS, shift tt / ff                         -0.060 ns, 19 endpoints / -0.069 ns, 39
+   slew over the 0.75 ns limit, ss                 103 pins, worst 1.177 ns
+   capacitance over the limit, ss                  6 SRAM dout1 pins, worst 143.4 fF
+   static drop, VDD / VSS                          0.313% / 0.301%
+   power, workload window, tt                      110.0 mW
+   ==============================================  ======================================
+
 .. table:: Figures of the final database
 
    ==============================================  ======================================  ==========================

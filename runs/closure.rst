@@ -104,6 +104,17 @@ stage's first round with the same scripts, ended with 21 slew pins over, no
 capacitance pin over and setup met in func apart from clock-gate checks that
 its balancing had caused (run record Reroutes of the repair stage).
 
+The sign-off run ended ``SIGNOFF FAIL``: 27 checks passed, ``slack``
+failed and ``electrical`` stood open, and frozen, rebuilt, levels, faults
+and record had nothing to judge. DRC (the kit's deck, density not checked),
+LVS, antenna, routing, grid, equivalence, ``rtl``, gate-level simulation,
+crossings, bench, coverage and mutants passed. Power on the workload window
+was 110.0 mW at tt, static drop 0.313% on VDD and 0.301% on VSS at the met5
+feed points, and the mutant draw caught 29 of 30 (96.7%) and 19 of 20 in
+control logic (95%), with survivor 104 proved equivalent by the command and
+survivor 10 the clock gate's inversion. Its figures are in
+``runs/signoff.csv``.
+
 What remains
 ------------
 

@@ -47,12 +47,12 @@ Liberty with a 10% derate, so they are estimates.
 | Read latency | at most 6 core cycles | 6, fixed by the pipeline registers | Chafer-NBR design specification, Read path |
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 on the RTL of this pass; two survivors that no port can show | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20); the two survivors cannot be seen at the ports, and the command proved one of them equivalent | sign-off `mutants`, closure pass |
 | Bench time | within the command's 40 s | 22.24 s of simulation on a loaded machine | sign-off `bench` |
-
-Power, static IR drop, DRC and LVS of this layout come from the sign-off run
-of the closure pass and are given in runs/closure.rst where that run reached
-them.
+| Antennas, DRC, LVS | none | none | sign-off `antenna`, `drc`, `lvs`, closure pass |
+| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.313%, VSS 0.301% | sign-off `ir`, closure pass |
+| Power on the workload | none set | 110.0 mW at tt | sign-off `power`, closure pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, `slack` failed, `electrical` open | `signoff run` on the closure pass's routed database |
 
 ## Status
 
