@@ -185,20 +185,23 @@ run, and stack B 29 and 22. None was discarded.
 Final netlist
 ~~~~~~~~~~~~~
 
-The final netlist figures come from the ``gatesim`` group of the full
-sign-off run of the final layout. They are not yet filled in.
+The final netlist ran in the ``gatesim`` group of ``signoff run
+signoff/chafer_nbr.toml`` on the closure pass's routed database (run record
+Closure pass), at commit a16926f, with zero-delay cell models and four start
+states of the flops and memories (``seed1`` to ``seed3`` and all ones). All
+eight runs ended ``BENCH PASS`` with the same figures in every start state.
 
 =================================  ==============  ==============
 FIGURE line                        Final, seed 1   Final, seed 2
 =================================  ==============  ==============
-``stka_clock_stops``               not yet filled  not yet filled
-``stka_resets``                    not yet filled  not yet filled
-``stka_loads_while_stopped``       not yet filled  not yet filled
-``stop_restart_core_cycles``       not yet filled  not yet filled
-``stop_restart_word_errors``       not yet filled  not yet filled
-``stkb_pause_cycles``              not yet filled  not yet filled
-``stkb_gap_cycles``                not yet filled  not yet filled
-``cycles``                         not yet filled  not yet filled
+``stka_clock_stops``               10              10
+``stka_resets``                    2               2
+``stka_loads_while_stopped``       2               2
+``stop_restart_core_cycles``       31,006          30,675
+``stop_restart_word_errors``       0               0
+``stkb_pause_cycles``              0               0
+``stkb_gap_cycles``                0               0
+``cycles``                         61,519          60,983
 =================================  ==============  ==============
 
 Reset tests
