@@ -105,8 +105,12 @@ foreach inst [$block getInsts] {
 }
 source [file join [file dirname [info script]] eco_balance.tcl]
 source [file join [file dirname [info script]] eco_scan_clock.tcl]
+# Setup is repaired by the placement, tree and global-route stages to a 0.2 ns margin and not
+# here. On the final layout, setup repair at this point left the detailed router aborting in
+# guide generation (assertion in GuideProcessor::genGuides), and without pin swaps left a buffer
+# whose pin the global router could not reach (GRT-0029). Rounds with the slew, capacitance
+# and hold repairs alone routed.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 
 # only new and resized cells move
