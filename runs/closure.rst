@@ -51,27 +51,33 @@ layout, three times, each about eight minutes in:
    Signal 6 received
     7# drt::io::GuideProcessor::genGuides(drt::frNet*, ...)
 
-The same scripts had run both rounds on the banded layout of the previous
+The same scripts had run a full round on the banded layout of the previous
 RTL. Runs of the round with one part left out each time, on this routed
-database at 4 and 3 threads:
+database at 3 or 4 threads:
 
-===============================================  ======================
-Round                                            Detailed router
-===============================================  ======================
-without clock balancing                          aborted
-without the scan clock buffers                   aborted
-without the detour reroute                       aborted
+===============================================  ==========================================
+Round                                            Outcome
+===============================================  ==========================================
+without clock balancing                          aborted in guide generation
+without the scan clock buffers                   aborted in guide generation
+without the detour reroute                       aborted in guide generation
 reroute of the detours only, no repairs          passed guide generation
-repair_design only                               see the closing note
-===============================================  ======================
+repair_design only                               passed guide generation
+hold repair only                                 passed guide generation
+setup repair only                                aborted in guide generation
+setup repair without pin swaps                   stopped in the global router: ``Pin
+                                                 wire1906/X does not have geometries below
+                                                 the max routing layer (met4)`` (GRT-0029)
+===============================================  ==========================================
 
-The abort follows from the repairs and not from the steps added in this
-pass. The net that it stops on was not found. Its placement of new cells was
-reported legal, and the pin-access step reported 4 standard-cell pins
-without an access point, as it did on the layout where the round passed. So
-the routed database below has no last repairs, and the figures of this
-record are those of ``make finish``'s layout, judged by ``signoff run`` with
-``final`` set to it.
+The abort follows the setup repair (94 to 114 cells sized up, 10 pin
+swaps, no clones and no removed buffers) and not the steps added in this
+pass. Which net it stops on was not found. The repair stage now leaves
+setup to the placement, tree and global-route stages, which work to a
+0.2 ns margin, and a last ``make signoff`` was started on that change
+(commit 152baa7). Until it ends, the figures of this record are those of
+``make finish``'s layout, judged by ``signoff run`` with ``final`` set to
+it.
 
 Results
 -------
