@@ -400,8 +400,10 @@ which one level covers.
 The first full pass had eight stages below the core driver and measured
 4.62 ns. Its extra levels came from leaf clusters of at most 50 um, which
 gave 243 cluster buffers over 1,700 gates and twins, and from a tree level
-that drove 0.53 pF into a 0.8 ns slew. Clusters of 150 um take one level
-out. Its stack trees had five stages below the driver but spanned stack
+that drove 0.53 pF into a 0.8 ns slew. Clusters of up to 150 um did not
+take a level out: the tree of the closure pass still has five levels and a
+cluster buffer above its gates and twins, since the builder splits in two at
+every level (run record Closure pass). Its stack trees had five stages below the driver but spanned stack
 registers from the west edge to the east SRAM column, with 0.27 and
 0.34 pF on the first two levels. The limits are 3.5 ns of insertion delay
 and 0.6 ns of skew on the core, and 3.0 ns and 0.5 ns on each stack, at

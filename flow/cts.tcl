@@ -106,7 +106,7 @@ foreach inst $pinned {
 # The upper tree uses buf_16, which is 50 ps a level faster than clkbuf_16 at the slow corner.
 # The builder splits -clk_nets at spaces, and a Tcl list would brace the escaped names.
 # Clusters of up to 20 sinks within 150 um, against the builder's 50 um, give a buf_16 leaf about
-# 0.13 pF and take one level out of the core tree.
+# 0.13 pF. They did not shorten the core tree, which the builder still splits in two per level.
 set ::env(CTS_ARGS) [list -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -apply_ndr none -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 150 \
   -buf_list sky130_fd_sc_hd__buf_16 -root_buf sky130_fd_sc_hd__buf_16]
