@@ -175,11 +175,50 @@ utl::info FLW 970 "[llength $locked] cells held, $rerouted nets routed again"
 # (GRT-0232) or the detailed router refuses its guides (DRT-0352).
 global_route -end_incremental -allow_congestion -verbose
 
+# Detailed routing of a repaired database can stop on a pin without an access point (DRT-1231)
+# of a net that the repairs did not touch, a neighbour having taken its access. The nets of
+# such pins are routed again, and the router is run once more, up to four times.
+proc route_detailed {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
+      return
+    }
+    flush stdout
+    after 2000
+    set pins {}
+    set file [open $::env(REPORTS_DIR)/eco.log]
+    while {[gets $file line] >= 0} {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $file
+    if {![llength $pins] || $attempt == 5} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach pin [lsort -unique $pins] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 974 "routing [$net getName] again for the access of $pin"
+    }
+    global_route -end_incremental -allow_congestion
+  }
+}
+
 # routing, then antennas until none is left or three rounds have passed
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+route_detailed
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+  route_detailed
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
@@ -205,7 +244,7 @@ if {[llength $grown]} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+  route_detailed
   set grown [check_net_lengths $lengths_before 2.0 25.0]
 }
 foreach name $detour_nets {
