@@ -74,10 +74,18 @@ The abort follows the setup repair (94 to 114 cells sized up, 10 pin
 swaps, no clones and no removed buffers) and not the steps added in this
 pass. Which net it stops on was not found. The repair stage now leaves
 setup to the placement, tree and global-route stages, which work to a
-0.2 ns margin, and a last ``make signoff`` was started on that change
-(commit 152baa7). Until it ends, the figures of this record are those of
-``make finish``'s layout, judged by ``signoff run`` with ``final`` set to
-it.
+0.2 ns margin. ``make signoff`` on that change (commit 152baa7) passed
+guide generation and then stopped in the first round's detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sched.credits_q\[76\]_reg/RESET_B does not have access point
+
+That net was not touched by the repairs. The stage now reroutes the nets of
+such pins and runs the router again (commit 9a886d7), and ``make signoff``
+was started once more on that commit. Unless a later record says otherwise,
+the figures of this record are those of ``make finish``'s layout, judged by
+``signoff run`` with ``final`` set to it.
 
 Results
 -------
