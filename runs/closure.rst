@@ -82,10 +82,16 @@ guide generation and then stopped in the first round's detailed route:
    [ERROR DRT-1231] Pin u_sched.credits_q\[76\]_reg/RESET_B does not have access point
 
 That net was not touched by the repairs. The stage now reroutes the nets of
-such pins and runs the router again (commit 9a886d7), and ``make signoff``
-was started once more on that commit. Unless a later record says otherwise,
-the figures of this record are those of ``make finish``'s layout, judged by
-``signoff run`` with ``final`` set to it.
+such pins and runs the router again (commit 9a886d7). ``make signoff`` on
+that commit started over from the clock-tree stage, because an earlier
+commit had edited a comment in ``flow/cts.tcl`` and the stage hashes its
+inputs, so it was stopped. The first round was then run by hand on the
+routed database with the same script at 12 threads. It met DRT-1231 on the
+same pin, rerouted its net (the core reset, net4151) and ran the router
+again, which then worked down from 44,449 violations after its first pass to
+1,480 after its sixth, and had not ended when this record was written. The
+figures of this record are therefore those of ``make finish``'s layout,
+judged by ``signoff run`` with ``final`` set to it.
 
 Results
 -------
