@@ -211,3 +211,16 @@ Open items and what was not run
   not on a pin-by-pin comparison of slews.
 - After attempt 5 the option ``-congestion_report_file`` was taken off the incremental route,
   where it had written no file.
+
+Later changes to the stage
+--------------------------
+
+After this record the stage gained the detour reroute, clock balancing,
+scan clock buffers, a second round on its own extraction, the SDC read after
+the parasitics, and a retry of the detailed router on pins without an
+access point. It lost setup repair, which left the detailed router aborting
+on the closure pass's layout. The grown-net check now lists what is left
+for ``check-eco-lengths`` instead of stopping the stage. On the previous
+banded layout its first round brought the SRAM ``dout1`` detours back to 30
+to 56 um and left no grown net. Those runs and the abort are in the run
+record Closure pass.
