@@ -88,10 +88,13 @@ commit had edited a comment in ``flow/cts.tcl`` and the stage hashes its
 inputs, so it was stopped. The first round was then run by hand on the
 routed database with the same script at 12 threads. It met DRT-1231 on the
 same pin, rerouted its net (the core reset, net4151) and ran the router
-again, which then worked down from 44,449 violations after its first pass to
-1,480 after its sixth, and had not ended when this record was written. The
-figures of this record are therefore those of ``make finish``'s layout,
-judged by ``signoff run`` with ``final`` set to it.
+again. The router worked down from 44,449 violations after its first pass
+to 1,480 after its sixth and ended its 64 passes at 1,455, so that round
+gives no usable layout: the core reset net, routed again from scratch on a
+filled database, could not be fitted back in. A retry that reroutes only the
+part of such a net near the pin, or frees the pin's neighbours, is the next
+step. The figures of this record are therefore those of ``make finish``'s
+layout, judged by ``signoff run`` with ``final`` set to it.
 
 Results
 -------
