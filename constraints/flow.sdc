@@ -38,6 +38,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 
 # port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
+# Hold on the input ports is repaired to a margin of its own. Each budget counts from the register
+# nearest the mean arrival of its tree, and that register moves once the layout is extracted: the
+# closure pass read +0.051 ns of hold at the fast corner on global routes, and sign-off then read
+# -0.069 ns (ff) and -0.060 ns (tt) in shift, at ch_rx_valid to u_deframer.rx_valid_q_reg, whose
+# reference register clocked 0.285 ns before the capturing one. The flow's minimum input delays lie
+# this far below sign-off's.
+set input_hold_margin 0.2
 set core_outside [at_mean_arrival core_clk]
 set stka_outside [at_mean_arrival stka_clk]
 set stkb_outside [at_mean_arrival stkb_clk]
@@ -46,33 +53,33 @@ set scan_outside [at_mean_arrival scan_clk]
 
 # channel
 set_input_delay {*}$core_outside -max 5.6 [get_ports ch_rx_*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports ch_rx_*]
+set_input_delay {*}$core_outside -min -$input_hold_margin [get_ports ch_rx_*]
 set_output_delay {*}$core_outside -max 5.6 [get_ports ch_tx_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports ch_tx_*]
 
 # die ports, stack A
 set stka_die_ports {die0_* die1_* die2_* die3_*}
 set_input_delay {*}$stka_outside -max 12.0 [get_ports -filter "direction == input" $stka_die_ports]
-set_input_delay {*}$stka_outside -min 0.0 [get_ports -filter "direction == input" $stka_die_ports]
+set_input_delay {*}$stka_outside -min -$input_hold_margin [get_ports -filter "direction == input" $stka_die_ports]
 set_output_delay {*}$stka_outside -max 12.0 [get_ports -filter "direction == output" $stka_die_ports]
 set_output_delay {*}$stka_outside -min 0.0 [get_ports -filter "direction == output" $stka_die_ports]
 
 # die ports, stack B
 set stkb_die_ports {die4_* die5_* die6_* die7_*}
 set_input_delay {*}$stkb_outside -max 12.0 [get_ports -filter "direction == input" $stkb_die_ports]
-set_input_delay {*}$stkb_outside -min 0.0 [get_ports -filter "direction == input" $stkb_die_ports]
+set_input_delay {*}$stkb_outside -min -$input_hold_margin [get_ports -filter "direction == input" $stkb_die_ports]
 set_output_delay {*}$stkb_outside -max 12.0 [get_ports -filter "direction == output" $stkb_die_ports]
 set_output_delay {*}$stkb_outside -min 0.0 [get_ports -filter "direction == output" $stkb_die_ports]
 
 # register ring
 set_input_delay {*}$ring_outside -max 40.0 [get_ports {ring_in ring_load}]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in ring_load}]
+set_input_delay {*}$ring_outside -min -$input_hold_margin [get_ports {ring_in ring_load}]
 set_output_delay {*}$ring_outside -max 40.0 [get_ports ring_out]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out]
 
 # scan pins in functional mode
 set_input_delay {*}$core_outside -max 5.6 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min -$input_hold_margin [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 5.6 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
@@ -80,7 +87,7 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # the reset pins take only this budget, since with test_mode free their bypass to every register is the
 # longer path and the clock groups above would cut a functional bound to the reset synchronizers
 set_input_delay {*}$scan_outside -max 20.0 -add_delay [all_inputs -no_clocks]
-set_input_delay {*}$scan_outside -min 0.0 -add_delay [all_inputs -no_clocks]
+set_input_delay {*}$scan_outside -min -$input_hold_margin -add_delay [all_inputs -no_clocks]
 set_output_delay {*}$scan_outside -max 20.0 -add_delay [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0 -add_delay [all_outputs]
 

@@ -128,11 +128,13 @@ proc floorplan_bands {result_name} {
   }
   set band(ring) [list $field_x0 [expr {$field_y1 + $::sram_halo}] $field_x1 $core_y1]
   set band(core) [list $stack_x1 $core_y0 $core_x1 $core_y1]
-  set band(east) [list [expr {$field_x1 + $::sram_halo}] [expr {$middle - $::east_band_height / 2}] \
-    $core_x1 [expr {$middle + $::east_band_height / 2}]]
+  if {$::east_band_height > 0} {
+    set band(east) [list [expr {$field_x1 + $::sram_halo}] [expr {$middle - $::east_band_height / 2}] \
+      $core_x1 [expr {$middle + $::east_band_height / 2}]]
+  }
 }
 
-# east-band logic among the core registers
+# east-band logic among the core registers, a group of its own only while the east band is set
 proc east_register {inst} {
-  return [regexp {^u_(sched|framer|deframer|rdsel)\.} [$inst getName]]
+  return [expr {$::east_band_height > 0 && [regexp {^u_(sched|framer|deframer|rdsel)\.} [$inst getName]]}]
 }

@@ -116,15 +116,29 @@ repair_timing -hold -hold_margin 0.05
 # only new and resized cells move
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    lappend moving $name
   }
 }
+# A new cell that abuts a routed one can take the access of its pins, and the detailed router
+# then stops on a net that was not touched (DRT-1231, u_sched.credits_q[76]_reg/RESET_B on the
+# closure layout). New and resized cells keep one site clear on each side.
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
 detailed_placement
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -89,4 +89,9 @@ proc clock_root {net} {
 # floorplan bands
 set ::stack_band_width 300.0
 set ::gearbox_band_width 250.0
-set ::east_band_height 600.0
+# The scheduler, framer, deframer and read select are not held to a band. Held in a band east of
+# the macro field, the write gearboxes' entry enables ran from the gearbox band to the deframer's
+# write gating there and back, 25 repeaters over 3 mm, and missed setup by 0.953 ns at func ss
+# (the deframer's word_written terms mix the gearbox's full flag and stack reset with the
+# channel's transport registers). A height above 0 restores the band.
+set ::east_band_height 0.0
