@@ -347,10 +347,28 @@ module chafer_nbr_tb;
   // stack A positions in the stop/restart run
   bit trace_stack_a = 0;
   bit stack_a_stop_requested = 0;
+  bit stack_a_mid_burst = 0;
   int stack_a_events[string];
+  nbr_op stack_a_marked_op[4];
+  int stack_a_marked_strobes[4];
+
+  // strobes of a running burst since the last stop or reset of stack A
+  function automatic int strobes_since_event(int p);
+    nbr_op op;
+    if (!scoreboard.in_burst(p, 0)) return 0;
+    op = scoreboard.live[p][0];
+    if (op == stack_a_marked_op[p]) return op.cycles_seen - stack_a_marked_strobes[p];
+    return op.cycles_seen;
+  endfunction
+
+  // the running burst has strobed since the last event and has more than margin strobes left
+  function automatic bit stack_a_port_mid_burst(int p, int margin);
+    return strobes_since_event(p) > 0 && scoreboard.in_burst(p, margin);
+  endfunction
 
   function automatic void print_stack_a(string event_name);
     string line;
+    int busy[$];
     string kinds[4] = '{"nop", "command", "write", "read"};
     if (event_name == "stop") stack_a_stop_requested = ring.loaded.stka_stop;
     stack_a_events[event_name]++;
@@ -366,6 +384,19 @@ module chafer_nbr_tb;
           position = $sformatf("%s #%0d %0d/%0d", kinds[op.kind], op.serial, op.cycles_seen, op.total_cycles());
       end
       line = {line, $sformatf(" port %0d %s", p, position), p < 3 ? "," : ""};
+    end
+
+    // mid-burst test, and new marks for the next stop or reset
+    if (event_name != "restart") begin
+      for (int p = 0; p < 4; p++) if (stack_a_port_mid_burst(p, 0)) busy.push_back(p);
+      stack_a_mid_burst = busy.size() > 0;
+      if (!stack_a_mid_burst) line = {line, "; not mid-burst"};
+      foreach (busy[i]) line = {line, i > 0 ? ", " : busy.size() > 1 ? "; mid-burst on ports " : "; mid-burst on port ",
+                                $sformatf("%0d", busy[i])};
+      for (int p = 0; p < 4; p++) begin
+        stack_a_marked_op[p] = scoreboard.live[p].size() > 0 ? scoreboard.live[p][0] : null;
+        stack_a_marked_strobes[p] = stack_a_marked_op[p] == null ? 0 : stack_a_marked_op[p].cycles_seen;
+      end
     end
     $display("%s", line);
   endfunction
@@ -539,6 +570,20 @@ module chafer_nbr_tb;
     end
   endtask
 
+  // a stack A burst has strobed since the last stop or reset and has more than 8 strobes left
+  task automatic wait_stack_a_mid_burst(real limit);
+    real start = $realtime;
+    bit found = 0;
+    while (!found) begin
+      for (int p = 0; p < 4; p++) if (stack_a_port_mid_burst(p, 8)) found = 1;
+      if (!found) @(negedge stka_clk);
+      if ($realtime - start > limit) begin
+        scoreboard.fail("no stack A burst has strobed since the last stop or reset");
+        break;
+      end
+    end
+  endtask
+
   // committed words of these ports have been sent, and a burst that may have been discarded sent nothing
   task automatic wait_settled(bit [PORTS-1:0] ports);
     real start = $realtime;
@@ -655,10 +700,22 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) channel.window_words[p] = 0;
   endfunction
 
-  task automatic unrequested_stop(int s);
-    stop_clock(s);
+  task automatic mid_burst_stop();
+    wait_stack_a_mid_burst(200000.0);
+    stop_clock(0);
+    if (!stack_a_mid_burst)
+      scoreboard.fail($sformatf("stack A stop %0d: no burst has strobed since the last event and has strobes left",
+                                stack_a_events["stop"]));
     #($urandom_range(300, 4000) * 1.0);
-    start_clock(s);
+    start_clock(0);
+  endtask
+
+  task automatic mid_burst_reset();
+    wait_stack_a_mid_burst(200000.0);
+    stack_reset_pulse(0, 125.0);
+    if (!stack_a_mid_burst)
+      scoreboard.fail($sformatf("stack A reset %0d: no burst has strobed since the last event and has strobes left",
+                                stack_a_events["reset"]));
   endtask
 
   task automatic wait_quiescent(int s);
@@ -911,6 +968,7 @@ module chafer_nbr_tb;
   // stack A stopped, restarted and reset under traffic on both stacks
   task automatic test_stop_restart();
     int stops = 0;
+    int requested_stops = 0;
     int resets = 0;
     int loads_stopped = 0;
     real window_start;
@@ -947,7 +1005,7 @@ module chafer_nbr_tb;
     end
     window_start = $realtime;
     stop_clock(0);
-    stops++;
+    requested_stops++;
     set_lengths(0, 1, 64);
     ring.wait_loaded(when);
     if (!stack_run[0]) loads_stopped++;
@@ -971,23 +1029,20 @@ module chafer_nbr_tb;
 
     // stops without a request, mid-burst
     repeat (4) begin
-      wait_mid_burst(0, 200000.0);
-      unrequested_stop(0);
-      stops++;
+      mid_burst_stop();
+      stops += stack_a_mid_burst;
       #($urandom_range(2000, 6000) * 1.0);
     end
 
     // first reset, mid-burst, at the minimum length
-    wait_mid_burst(0, 200000.0);
-    stack_reset_pulse(0, 125.0);
-    resets++;
+    mid_burst_reset();
+    resets += stack_a_mid_burst;
     #($urandom_range(0, 1000) * 1.0);
     acknowledge_and_resume(8'h0f);
 
-    repeat (3) begin
-      wait_mid_burst(0, 200000.0);
-      unrequested_stop(0);
-      stops++;
+    repeat (4) begin
+      mid_burst_stop();
+      stops += stack_a_mid_burst;
       #($urandom_range(2000, 6000) * 1.0);
     end
 
@@ -996,21 +1051,23 @@ module chafer_nbr_tb;
     wait_quiescent(0);
     scoreboard.strobes_forbidden[0] = 1;
     stop_clock(0);
-    stops++;
+    requested_stops++;
     #($urandom_range(1000, 4000) * 1.0);
     start_clock(0);
     ring.desired.stka_stop = 0;
     ring.wait_loaded(when);
     scoreboard.strobes_forbidden[0] = 0;
 
-    wait_mid_burst(0, 200000.0);
-    unrequested_stop(0);
-    stops++;
+    // the bursts that the request held open strobe again only once its release reaches the stack
+    repeat (2) begin
+      mid_burst_stop();
+      stops += stack_a_mid_burst;
+      #($urandom_range(2000, 6000) * 1.0);
+    end
 
     // second reset
-    wait_mid_burst(0, 200000.0);
-    stack_reset_pulse(0, 125.0);
-    resets++;
+    mid_burst_reset();
+    resets += stack_a_mid_burst;
     window_end = $realtime;
     #($urandom_range(0, 1000) * 1.0);
     acknowledge_and_resume(8'h0f);
@@ -1021,6 +1078,7 @@ module chafer_nbr_tb;
     check_credits("end of stop_restart");
     scoreboard.final_check();
     $display("FIGURE stka_clock_stops %0d", stops);
+    $display("FIGURE stka_requested_stops %0d", requested_stops);
     $display("FIGURE stka_resets %0d", resets);
     $display("FIGURE stka_loads_while_stopped %0d", loads_stopped);
     $display("FIGURE stop_restart_core_cycles %0d", int'((window_end - window_start) / core_period));
