@@ -2,7 +2,7 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl f
   flow/cts_repair.tcl flow/stage_timing.tcl $(FLOW_SDC)
 ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.tcl flow/antennas.tcl flow/stage_timing.tcl
 FINISH_INPUTS = flow/config.mk flow/backend.mk flow/final_timing.tcl $(FILL_LYT)
-ECO_INPUTS = flow/eco.tcl flow/eco_balance.tcl flow/eco_scan_clock.tcl flow/clock_tree.tcl flow/eco_lengths.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl \
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/eco_balance.tcl flow/eco_scan_clock.tcl flow/clock_tree.tcl flow/eco_lengths.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl \
   flow/stage_timing.tcl $(FLOW_SDC)
 ECO_RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/$(VARIANT)_eco
 ECO_REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/$(VARIANT)_eco
@@ -41,13 +41,23 @@ eco: finish
 	        EXT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
 	        $(OPENROAD) -no_splash flow/extract.tcl > $(ECO_REPORTS)/round$$round/extract_in.$${corner%:*}.log 2>&1 || exit 1; \
 	    done && \
-	    ODB=$$input OUT_ODB=$(ECO_RESULTS)/5_route_round$$round.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
+	    ODB=$$input OUT_ODB=$(ECO_RESULTS)/5_route_round$$round.unrouted.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
 	      SLOW_SPEF=$(ECO_RESULTS)/eco_in$$round.ss_100C_1v60.spef FAST_SPEF=$(ECO_RESULTS)/eco_in$$round.ff_n40C_1v95.spef \
 	      REPORTS_DIR=$(ECO_REPORTS)/round$$round FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	      FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	      $(OPENROAD) -no_splash flow/eco.tcl > $(ECO_REPORTS)/round$$round/eco.log 2>&1 || exit 1; \
-	    grep -A12 "^net lengths" $(ECO_REPORTS)/round$$round/eco.log; \
+	    rm -f $(ECO_REPORTS)/round$$round/6_eco_access_pins.txt; \
+	    for attempt in 1 2 3 4 5; do \
+	      ODB=$(ECO_RESULTS)/5_route_round$$round.unrouted.odb OUT_ODB=$(ECO_RESULTS)/5_route_round$$round.odb \
+	        REPORTS_DIR=$(ECO_REPORTS)/round$$round LOG_FILE=$(ECO_REPORTS)/round$$round/eco_route$$attempt.log \
+	        FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	        $(OPENROAD) -no_splash flow/eco_route.tcl > $(ECO_REPORTS)/round$$round/eco_route$$attempt.log 2>&1; \
+	      status=$$?; \
+	      [ $$status -eq 3 ] || break; \
+	    done; \
+	    [ $$status -eq 0 ] || exit 1; \
+	    grep -h -A12 "^net lengths" $(ECO_REPORTS)/round$$round/eco_route$$attempt.log; \
+	    grep -h "^detour:" $(ECO_REPORTS)/round$$round/eco_route$$attempt.log; \
 	    grep -h "^6_eco" $(ECO_REPORTS)/round$$round/6_eco_before_timing.txt; \
 	    input=$(ECO_RESULTS)/5_route_round$$round.odb; \
 	  done && \

@@ -116,29 +116,15 @@ repair_timing -hold -hold_margin 0.05
 # only new and resized cells move
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set locked {}
-set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } else {
-    lappend moving $name
   }
 }
-# A new cell that abuts a routed one can take the access of its pins, and the detailed router
-# then stops on a net that was not touched (DRT-1231, u_sched.credits_q[76]_reg/RESET_B on the
-# closure layout). New and resized cells keep one site clear on each side.
-if {[llength $moving]} {
-  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
-}
 detailed_placement
-if {[llength $moving]} {
-  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -189,98 +175,11 @@ utl::info FLW 970 "[llength $locked] cells held, $rerouted nets routed again"
 # (GRT-0232) or the detailed router refuses its guides (DRT-0352).
 global_route -end_incremental -allow_congestion -verbose
 
-# Detailed routing of a repaired database can stop on a pin without an access point (DRT-1231)
-# of a net that the repairs did not touch, a neighbour having taken its access. The nets of
-# such pins are routed again, and the router is run once more, up to four times.
-proc route_detailed {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]} {
-      return
-    }
-    flush stdout
-    after 2000
-    set pins {}
-    set file [open $::env(REPORTS_DIR)/eco.log]
-    while {[gets $file line] >= 0} {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    close $file
-    if {![llength $pins] || $attempt == 5} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach pin [lsort -unique $pins] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, which is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::warn FLW 974 "routing [$net getName] again for the access of $pin"
-    }
-    global_route -end_incremental -allow_congestion
-  }
-}
-
-# routing, then antennas until none is left or three rounds have passed
-route_detailed
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -allow_congestion
-  route_detailed
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-# No net may be much longer than before. Grown nets get one more round, alone, and what is left
-# is written for the length check of make signoff.
-set grown [check_net_lengths $lengths_before 2.0 25.0]
-if {[llength $grown]} {
-  set detached {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $wire detach
-      lappend detached $net $wire
-    }
-  }
-  global_route -congestion_iterations 30
-  global_route -start_incremental
-  foreach {net wire} $detached {
-    $wire attach $net
-  }
-  foreach row $grown {
-    set net [$block findNet [lindex $row 0]]
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental -allow_congestion -verbose
-  route_detailed
-  set grown [check_net_lengths $lengths_before 2.0 25.0]
-}
+# Detailed routing follows in flow/eco_route.tcl, in a session of its own for each attempt.
+set file [open $::env(REPORTS_DIR)/6_eco_detours.txt w]
 foreach name $detour_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lassign [dict get $lengths_before $name] length span
-    puts [format "detour: %s %.1f um before, %.1f um now, pins %.1f um" $name $length [wire_length $net] $span]
-  }
-}
-set file [open $::env(REPORTS_DIR)/6_eco_grown.txt w]
-foreach row $grown {
-  puts $file $row
+  puts $file $name
 }
 close $file
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
 write_db $::env(OUT_ODB)
 write_sdc -no_timestamp $::env(OUT_SDC)
-
-if {[llength $grown]} {
-  utl::warn FLW 971 "[llength $grown] nets routed again at over twice their length"
-}
