@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.tcl $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/domains.tcl flow/place_seed.tcl flow/place_bands.tcl \
+PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/domains.tcl flow/place_seed.tcl flow/place_bands.tcl flow/reset_tree.tcl flow/clock_tree.tcl \
   flow/scan_stitch.tcl flow/legalize.tcl
 
 # A stage runs again when the hash of its inputs differs from its stamp.

@@ -13,3 +13,5 @@ foreach inst [$block getInsts] {
 utl::info FLW 941 "$released registers released"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+source [file join [file dirname [info script]] reset_tree.tcl]
