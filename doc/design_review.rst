@@ -340,3 +340,33 @@ covers it.
        repair stage extracts as sign-off does.
      - sign-off slack check; ``rtl`` and ``equiv`` checks on the new
        netlist; bench runs
+   * - 26
+     - With the scheduler, framer, deframer and read select held in a band
+       east of the macro field, the write gearboxes' entry enables ran from
+       the gearbox band to the deframer's write gating and back (25
+       repeaters over about 3 mm), since that gating mixes each gearbox's
+       full flag and stack reset with the transport registers. Setup
+       failed by 0.953 ns at 58 clock-gate enables at func ss.
+     - high
+     - The east group is left to the placer (design specification,
+       Floorplan groups).
+     - sign-off slack check at func ss
+   * - 27
+     - repair_design buffered each reset net as a chain along its Steiner
+       tree. The core reset reached the scheduler through 60 buffers, 31 ns
+       at placement, and timing repair left its recovery 0.47 ns short at
+       global route.
+     - high
+     - Every net with 64 or more reset pins gets a buffer tree after global
+       placement (design specification, Reset distribution).
+     - sign-off slack check (recovery) at func ss
+   * - 28
+     - The repair stage's detailed route stopped on a pin without an access
+       point (DRT-1231) of a net that no repair had touched. The same stop
+       came on the routed closure layout with nothing changed, and a second
+       detailed route in the session that stopped began with over 50,000
+       violations.
+     - high
+     - Each detailed-route attempt of the repair stage runs in a session of
+       its own, and the nets of such pins are routed anew in the next one.
+     - ``make eco`` on the closure layout (run record Closure pass)

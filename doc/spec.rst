@@ -52,10 +52,10 @@ Unit                Copies  Domain        Placed in                           Fu
 ``nbr_reasm``       8       core          channels around its SRAM            SRAM pointers, commit, urgent flag, read
                                                                               register
 ``nbr_sram``        8       core          macro field                         one 512x32 SRAM, port 0 writes, port 1 reads
-``nbr_sched``       1       core          east band                           weighted round-robin grant, read credits
-``nbr_rdsel``       1       core          east edge of the field, east band   8:1 select, byte parity, two transport stages
-``nbr_framer``      1       core          east edge                           channel output register, write credits
-``nbr_deframer``    1       core          east band, west side of the field   channel input, parity, port decode, events
+``nbr_sched``       1       core          north-east corner of the field      weighted round-robin grant, read credits
+``nbr_rdsel``       1       core          east edge, by the ``ch_tx`` pins    8:1 select, byte parity, two transport stages
+``nbr_framer``      1       core          between the SRAM columns            channel output register, write credits
+``nbr_deframer``    1       core          ``ch_rx`` pins, SRAM column gap     channel input, parity, port decode, events
 ``nbr_ring``        1       ring, all     north band                          shift register, configuration, updates,
                                                                               status
 ==================  ======  ============  ==================================  =============================================
@@ -164,12 +164,12 @@ channel output register.
 =====  ===========================================  ==============  ===============================================
 Cycle  Register                                     Unit            Place
 =====  ===========================================  ==============  ===============================================
-0      grant, one-hot                               ``nbr_sched``   east band
+0      grant, one-hot                               ``nbr_sched``   north-east of the field
 1      SRAM input capture, read pointer steps       ``nbr_reasm``   macro field (``csb1`` from the grant)
 2      SRAM read register, 32 bits                  ``nbr_reasm``   row channel north of the SRAM, beside ``dout1``
 3      8:1 select, byte parity, valid and port      ``nbr_rdsel``   east edge of the macro field
-4      transport                                    ``nbr_rdsel``   east band
-5      transport                                    ``nbr_rdsel``   east band
+4      transport                                    ``nbr_rdsel``   east edge
+5      transport                                    ``nbr_rdsel``   east edge
 6      channel output register ``ch_tx_*``          ``nbr_framer``  east edge
 =====  ===========================================  ==============  ===============================================
 
@@ -188,8 +188,8 @@ of 4.
 Cycle  Register                                     Unit              Place
 =====  ===========================================  ================  ===========================================
 0      input register (edge *n* + 1)                ``nbr_deframer``  east edge
-1      parity check and one-hot port decode         ``nbr_deframer``  east band
-2      transport, 32-bit data and per-port valid    ``nbr_deframer``  west side of the macro field
+1      parity check and one-hot port decode         ``nbr_deframer``  east edge
+2      transport, 32-bit data and per-port valid    ``nbr_deframer``  between the SRAM columns
 3      gearbox entry written (edge *n* + 4)         ``nbr_gbx_wr``    west band, east side
 =====  ===========================================  ================  ===========================================
 
@@ -446,6 +446,20 @@ A stack reset never resets the core side of a stack's logic, since that
 would be a reset crossing inside the core domain. The stack domain instead
 drives a level that its reset sets and its flush clears, and the core
 synchronizes that level.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+A reset release must reach every register of its domain within one cycle
+of that domain's clock. The core reset has 1,790 reset pins spread over the
+whole core and the ring reset 1,071, so every net with 64 or more reset
+pins is given a buffer tree after global placement, ahead of repair. The
+leaves (``buf_8``) drive at most 32 pins within 200 um, each level above
+drives at most 8 buffers, and every buffer is placed at the centre of its
+loads. The core reset takes 212 buffers in three levels, the ring reset 72
+in two, and each stack's reset and pointer reset 7 to 45 in one or two.
+Left to the placement repair, the core reset was buffered as a chain along
+its Steiner tree, 60 buffers and 31 ns to the scheduler.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -830,7 +844,7 @@ west band     each port's stack logic in its eighth of the band beside its die p
               (stack A north, stack B south), the core side of its gearboxes against
               the macro field
 macro field   two columns of four SRAMs in R0, centred in the core
-east band     scheduler, framer, deframer and read select, by the channel pins
+east band     scheduler, framer, deframer and read select, left to the placer
 north band    register ring, and the read register of each SRAM beside its ``dout1``
               pins
 ============  =========================================================================
@@ -861,8 +875,9 @@ Floorplan groups
 
 A register belongs to the domain at the root of its clock tree. Core
 registers of a port's gearboxes form that port's gearbox group, stack
-registers form their port's stack group, and the scheduler, framer,
-deframer and read select form the east group. A combinational cell goes
+registers form their port's stack group, and the other core registers,
+the scheduler, framer, deframer and read select among them, are left to
+the placer east of the stack bands. A combinational cell goes
 with the group of the registers it feeds when they all share one. The
 areas below were measured on the placement of the frozen RTL (run record
 First full pass), with each combinational cell counted in its group.
@@ -874,8 +889,7 @@ stack A or B, a port   666          21,600            300 x 274.7               
 stack A or B, shared   76           7,900             300 x 1098.9 (half band)     --
 gearbox, a port        599          20,800            250 x 274.7                  0.30
 ring                   1,219        43,500            1490 x 119                   0.25
-east                   490          with the next     665 x 600                    --
-other core logic       1,208        90,400            east of the stack bands      --
+other core logic       1,698        90,400            east of the stack bands      --
 =====================  ===========  ================  ===========================  ======
 
 The west band is 684.94 um wide. A port's stack logic and the core side of
@@ -886,9 +900,20 @@ field's halo (x = 438.7 to 688.7 um). The 125 um strip between them carries
 the 33-bit entry buses and takes repair and clock buffers. A fill near 0.3
 leaves room for the tree and for repair, which added 7 points of
 utilization in the first full pass. The ring is placed north of the field,
-between the top SRAM row's halo and the core edge. The east group is given
-600 um about the core's mid-height, between the ``ch_rx`` and ``ch_tx``
-pins. Reassembly logic is left to the placer and settles at its SRAM.
+between the top SRAM row's halo and the core edge. Reassembly logic is
+left to the placer and settles at its SRAM.
+
+The scheduler, framer, deframer and read select are not held to a band.
+The deframer's write gating combines each gearbox's full flag and stack
+reset, from the gearbox band, with the transport registers, and its
+output enables the gearbox's entry clock gates. Held 600 um about the
+core's mid-height east of the field, that logic put the entry enables on a
+path from the gearbox band to the east edge and back, 25 repeaters over
+about 3 mm, which missed setup by 0.953 ns at func ss (run record Closure
+pass). Left to the placer, the deframer's input registers and the read
+select settle by their channel pins, the deframer's transport registers,
+its write gating and the framer between the SRAM columns, and the
+scheduler at the field's north-east corner, which halves that path.
 
 The placer cannot fence these groups. It gives a fence region the area of
 its bounding box and subtracts the fixed area of the whole core (2.49 mm2,
