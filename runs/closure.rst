@@ -96,6 +96,50 @@ part of such a net near the pin, or frees the pin's neighbours, is the next
 step. The figures of this record are therefore those of ``make finish``'s
 layout, judged by ``signoff run`` with ``final`` set to it.
 
+The stop on a pin without an access point
+-----------------------------------------
+
+Later runs on the same routed database, at 4 to 6 threads, found the cause
+elsewhere:
+
+=================================================  =================================================
+Run                                                Outcome
+=================================================  =================================================
+``detailed_route`` on the routed database with     DRT-1231 at u_sched.credits_q[76]_reg/RESET_B,
+fillers removed and nothing else changed           70% into the first pass, with 0 violations
+the first round's edits, written out, then         the same stop at the same pin
+``detailed_route`` in a new session
+as above, with net4151 routed anew first           0 violations after the sixth pass
+the same retry in the session that stopped         first pass at 51,209 violations at 80%, stopped
+                                                   by hand
+=================================================  =================================================
+
+The stop needs no edit at all, and the 1,455 violations of the hand-run
+round came from running the router a second time in the session where it
+had stopped. The repair stage now writes its edited database, routes it in
+a session of its own, and when the router stops on such a pin it lists the
+pin and ends. The next attempt starts from the edited database again and
+routes the listed nets anew (``flow/eco_route.tcl``). The first round,
+run that way on this layout with the scripts of commit b2ab8a2:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sched.credits_q\[76\]_reg/RESET_B does not have access point
+   [WARNING FLW-0976] no access point for u_sched.credits_q\[76\]_reg/RESET_B, routing again
+   [INFO FLW-0974] net4151 routed anew for the access of u_sched.credits_q\[76\]_reg/RESET_B
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 28 net violations.
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+   net lengths: 52188 nets, 4643554 um before, 4623270 um after
+
+The edits took 3 minutes, the first attempt 4 and the second 17, with two
+antenna rounds. The round repaired 27 slew, 6 capacitance and 7 fanout
+violations, inserted 58 hold buffers, routed 317 nets again, and brought
+the ``dout1`` detours back to their pin spans (g_port[5] ``sram_data[13]``
+from 325.5 to 22.6 um). No net grew past twice its length. Only that first
+round was run on this layout, and it was not signed off.
+
 Results
 -------
 
