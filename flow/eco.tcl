@@ -110,7 +110,14 @@ source [file join [file dirname [info script]] eco_scan_clock.tcl]
 # guide generation (assertion in GuideProcessor::genGuides), and without pin swaps left a buffer
 # whose pin the global router could not reach (GRT-0029). Rounds with the slew, capacitance
 # and hold repairs alone routed.
-repair_design -slew_margin 10 -cap_margin 10
+# The buffers that a round adds are sized on wire estimates, and the last round's are never
+# extracted here. After two rounds at margins of 10, sign-off found 75 pins over the slew limit,
+# most of them on nets of buffers that the rounds had added (a clkbuf_1 repeater on 336 um, a
+# buf_6 on 1.3 mm with 32 antenna diodes), so the rounds repair to the flow's margins, without the
+# weakest buffers and never with the cells that the platform keeps out of the flow.
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 
 # only new and resized cells move
