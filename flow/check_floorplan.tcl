@@ -394,7 +394,9 @@ if {![file exists $order_file]} {
         lappend found [$inst getName]
       } elseif {$pin eq "D" && [regexp $::lockup_pattern $master]} {
         lappend found [$inst getName]
-      } elseif {$pin eq "A" && ([regexp $::buffer_pattern $master] || [string match scan_out_gate_* [$inst getName]])} {
+      } elseif {($pin eq "A" && [regexp $::buffer_pattern $master]) ||
+                ($pin in {A B} && [string match scan_out_gate_* [$inst getName]])} {
+        # timing repair may swap the inputs of a scan-out gate
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend found {*}[shifts_into $output]
