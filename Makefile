@@ -142,14 +142,16 @@ ci-flow:
 	bash .ci/flow.sh
 
 # Full sign-off, outside CI: the layout to GDS with the last repairs, the hand-off views, the command, and the
-# project's own checks on the final layout. Every step runs, and the target fails if one failed.
+# project's own checks on the final layout. Every step runs, and the target fails if one failed. The command's
+# run writes its figures to runs/signoff.csv, against which a later run of the same layout, such as the
+# release run, is compared.
 SIGNOFF_STEPS := check-floorplan clock-report check-scan check-scan-fault check-xprop check-xprop-fault \
   check-handoff check-handoff-fault check-eco-lengths
 
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "handoff: FAILED"; status=1; }; \
-	signoff run signoff/chafer_nbr.toml --out $(BUILD)/signoff/chafer_nbr || { echo "signoff run: FAILED"; status=1; }; \
+	signoff run signoff/chafer_nbr.toml --record --out $(BUILD)/signoff/chafer_nbr || { echo "signoff run: FAILED"; status=1; }; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
 	    || { echo "$$step: FAILED"; status=1; }; \
