@@ -105,11 +105,11 @@ foreach inst [$block getInsts] {
 }
 source [file join [file dirname [info script]] eco_balance.tcl]
 source [file join [file dirname [info script]] eco_scan_clock.tcl]
-# Setup is repaired by the placement, tree and global-route stages to a 0.2 ns margin and not
-# here. On the final layout, setup repair at this point left the detailed router aborting in
-# guide generation (assertion in GuideProcessor::genGuides), and without pin swaps left a buffer
-# whose pin the global router could not reach (GRT-0029). Rounds with the slew, capacitance
-# and hold repairs alone routed.
+# Setup is repaired here by sizing alone. On the closure layout, setup repair with pin swaps left
+# the detailed router aborting in guide generation (assertion in GuideProcessor::genGuides), and
+# without them a buffer whose pin the global router could not reach (GRT-0029). The scheduler's
+# count paths run across the macro field, and u_sched.count_q[69]_reg passed the flow's repairs
+# on estimates and missed by 0.089 ns on the extracted layout with reset trees.
 # The buffers that a round adds are sized on wire estimates, and the last round's are never
 # extracted here. After two rounds at margins of 10, sign-off found 75 pins over the slew limit,
 # most of them on nets of buffers that the rounds had added (a clkbuf_1 repeater on 336 um, a
@@ -118,6 +118,8 @@ source [file join [file dirname [info script]] eco_scan_clock.tcl]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 
 # only new and resized cells move
