@@ -370,3 +370,12 @@ covers it.
      - Each detailed-route attempt of the repair stage runs in a session of
        its own, and the nets of such pins are routed anew in the next one.
      - ``make eco`` on the closure layout (run record Closure pass)
+   * - 29
+     - With the east logic free, the scheduler's count paths run across the
+       macro field. ``u_sched.count_q[69]_reg`` passed the flow's repairs on
+       wire estimates and missed setup by 0.089 ns on the extracted layout,
+       where the repair stage had no setup repair.
+     - medium
+     - The repair stage sizes cells for setup, without pin swaps, buffering
+       or clones, which had stopped the router on the closure layout.
+     - sign-off slack check at func ss (run record Second closure pass)
