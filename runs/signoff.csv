@@ -7,26 +7,27 @@ chafer_nbr,bench_die_write_bytes,16680
 chafer_nbr,bench_read_slot_pct,82.52
 chafer_nbr,bench_stka_clock_stops,10
 chafer_nbr,bench_stka_loads_while_stopped,2
+chafer_nbr,bench_stka_requested_stops,2
 chafer_nbr,bench_stka_resets,2
 chafer_nbr,bench_stkb_gap_cycles,0
 chafer_nbr,bench_stkb_pause_cycles,0
-chafer_nbr,bench_stop_restart_core_cycles,31006
+chafer_nbr,bench_stop_restart_core_cycles,31747
 chafer_nbr,bench_stop_restart_word_errors,0
 chafer_nbr,bench_weighted_die_gap_cycles,0
 chafer_nbr,bench_weighted_die_pause_cycles,0
 chafer_nbr,bench_weighted_read_slot_pct,82.52
 chafer_nbr,bench_window_end_ns,189521
 chafer_nbr,bench_window_start_ns,65412
-chafer_nbr,cell_area_um2,790157
+chafer_nbr,cell_area_um2,788361
 chafer_nbr,core_area_um2,6.28621e+06
 chafer_nbr,die_area_um2,6.43443e+06
 chafer_nbr,excepted_endpoints,2782
 chafer_nbr,exceptions,14
-chafer_nbr,hold_slack_ns,-0.069391
+chafer_nbr,hold_slack_ns,-0.001849
 chafer_nbr,max_delays_ns,30
 chafer_nbr,period_ns,12.5
-chafer_nbr,power_mw,110.018
-chafer_nbr,setup_slack_ns,-0.95342
+chafer_nbr,power_mw,110.802
+chafer_nbr,setup_slack_ns,0.111551
 chafer_nbr,synth_cells,37139
-chafer_nbr,timed_endpoints,78588
-chafer_nbr,wire_length_um,4.64355e+06
+chafer_nbr,timed_endpoints,78570
+chafer_nbr,wire_length_um,4.47662e+06
