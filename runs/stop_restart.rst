@@ -23,41 +23,38 @@ Step   Event                                 Placement
                                              Two ring loads while stopped change the burst length of
                                              ports 0 and 1 to 64 and then 32 words, and the clock
                                              restarts 0.5 to 3 us after the second load.
-2      stops 2 to 5, without request         each while a stack A burst runs with more than 8 strobes
-                                             left, held 0.3 to 4 us and 2 to 6 us apart
-3      reset 1, 125 ns                       while a burst runs. The controller then acknowledges the
+2      stops 2 to 5, without request         each while a stack A burst that has strobed since the
+                                             last stop or reset has more than 8 strobes left, held
+                                             0.3 to 4 us and 2 to 6 us apart
+3      reset 1, 125 ns                       as in step 2. The controller then acknowledges the
                                              events and reissues what was lost.
-4      stops 6 to 8, without request         as in step 2
-5      stop 9, on request                    at quiescence, held 1 to 4 us
-6      stop 10, without request              as in step 2
+4      stops 6 to 9, without request         as in step 2
+5      stop 10, on request                   at quiescence, held 1 to 4 us
+6      stops 11 and 12, without request      as in step 2
 7      reset 2, 125 ns                       as in step 3. The window ends at its release.
 =====  ====================================  =========================================================
 
 The window counts core cycles from the first stop to the end of the second
 reset pulse. A stop request halts every sequencer after its current byte,
 and the bench forbids any stack A strobe while the request is in force.
+``stka_clock_stops`` counts the stops without request, and only those that
+find a burst that has strobed since the last stop or reset and has strobes
+left. The bench fails the run if such a stop or a reset finds none. The two
+stops on request are counted apart, in ``stka_requested_stops``.
 
 Run
 ---
 
-The run used commit 0c89a25 with one uncommitted change in
-``tb/chafer_nbr_tb.sv``, which prints a line at every stack A stop, restart
-and reset of this run. No other file of the work tree differed from the
-commit.
+The figures below come from the ``bench`` and ``gatesim`` groups of the
+sign-off run of ``make signoff`` for release 1.0 (run record Release 1.0),
+at commit 841575e, bench seeds 1 and 2:
 
 ::
 
-  signoff run signoff/chafer_nbr.toml --only lock,design,bench --out build/sr_dev/so -j 2
+  signoff run signoff/chafer_nbr.toml --record --out build/signoff/chafer_nbr
 
-  PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 1 s
-  PASS  bench        18 of 18 items passed, 46 s
-
-All eleven bench runs ended ``BENCH PASS``. The same command on an export
-of 0c89a25 (``git archive``, output in ``build/sr_dev/so_head``) gave bench
-logs that differ only by the new lines, the source path and the wall time,
-so the print changes no stimulus, draw or figure. The gate-level group was
-not run.
+  PASS  bench        18 of 18 items passed, 41 s
+  PASS  gatesim      22 of 22 items passed, 412 s
 
 Where the stops and resets fell
 -------------------------------
@@ -76,58 +73,51 @@ stack A while its clock is stopped. The tables give the hold time instead.
 
 .. table:: Seed 1
 
-   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
-   Event             Time (ns)    Core cycle  Held (us)  Port 0                Port 1                Port 2                Port 3
-   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
-   stop 1, request   151,076.3    12,086      80.1       idle                  idle                  idle                  idle
-   stop 2            231,971.8    18,557      2.7        idle                  idle                  idle                  read #26, 3/2048
-   stop 3            240,311.4    19,224      3.5        idle                  idle                  read #27, 180/2048    read #26, 190/2048
-   stop 4            249,339.5    19,947      1.6        idle                  idle                  read #27, 362/2048    read #26, 372/2048
-   stop 5            255,603.0    20,448      2.0        idle                  idle                  read #27, 516/2048    read #26, 526/2048
-   reset 1           259,906.3    20,792      \-         idle                  idle                  read #27, 593/2048    read #26, 603/2048
-   stop 6            363,440.7    29,075      2.1        read #38, 1/128       idle                  read #36, 4/2048      read #37, 4/2048
-   stop 7            369,493.3    29,559      2.0        idle                  idle                  read #36, 134/2048    read #37, 134/2048
-   stop 8            374,861.2    29,988      2.3        read #43, 107/128     read #42, 108/128     read #36, 245/2048    read #37, 245/2048
-   stop 9, request   496,935.8    39,754      3.3        idle                  read #70, 124/128     read #36, 1610/2048   read #37, 1610/2048
-   stop 10           536,348.5    42,907      2.1        idle                  read #70, 124/128     read #36, 1610/2048   read #37, 1610/2048
-   reset 2           538,440.8    43,075      \-         idle                  read #70, 124/128     read #36, 1610/2048   read #37, 1610/2048
-   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+   ==================  ===========  ==========  =========  ====================  ====================  ====================  ====================  ========
+   Event               Time (ns)    Core cycle  Held (us)  Port 0                Port 1                Port 2                Port 3                Counted
+   ==================  ===========  ==========  =========  ====================  ====================  ====================  ====================  ========
+   stop 1, request     151,076.3    12,086      80.1       idle                  idle                  idle                  idle                  no
+   stop 2              231,971.8    18,557      2.7        idle                  idle                  idle                  read #26, 3/2048      yes
+   stop 3              240,311.4    19,224      3.5        idle                  idle                  read #27, 180/2048    read #26, 190/2048    yes
+   stop 4              249,339.5    19,947      1.6        idle                  idle                  read #27, 362/2048    read #26, 372/2048    yes
+   stop 5              255,603.0    20,448      2.0        idle                  idle                  read #27, 516/2048    read #26, 526/2048    yes
+   reset 1             259,906.3    20,792      \-         idle                  idle                  read #27, 593/2048    read #26, 603/2048    yes
+   stop 6              363,440.7    29,075      2.1        read #38, 1/128       idle                  read #36, 4/2048      read #37, 4/2048      yes
+   stop 7              369,493.3    29,559      2.0        idle                  idle                  read #36, 134/2048    read #37, 134/2048    yes
+   stop 8              374,861.2    29,988      2.3        read #43, 107/128     read #42, 108/128     read #36, 245/2048    read #37, 245/2048    yes
+   stop 9              379,796.0    30,383      3.8        write #48, 61/128     read #49, 62/128      read #36, 333/2048    read #37, 333/2048    yes
+   stop 10, request    496,982.7    39,758      3.2        idle                  command #68, 2/3      read #36, 1483/2048   read #37, 1483/2048   no
+   stop 11             536,816.1    42,945      2.4        read #69, 4/128       idle                  read #36, 1487/2048   read #37, 1487/2048   yes
+   stop 12             544,245.5    43,539      1.1        read #80, 27/128      read #81, 28/128      read #36, 1654/2048   read #37, 1654/2048   yes
+   reset 2             547,694.8    43,815      \-         read #80, 102/128     read #81, 103/128     read #36, 1729/2048   read #37, 1729/2048   yes
+   ==================  ===========  ==========  =========  ====================  ====================  ====================  ====================  ========
 
 .. table:: Seed 2
 
-   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
-   Event             Time (ns)    Core cycle  Held (us)  Port 0                Port 1                Port 2                Port 3
-   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
-   stop 1, request   151,061.1    12,084      80.3       idle                  idle                  idle                  idle
-   stop 2            232,284.4    18,582      2.3        idle                  idle                  idle                  write #25, 3/2048
-   stop 3            240,219.1    19,217      2.7        idle                  idle                  write #26, 185/2048   write #25, 190/2048
-   stop 4            245,660.0    19,652      2.5        idle                  idle                  write #26, 277/2048   write #25, 282/2048
-   stop 5            251,334.9    20,106      2.0        idle                  idle                  write #26, 381/2048   write #25, 386/2048
-   reset 1           255,386.2    20,430      \-         idle                  idle                  write #26, 447/2048   write #25, 452/2048
-   stop 6            358,780.0    28,702      2.0        read #37, 1/128       idle                  write #35, 4/2048     write #36, 4/2048
-   stop 7            363,074.4    29,045      1.7        read #37, 77/128      write #38, 75/128     write #35, 80/2048    write #36, 80/2048
-   stop 8            369,099.5    29,527      1.2        write #39, 83/128     read #40, 85/128      write #35, 222/2048   write #36, 222/2048
-   stop 9, request   491,834.8    39,346      3.0        write #70, 14/128     read #68, 31/128      write #35, 1645/2048  write #36, 1645/2048
-   stop 10           531,209.8    42,496      3.1        write #70, 14/128     read #68, 31/128      write #35, 1645/2048  write #36, 1645/2048
-   reset 2           534,297.2    42,743      \-         write #70, 14/128     read #68, 31/128      write #35, 1645/2048  write #36, 1645/2048
-   ================  ===========  ==========  =========  ====================  ====================  ====================  ====================
+   ==================  ===========  ==========  =========  ====================  ====================  ====================  ====================  ========
+   Event               Time (ns)    Core cycle  Held (us)  Port 0                Port 1                Port 2                Port 3                Counted
+   ==================  ===========  ==========  =========  ====================  ====================  ====================  ====================  ========
+   stop 1, request     151,061.1    12,084      80.3       idle                  idle                  idle                  idle                  no
+   stop 2              232,284.4    18,582      2.3        idle                  idle                  idle                  write #25, 3/2048     yes
+   stop 3              240,219.1    19,217      2.7        idle                  idle                  write #26, 185/2048   write #25, 190/2048   yes
+   stop 4              245,660.0    19,652      2.5        idle                  idle                  write #26, 277/2048   write #25, 282/2048   yes
+   stop 5              251,334.9    20,106      2.0        idle                  idle                  write #26, 381/2048   write #25, 386/2048   yes
+   reset 1             255,386.2    20,430      \-         idle                  idle                  write #26, 447/2048   write #25, 452/2048   yes
+   stop 6              358,780.0    28,702      2.0        read #37, 1/128       idle                  write #35, 4/2048     write #36, 4/2048     yes
+   stop 7              363,074.4    29,045      1.7        read #37, 77/128      write #38, 75/128     write #35, 80/2048    write #36, 80/2048    yes
+   stop 8              369,099.5    29,527      1.2        write #39, 83/128     read #40, 85/128      write #35, 222/2048   write #36, 222/2048   yes
+   stop 9              373,558.7    29,884      0.7        write #42, 55/128     write #41, 59/128     write #35, 331/2048   write #36, 331/2048   yes
+   stop 10, request    492,222.2    39,377      2.4        idle                  read #69, 16/128      write #35, 1636/2048  write #36, 1636/2048  no
+   stop 11             532,135.8    42,570      2.5        read #70, 5/128       read #69, 21/128      write #35, 1641/2048  write #36, 1641/2048  yes
+   stop 12             540,006.2    43,200      0.4        read #80, 50/128      write #79, 61/128     write #35, 1817/2048  write #36, 1817/2048  yes
+   reset 2             545,071.4    43,605      \-         write #82, 66/128     write #81, 80/128     write #35, 1969/2048  write #36, 1969/2048  yes
+   ==================  ===========  ==========  =========  ====================  ====================  ====================  ====================  ========
 
-Stops 2 to 8 and the first reset fell while stack A bursts were moving.
-Stop 9 held bursts open on three ports (seed 1) and on all four (seed 2),
-because the request lets a sequencer stop inside a burst.
-
-Two placements are weaker than the target asks:
-
-- Stop 1 fell with no operation running on stack A in both seeds, since it
-  waits for the quiescent status. Only nine of the ten stops are mid-burst,
-  and ``stka_clock_stops`` counts all ten.
-- Stop 10 and the second reset found every burst at the strobe count of
-  stop 9, so no stack A strobe was made between stop 9 and the second
-  reset. After restart 9 the bench clears the request and waits for its
-  ring load, and its wait for a running burst then returns at once on the
-  bursts that the request had held open. The second reset falls 0.3 ns
-  after restart 10, before the first stack A edge, because the clock
-  resumes half a period after a restart.
+Every stop without request and both resets fell while a stack A burst was
+moving, and each found strobes made since the event before it. Stop 10,
+on request, held bursts open on two ports (seed 1) and three (seed 2),
+because the request lets a sequencer stop inside a burst, and stop 11
+waited for new strobes on them (1483 to 1487 of 2048 on port 2 in seed 1).
 
 The reset lines of the scoreboard agree with the tables. In the seed 1 run,
 for example:
@@ -135,7 +125,7 @@ for example:
 ::
 
   259906.3 ns: port 2: read burst #27 of port 2 aborted after 593 of 2048 strobes, counts
-  538440.8 ns: port 2: read burst #36 of port 2 aborted after 1610 of 2048 strobes, counts
+  547694.8 ns: port 2: read burst #36 of port 2 aborted after 1729 of 2048 strobes, counts
 
 Checks
 ------
@@ -155,54 +145,36 @@ without stops.
 Results
 -------
 
-These are the RTL figures of the run above, from commit 0c89a25 with the
-print added, bench seeds 1 and 2.
+=================================  ==============  ==============  ==============  ==============
+FIGURE line                        RTL, seed 1     RTL, seed 2     Final, seed 1   Final, seed 2
+=================================  ==============  ==============  ==============  ==============
+``stka_clock_stops``               10              10              10              10
+``stka_requested_stops``           2               2               2               2
+``stka_resets``                    2               2               2               2
+``stka_loads_while_stopped``       2               2               2               2
+``stop_restart_core_cycles``       31,747          31,535          31,747          31,535
+``stop_restart_word_errors``       0               0               0               0
+``stkb_pause_cycles``              0               0               0               0
+``stkb_gap_cycles``                0               0               0               0
+``cycles``                         61,479          60,991          61,479          60,991
+=================================  ==============  ==============  ==============  ==============
 
-=================================  ==============  ==============
-FIGURE line                        RTL, seed 1     RTL, seed 2
-=================================  ==============  ==============
-``stka_clock_stops``               10              10
-``stka_resets``                    2               2
-``stka_loads_while_stopped``       2               2
-``stop_restart_core_cycles``       31,006          30,675
-``stop_restart_word_errors``       0               0
-``stkb_pause_cycles``              0               0
-``stkb_gap_cycles``                0               0
-``cycles``                         61,519          60,983
-=================================  ==============  ==============
-
-Stack A received 29 read bursts in the seed 1 run and 18 in the seed 2
-run, and stack B 29 and 22. None was discarded.
+The final netlist is that of release 1.0, simulated by the ``gatesim`` group
+with zero-delay cell models from four start states of the flops and
+memories (``seed1`` to ``seed3`` and all ones). All eight runs ended
+``BENCH PASS`` with the same figures in every start state. Stack A received
+21 read bursts in the seed 1 run and 19 in the seed 2 run, and stack B 27
+and 25. None was discarded.
 
 ::
 
-  FIGURE stop_restart_core_cycles 31006
+  FIGURE stka_clock_stops 10
+  FIGURE stka_requested_stops 2
+  FIGURE stop_restart_core_cycles 31747
   FIGURE stop_restart_word_errors 0
   FIGURE stkb_pause_cycles 0
-  stack A bursts received 29, discarded 0; stack B bursts received 29
+  stack A bursts received 21, discarded 0; stack B bursts received 27
   BENCH PASS
-
-Final netlist
-~~~~~~~~~~~~~
-
-The final netlist ran in the ``gatesim`` group of ``signoff run
-signoff/chafer_nbr.toml`` on the closure pass's routed database (run record
-Closure pass), at commit a16926f, with zero-delay cell models and four start
-states of the flops and memories (``seed1`` to ``seed3`` and all ones). All
-eight runs ended ``BENCH PASS`` with the same figures in every start state.
-
-=================================  ==============  ==============
-FIGURE line                        Final, seed 1   Final, seed 2
-=================================  ==============  ==============
-``stka_clock_stops``               10              10
-``stka_resets``                    2               2
-``stka_loads_while_stopped``       2               2
-``stop_restart_core_cycles``       31,006          30,675
-``stop_restart_word_errors``       0               0
-``stkb_pause_cycles``              0               0
-``stkb_gap_cycles``                0               0
-``cycles``                         61,519          60,983
-=================================  ==============  ==============
 
 Reset tests
 -----------
@@ -211,9 +183,9 @@ The Chafer-NBR design specification (Minimum lengths) gives each reset's
 minimum length, 125 ns for ``core_rst_n``, ``stka_rst_n`` and
 ``stkb_rst_n`` and 200 ns for ``ring_rst_n``. The bench's pulses last at
 least that long and end at the next edge of the reset's own clock, so a
-pulse is up to about one clock period longer than the minimum. The bench
-run above ran the cases below, and all passed. Their gate-level runs were
-not made for this record.
+pulse is up to about one clock period longer than the minimum. The sign-off
+run above ran the cases below on the RTL and on the final netlist, and all
+passed.
 
 =============================================  ==================================================================
 Test                                           Run and case
