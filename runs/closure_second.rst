@@ -124,3 +124,69 @@ and restarted on 841575e, whose rounds size cells for setup with pin swaps,
 buffering and clones left out. A trial round of that repair on this layout
 sized up six cells, which left only the ``scan_out`` budgets within 0.1 ns,
 and its detailed route passed guide generation.
+
+The repair stage's two rounds then took 45 minutes. The first sized six
+cells for setup, added 58 buffers in 149 nets and 17 hold buffers, and
+routed 1,440 nets again. The second added 29 buffers in 132 nets and routed
+460 again. Neither met a pin without access. The extraction after the
+stage read one flow hold endpoint at -0.002 ns and 159 slew pins over at
+ss, against 75 in layout A.
+
+.. code-block:: text
+
+   SIGNOFF FAIL chafer_nbr (not signed off): 26 passed; failed: slack, clocks, electrical
+   fail slew/func/ss_100C_1v60: 159 pins over; worst wire6066/A 1.998 ns (at most 0.75)
+   fail capacitance/func/ss_100C_1v60: 3 pins over; worst wire10160/X 233.9 fF (at most 181.3)
+   fail hold/shift/ff_n40C_1v95: -0.001849 ns (at least 0),
+        u_ring.stka_burst_length_held[23]_reg/Q to g_port[2].u_seq.config_burst_length[3]_reg/D
+   fail port_skew/func/ss_100C_1v60/core_clk: 0.50056 ns (at most 0.5),
+        u_deframer.rx_data_q[8]_reg/CLK at 3.313, mean 3.814; 2 of 96 port registers over
+
+Setup and recovery passed in every mode and corner, worst +0.112 ns at func
+ss. The slew and capacitance misses lie on long-wire repeaters that the
+repair stage added at its new margins: ``clkbuf_2`` cells (wire10160,
+wire10158) driving 0.99 to 1.14 mm across the macro field, some with
+antenna diodes, and older repeaters behind them. The repairs size a new
+buffer on wire estimates of a route that then runs round the SRAMs, and the
+wider margin added more of them. The hold miss is 1.8 ps on one ring to
+sequencer path at shift ff. The port-skew miss is 0.6 ps: the deframer's
+input registers now sit by the ``ch_rx`` pins near the start of the core
+tree, 0.5 ns before its mean arrival. ``make check-floorplan`` passed every
+rule, with 0 registers outside in each of 20 groups.
+
+Results
+-------
+
+All figures are at ss unless a corner is named. Clock figures come from
+``make clock-report`` on the final database, sign-off figures from the
+sign-off runs of ``make signoff``.
+
+=================================  ======================  ======================  ======================  ==============
+Class                              Closure pass            Layout A                Layout B                Target
+=================================  ======================  ======================  ======================  ==============
+core insertion / skew              4.343 / 0.695 ns        3.975 / 0.744 ns        4.037 / 0.842 ns        3.5 / 0.6 ns
+stack A insertion / skew           2.877 / 0.433 ns        2.872 / 0.411 ns        2.858 / 0.387 ns        3.0 / 0.5 ns
+stack B insertion / skew           2.901 / 0.440 ns        2.900 / 0.419 ns        2.882 / 0.422 ns        3.0 / 0.5 ns
+setup and recovery, func           -0.953 ns, 58 ends      -0.405 ns, 75 ends      +0.112 ns               0 failing
+                                   (before repairs)        (recovery)
+hold                               shift -0.069 ns at ff   met, +0.052 ns          shift -0.0018 ns at ff  0 failing
+slew pins over                     103 (before repairs)    75, worst 1.141 ns      159, worst 1.998 ns     0
+capacitance pins over              6 (before repairs)      0                       3, worst 233.9 fF       0
+core port skew, func               met                     met                     0.50056 ns              0.5 ns
+repair stage                       aborted                 two rounds              two rounds              completes
+=================================  ======================  ======================  ======================  ==============
+
+What remains
+------------
+
+* Slew and capacitance on the repair stage's long-wire repeaters. A round
+  that only resizes the drivers of the nets over the limit, or keeps
+  ``clkbuf_2`` and ``buf_2`` out of repeaters that cross the field, was not
+  tried.
+* One hold endpoint at shift ff by 1.8 ps and the core port skew by 0.6 ps.
+* The core tree misses its insertion and skew limits at ss, after three
+  attempts (run record Closure pass). Its skew grew with the east logic left
+  free, since the deframer's registers by the channel pins are clocked
+  first.
+
+Each stands in ``signoff/pending`` with these figures.
