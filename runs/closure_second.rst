@@ -125,7 +125,8 @@ buffering and clones left out. A trial round of that repair on this layout
 sized up six cells, which left only the ``scan_out`` budgets within 0.1 ns,
 and its detailed route passed guide generation.
 
-The repair stage's two rounds then took 45 minutes. The first sized six
+The repair stage took 59 minutes with its two rounds, extractions and the
+flow's finishing steps. The first round sized six
 cells for setup, added 58 buffers in 149 nets and 17 hold buffers, and
 routed 1,440 nets again. The second added 29 buffers in 132 nets and routed
 460 again. Neither met a pin without access. The extraction after the

@@ -33,6 +33,11 @@ violations otherwise.
    previous RTL (eco_reroute)                 repair stage                            (shift)
    closure pass (closure)          952d0e8,   GDS; repair stage      -0.953  -40.59   -0.069    0         0      6.286
                                    a16926f    aborted                                 (shift)
+   layout A, east logic free       7cc93a5,   GDS, repair stage,     -0.405  -11.45   +0.052    0         0      6.286
+   (closure_second)                b2ab8a2    SIGNOFF FAIL           (recov.)
+   layout B, reset trees, release  d5b558e,   GDS, repair stage,     +0.112  0        -0.002    0         0      6.286
+   1.0 (closure_second,            841575e    SIGNOFF FAIL                             (shift)
+   release_1_0)
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -50,6 +55,9 @@ The banded runs hold every register group to its band. The first of them
 ran on the RTL before the ``ce_n`` fix and was judged by ``signoff run
 --only`` on slack, electrical, clocks, antenna and routing, before and after
 one round of the repair stage; its setup miss after that round came from
-clock balancing with budgets since raised. The closure pass is the run of
-record. Its repair stage aborted in the detailed router, so its figures are
-those of the routed database before the last repairs.
+clock balancing with budgets since raised. The closure pass's repair stage
+aborted in the detailed router, so its figures are those of the routed
+database before the last repairs. Layouts A and B of the second closure
+pass completed the repair stage, and layout B is release 1.0, the run of
+record. Their TNS is the command's total over the failing endpoints of the
+worst group (recovery in A).
