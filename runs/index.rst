@@ -34,9 +34,9 @@ violations otherwise.
    closure pass (closure)          952d0e8,   GDS; repair stage      -0.953  -40.59   -0.069    0         0      6.286
                                    a16926f    aborted                                 (shift)
    layout A, east logic free       7cc93a5,   GDS, repair stage,     -0.405  -11.45   +0.052    0         0      6.286
-   (closure_second)                b2ab8a2    SIGNOFF FAIL           (recov.)
-   layout B, reset trees, release  d5b558e,   GDS, repair stage,     +0.112  0        -0.002    0         0      6.286
-   1.0 (closure_second,            841575e    SIGNOFF FAIL                             (shift)
+   (closure_second)                b2ab8a2    SIGNOFF FAIL (recov.)
+   layout B, reset trees,          d5b558e,   GDS, repair stage,     +0.112  0        -0.002    0         0      6.286
+   release 1.0 (closure_second,    841575e    SIGNOFF FAIL                            (shift)
    release_1_0)
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
