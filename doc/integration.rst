@@ -322,88 +322,67 @@ The stop/restart results are in the run record Stop and restart of stack A.
 Open items
 ----------
 
-The block is not signed off. The last sign-off run on the final database
-ended ``SIGNOFF OPEN``, with these items still open. Their figures are
-listed under Measured figures.
+The block is not signed off. Release 1.0 ended ``SIGNOFF FAIL`` with these
+items open, each in ``signoff/pending`` with its figure.
 
-* Setup in ``func`` at ss misses on one gearbox path.
-* Slew and capacitance are over their limits on a few hundred pins, on nets
-  that the last repairs routed again on longer paths.
-* The insertion delay of the core and both stack trees is over its target
-  at ss, and so is the skew of the core and stack A trees. Both meet their
-  targets at tt and ff.
-* Four mutants of the sign-off draw survive the bench.
+* Slew is over the 0.75 ns limit on 159 pins at ss (12 at tt, 2 at ff) and
+  capacitance on 3 pins at ss (1 SRAM ``dout1`` pin at tt), on long-wire
+  repeaters that the last repairs added across the macro field.
+* Hold at shift ff misses by 1.8 ps on one endpoint, a ring to sequencer
+  path on ``scan_clk``.
+* The core clock's port skew at func ss is 0.50056 ns against 0.5 ns, from
+  the deframer's input registers by the ``ch_rx`` pins.
+* The core tree's insertion delay and skew at ss are over their targets.
+  Both stack trees meet theirs, and every tree meets its targets at tt and
+  ff.
 
 Measured figures
 ----------------
 
-The layout figures come from the first full pass (run record First full
-pass at depth 16): the flow on commit 8423342, the last repairs (``make
-eco``) on commit 7627c10, and the sign-off run on that database, recorded at
-commit e36b873. The clock figures come from ``make clock-report`` and the
-model margins from ``make check-handoff``, both run on the same final
-database (``base_eco/6_final.odb``). A model margin is how far the model
-is optimistic against the signed-off flat timing at its worst port: for
-setup, how much later an input may arrive or how much earlier an output
-arrives in the model, and for hold the reverse.
+The figures come from release 1.0 (run record Release 1.0): the sign-off run
+of ``make signoff`` on the final database (``base_eco/6_final.odb``), ``make
+clock-report`` (flow SPEF, no derates) and ``make check-handoff`` on the same
+database. A model margin is how far the model is optimistic against the
+signed-off flat timing at its worst port: for setup, how much later an
+input may arrive or how much earlier an output arrives in the model, and
+for hold the reverse.
 
-The closure pass (run record Closure pass) changed the floorplan and the RTL
-after these views were written, and its repair stage aborted, so no views
-were built from its layout. Its routed database, before the last repairs,
-gave these figures, from ``make clock-report`` and ``signoff run`` on it.
-
-.. table:: Figures of the closure pass
-
-   ==============================================  ======================================
-   Figure                                          Value
-   ==============================================  ======================================
-   core_clk insertion / skew, ss                   4.343 / 0.695 ns
-   stka_clk insertion / skew, ss                   2.877 / 0.433 ns
-   stkb_clk insertion / skew, ss                   2.901 / 0.440 ns
-   ring_clk insertion / skew, ss                   2.595 / 0.460 ns
-   setup WNS, func ss                              -0.953 ns, 58 clock-gate enables
-   hold WNS, shift tt / ff                         -0.060 ns, 19 endpoints / -0.069 ns, 39
-   slew over the 0.75 ns limit, ss                 103 pins, worst 1.177 ns
-   capacitance over the limit, ss                  6 SRAM dout1 pins, worst 143.4 fF
-   static drop, VDD / VSS                          0.313% / 0.301%
-   power, workload window, tt                      110.0 mW
-   ==============================================  ======================================
-
-.. table:: Figures of the final database
+.. table:: Figures of release 1.0
 
    ==============================================  ======================================  ==========================
    Figure                                          Value                                   Run
    ==============================================  ======================================  ==========================
-   core_clk insertion / skew, ss / tt / ff         4.618 / 0.889, 2.675 / 0.520,           ``make clock-report``,
-                                                   1.827 / 0.368 ns                        flow SPEF, no derates
-   stka_clk insertion / skew, ss / tt / ff         3.458 / 0.593, 1.939 / 0.318,           ``make clock-report``
-                                                   1.304 / 0.210 ns
-   stkb_clk insertion / skew, ss / tt / ff         3.420 / 0.473, 1.928 / 0.267,           ``make clock-report``
-                                                   1.300 / 0.178 ns
-   ring_clk insertion / skew, ss / tt / ff         3.371 / 0.693, 1.918 / 0.409,           ``make clock-report``
-                                                   1.323 / 0.298 ns
-   setup WNS, func ss                              -0.033 ns, 1 endpoint                   ``signoff run``, slack
-   hold WNS, all modes and corners                 +0.054 ns (func ff)                     ``signoff run``, slack
-   slew over the 0.75 ns limit, ss                 240 pins, worst 5.633 ns                ``signoff run``, electrical
-   capacitance over the limit, ss                  30 pins, worst 760 fF                   ``signoff run``, electrical
-   mutants caught                                  28 of 30, 18 of 20 in control logic;    ``signoff run``, mutants
-                                                   4 survivors listed as open
-   static drop, VDD / VSS                          0.330% / 0.317%, at the port 2 SRAM     ``signoff run``, ir
-   power, workload window                          107.4 mW (SRAMs 75.5 mW, clock trees    ``signoff run``, power
-                                                   16.4 mW)
-   utilization after routing                       47.7%                                   ``signoff run``, placement
-   model margin, ss, inputs setup / hold           func 0.340 / 0.339, shift 0.785 /       ``make check-handoff``
-                                                   0.406 ns
-   model margin, ss, outputs setup / hold          func 0.288 / 0.478, shift 0.399 /       ``make check-handoff``
-                                                   0.545 ns
-   model margin, tt, inputs setup / hold           func 0.184 / 0.185, shift 0.410 /       ``make check-handoff``
-                                                   0.225 ns
-   model margin, tt, outputs setup / hold          func 0.150 / 0.259, shift 0.226 /       ``make check-handoff``
-                                                   0.298 ns
-   model margin, ff, inputs setup / hold           func 0.120 / 0.122, shift 0.281 /       ``make check-handoff``
-                                                   0.147 ns
-   model margin, ff, outputs setup / hold          func 0.088 / 0.169, shift 0.145 /       ``make check-handoff``
-                                                   0.195 ns
-   output arcs later than flat without derates,    0.123 / 0.075 / 0.055 ns                ``make check-handoff``
+   core_clk insertion / skew, ss / tt / ff         4.037 / 0.842, 2.293 / 0.460,           ``make clock-report``
+                                                   1.554 / 0.301 ns
+   stka_clk insertion / skew, ss / tt / ff         2.858 / 0.387, 1.601 / 0.221,           ``make clock-report``
+                                                   1.084 / 0.146 ns
+   stkb_clk insertion / skew, ss / tt / ff         2.882 / 0.422, 1.612 / 0.238,           ``make clock-report``
+                                                   1.089 / 0.156 ns
+   ring_clk insertion / skew, ss / tt / ff         2.615 / 0.426, 1.467 / 0.248,           ``make clock-report``
+                                                   0.994 / 0.170 ns
+   setup WNS, all modes and corners                +0.112 ns (func ss)                     ``signoff run``, slack
+   hold WNS, all modes and corners                 -0.0018 ns (shift ff), 1 endpoint       ``signoff run``, slack
+   slew over the 0.75 ns limit, ss                 159 pins, worst 1.998 ns                ``signoff run``, electrical
+   capacitance over the limit, ss                  3 pins, worst 233.9 fF                  ``signoff run``, electrical
+   core_clk port skew, func ss                     0.50056 ns                              ``signoff run``, clocks
+   mutants caught                                  29 of 30, 19 of 20 in control logic     ``signoff run``, mutants
+   static drop, VDD / VSS                          0.313% / 0.303%, at the port 2 and      ``signoff run``, ir
+                                                   port 4 SRAMs
+   power, workload window, tt                      110.8 mW (SRAMs 75.5 mW, clock trees    ``signoff run``, power
+                                                   18.2 mW)
+   utilization after routing                       49.8%                                   ``signoff run``, placement
+   model margin, ss, inputs setup / hold           func 0.335 / 0.335, shift 1.303 /       ``make check-handoff``
+                                                   0.495 ns
+   model margin, ss, outputs setup / hold          func 0.258 / 0.388, shift 0.486 /       ``make check-handoff``
+                                                   0.583 ns
+   model margin, tt, inputs setup / hold           func 0.182 / 0.185, shift 0.732 /       ``make check-handoff``
+                                                   0.278 ns
+   model margin, tt, outputs setup / hold          func 0.141 / 0.195, shift 0.275 /       ``make check-handoff``
+                                                   0.325 ns
+   model margin, ff, inputs setup / hold           func 0.121 / 0.123, shift 0.496 /       ``make check-handoff``
+                                                   0.185 ns
+   model margin, ff, outputs setup / hold          func 0.091 / 0.129, shift 0.181 /       ``make check-handoff``
+                                                   0.216 ns
+   output arcs later than flat without derates,    0.121 / 0.074 / 0.054 ns                ``make check-handoff``
    ss / tt / ff, at most
    ==============================================  ======================================  ==========================
