@@ -12,47 +12,48 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, signed off at
 ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Chafer-NBR after routing, closure pass: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/closure.png)
+![Chafer-NBR, release 1.0 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/release_1_0.png)
 
-The block is not signed off. Its last full run ended with open slack and
-electrical checks, and the repair stage on the routed database aborted on
-that layout (runs/closure.rst).
+Release 1.0 is commit 35e7473. The block is not signed off: the release run
+ended SIGNOFF FAIL on electrical, slack and clocks, with every miss listed
+in `signoff/pending` and in runs/release_1_0.rst.
 
 ## Targets and results
 
-Each figure names the run that produced it. The routed figures come from the
-closure pass (runs/closure.rst): a clean clone of commit 952d0e8 taken to GDS
-by `make finish`, then `make signoff` in the same clone on commit a16926f,
-whose repair stage aborted, and `signoff run` on the routed database that
-`make finish` wrote. Figures on SRAM paths rest on the SRAM's typical-only
-Liberty with a 10% derate, so they are estimates.
+The figures come from the release layout (runs/release_1_0.rst): a clean
+clone of d5b558e taken through `make signoff`, restarted after `make
+finish` on 5877877 and in the repair stage on 841575e, commits that change
+no earlier stage's inputs, and then `signoff run --release` on commit
+35e7473. Figures on SRAM paths rest on the SRAM's typical-only Liberty with a
+10% derate, so they are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Size | about 36,000 instances | 37,147 cells after synthesis | closure pass, sign-off `size` |
-| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 47.5% at placement | `make check-floorplan`, sign-off `placement` |
-| Floorplan groups | every register in its band | 0 outside in each of 21 groups | `make check-floorplan`, closure pass |
+| Size | about 36,000 instances | 37,139 cells after synthesis | sign-off `size` |
+| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 49.8% after routing | `make check-floorplan`, sign-off `placement` |
+| Floorplan groups | every register in its band | 0 outside in each of 20 groups (the east logic is left to the placer) | `make check-floorplan` |
 | SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
 | Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
-| Setup, every mode and corner | 0 failing | 58 clock-gate enables at func ss, worst -0.953 ns | sign-off `slack`, closure pass |
-| Hold, every mode and corner | 0 failing | 19 endpoints at shift tt (-0.060 ns), 39 at shift ff (-0.069 ns) | sign-off `slack`, closure pass |
-| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.343 ns missed; stack A 2.877 ns, stack B 2.901 ns met | `flow/clock_report.tcl`, routed, closure pass |
-| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.695 ns missed; stack A 0.433 ns, stack B 0.440 ns met | `flow/clock_report.tcl`, routed, closure pass |
-| Slew and capacitance | Liberty's and the SDC's limits | 103 pins over the 0.75 ns slew limit, 6 SRAM `dout1` pins over their capacitance limit at ss | sign-off `electrical`, closure pass |
-| Global route overflow | 0 | 0 | closure pass |
+| Setup, every mode and corner | 0 failing | 0 failing; worst +0.112 ns at func ss | sign-off `slack` |
+| Hold, every mode and corner | 0 failing | 1 endpoint at shift ff, -0.0018 ns; otherwise met | sign-off `slack` |
+| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.037 ns missed; stack A 2.858 ns, stack B 2.882 ns met | `make clock-report` |
+| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.842 ns missed; stack A 0.387 ns, stack B 0.422 ns met | `make clock-report` |
+| Port skew | the command's 0.5 ns | 0.50056 ns on `core_clk` at func ss (2 of 96 port registers) | sign-off `clocks` |
+| Slew and capacitance | Liberty's and the SDC's limits | 159 pins over the 0.75 ns slew limit at ss (12 at tt, 2 at ff); 3 pins over their capacitance limit at ss, 1 at tt | sign-off `electrical` |
+| Global route overflow | 0 | 0 | flow, global route |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
-| Stop/restart | 10 stops and 2 resets of stack A mid-burst in at most 40,000 core cycles | 10 stops (9 mid-burst), 2 resets, 31,006 cycles | bench `stop_restart`, runs/stop_restart.rst |
+| Stop/restart | 10 stops and 2 resets of stack A mid-burst in at most 40,000 core cycles | 10 stops and 2 resets, all mid-burst, 31,747 cycles (seed 1) | bench `stop_restart`, runs/stop_restart.rst |
 | Stop/restart word errors, stack B pauses | 0, 0 | 0, 0 | bench `stop_restart` |
 | Read latency | at most 6 core cycles | 6, fixed by the pipeline registers | Chafer-NBR design specification, Read path |
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20); the two survivors cannot be seen at the ports, and the command proved one of them equivalent | sign-off `mutants`, closure pass |
-| Bench time | within the command's 40 s | 22.24 s of simulation on a loaded machine | sign-off `bench` |
-| Antennas, DRC, LVS | none | none | sign-off `antenna`, `drc`, `lvs`, closure pass |
-| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.313%, VSS 0.301% | sign-off `ir`, closure pass |
-| Power on the workload | none set | 110.0 mW at tt | sign-off `power`, closure pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, `slack` failed, `electrical` open | `signoff run` on the closure pass's routed database |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20); the two survivors cannot be seen at the ports, and the command proved one of them equivalent | sign-off `mutants` |
+| Bench time | within the command's 40 s | 22.31 s of simulation | sign-off `bench` |
+| Antennas, DRC, LVS | none | none (DRC 0 markers, density not checked) | sign-off `antenna`, `drc`, `lvs` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.313%, VSS 0.303% | sign-off `ir` |
+| Power on the workload | none set | 110.8 mW at tt | sign-off `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; `slack` (one hold endpoint), `clocks` (core port skew) and `electrical` (slew, capacitance) failed, each listed in `signoff/pending` | `signoff run --release` |
 
 ## Status
 
@@ -62,10 +63,18 @@ func ss) and `ce_n` held low while a write word is taken (0e1d212, review
 case e). The outline is unchanged. Every open item stands in
 `signoff/pending` with its figure: sign-off items under
 `chafer_nbr:CHECK:ITEM`, and misses of the project's own scripts under keys
-without a colon. The main open items are the setup of the write gearboxes'
-clock-gate enables, whose path the east band lengthened, the core clock
-tree, the repair stage's abort on the final layout, and the misses it would
-have repaired.
+without a colon.
+
+Closed in release 1.0: setup and recovery in every mode and corner (the
+east logic left to the placer, buffer trees on the reset nets, setup sizing
+in the repair stage), shift hold on the channel inputs, the repair stage's
+stop on pins without an access point, and ten mid-burst stops in the
+stop/restart run. Open: slew and capacitance on long-wire repeaters that
+the repair stage adds across the macro field, one hold endpoint at shift ff
+(-0.0018 ns), the core clock's port skew (0.6 ps over), one SRAM `dout1`
+net that the repair stage left at 132 um (`make check-eco-lengths`), and
+the core clock tree's insertion delay and skew, which miss after three
+attempts (run records Closure pass and Second closure pass).
 
 ## Test command
 
@@ -77,17 +86,18 @@ have repaired.
   illegal macros, unconnected supplies), `make check-floorplan` and its fault
   target, and `signoff run --early` on the placed database.
 
-It closes with a line `N passed, N failed`. On a clean clone of 952d0e8,
-with an empty home directory, it ended `2 passed, 0 failed` in 59 minutes,
-of which the resize step of placement took about 45.
+It closes with a line `N passed, N failed`. On a clean clone of 5877877,
+with an empty home directory, it ended `2 passed, 0 failed` in 55 minutes,
+of which the resize step of placement took about 44.
 
 ## Sign-off and other targets
 
 `make signoff` is the full sign-off, outside CI. From a clean checkout it
 runs the flow to GDS (`make finish`), the last repairs on the routed
-database (`make eco`, `flow/eco.tcl`, two rounds in the flow variant `base_eco`), the
+database (`make eco`, two rounds in the flow variant `base_eco`, each
+editing in `flow/eco.tcl` and routing in `flow/eco_route.tcl`), the
 hand-off views (`make handoff`, into `build/handoff/`), `signoff run
-signoff/chafer_nbr.toml`, and the project's own checks on the final
+signoff/chafer_nbr.toml --record`, and the project's own checks on the final
 layout: `make check-floorplan` (utilization against the 45% start, keep-outs,
 pin sides, macro offsets and orientation, chains), `make clock-report`
 (insertion delay, skew and clock-path slew of every tree at every corner in
@@ -95,9 +105,9 @@ both modes, macro clock pins counted), `make check-scan` (a pattern through
 every chain, lengths and contents) and `make check-xprop` (four-state reset
 simulation in Icarus), the hand-off view checks (`make check-handoff` and
 its fault target) and `make check-eco-lengths`, each own check with its
-fault target. It fails if any step fails. In the closure pass `make finish`
-took 115 minutes on 8 threads from an empty build folder, and `make
-signoff` stopped in the repair stage (runs/closure.rst).
+fault target. It fails if any step fails. For release 1.0, `make finish`
+took 106 minutes on 8 threads from an empty build folder and the whole
+target about 225 minutes with its stops and restarts (runs/release_1_0.rst).
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
 signed off. The project's own scripts cover what it does not measure. The
