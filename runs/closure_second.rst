@@ -180,9 +180,14 @@ repair stage                       aborted                 two rounds           
 What remains
 ------------
 
-* Slew and capacitance on the repair stage's long-wire repeaters. A round
-  that only resizes the drivers of the nets over the limit, or keeps
-  ``clkbuf_2`` and ``buf_2`` out of repeaters that cross the field, was not
+* Slew and capacitance on the repair stage's long-wire repeaters. A trial
+  on the release database, outside the flow and at 6 threads, sized the 17
+  drivers of the nets over the limit (14 ``clkbuf_2`` and 3 ``buf_6``, all
+  added by the repair stage) up to ``buf_8`` and routed 35 nets again in one
+  session. The flow's extraction then read 83 slew pins and 1 capacitance
+  pin over at ss, against 159 and 3 before, no slew pin at ff, and the same
+  setup and hold. It was not signed off and is not in the flow. Keeping
+  ``clkbuf_2`` and ``buf_2`` out of repeaters that cross the field was not
   tried.
 * One hold endpoint at shift ff by 1.8 ps and the core port skew by 0.6 ps.
 * The core tree misses its insertion and skew limits at ss, after three
