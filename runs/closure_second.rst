@@ -182,7 +182,7 @@ What remains
 
 * Slew and capacitance on the repair stage's long-wire repeaters. A trial
   on the release database, outside the flow and at 6 threads, sized the 17
-  drivers of the nets over the limit (14 ``clkbuf_2`` and 3 ``buf_6``, all
+  drivers of the nets over the limit (13 ``clkbuf_2`` and 4 ``buf_6``, all
   added by the repair stage) up to ``buf_8`` and routed 35 nets again in one
   session. The flow's extraction then read 83 slew pins and 1 capacitance
   pin over at ss, against 159 and 3 before, no slew pin at ff, and the same
