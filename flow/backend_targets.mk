@@ -3,7 +3,7 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl f
 ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.tcl flow/antennas.tcl flow/stage_timing.tcl
 FINISH_INPUTS = flow/config.mk flow/backend.mk flow/final_timing.tcl $(FILL_LYT)
 ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/eco_balance.tcl flow/eco_scan_clock.tcl flow/clock_tree.tcl flow/eco_lengths.tcl flow/eco_timing.tcl flow/extract.tcl flow/setup.tcl \
-  flow/stage_timing.tcl $(FLOW_SDC)
+  flow/stage_timing.tcl flow/eco_electrical.tcl flow/backend_targets.mk $(FLOW_SDC)
 ECO_RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/$(VARIANT)_eco
 ECO_REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/$(VARIANT)_eco
 ORFS_ECO := $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS))
@@ -28,8 +28,11 @@ finish: route $(FILL_LYT)
 # The last repairs on the routed database, in a flow variant of their own, which the flow's
 # finishing steps then take to GDS. Each round extracts its input as sign-off does and repairs on
 # it. The repairs size new buffers on wire-load estimates (EST-0027), and the routes they change
-# are only seen in the next round's extraction, so a second round takes what the first left.
-ECO_ROUNDS := 1 2
+# are only seen in the next round's extraction, so a second round takes what the first left. The
+# last round (flow/eco_electrical.tcl) only sizes the drivers of nets near their slew and
+# capacitance limits on the second round's extraction and repairs hold.
+ECO_ROUNDS := 1 2 3
+ECO_FINAL_ROUND := 3
 eco: finish
 	$(call run_stage,eco,$(ECO_INPUTS),$(STAMPS)/finish,$(ECO_RESULTS)/6_final.gds,\
 	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
@@ -41,6 +44,7 @@ eco: finish
 	        EXT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
 	        $(OPENROAD) -no_splash flow/extract.tcl > $(ECO_REPORTS)/round$$round/extract_in.$${corner%:*}.log 2>&1 || exit 1; \
 	    done && \
+	    ECO_FINAL=$$([ $$round -eq $(ECO_FINAL_ROUND) ] && echo 1 || echo 0) \
 	    ODB=$$input OUT_ODB=$(ECO_RESULTS)/5_route_round$$round.unrouted.odb OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
 	      SLOW_SPEF=$(ECO_RESULTS)/eco_in$$round.ss_100C_1v60.spef FAST_SPEF=$(ECO_RESULTS)/eco_in$$round.ff_n40C_1v95.spef \
 	      REPORTS_DIR=$(ECO_REPORTS)/round$$round FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \

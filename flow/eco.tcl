@@ -103,31 +103,44 @@ proc instance_state {inst} {
 foreach inst [$block getInsts] {
   set before([$inst getName]) [instance_state $inst]
 }
-source [file join [file dirname [info script]] eco_balance.tcl]
-source [file join [file dirname [info script]] eco_scan_clock.tcl]
-# Setup is repaired here by sizing alone. On the closure layout, setup repair with pin swaps left
-# the detailed router aborting in guide generation (assertion in GuideProcessor::genGuides), and
-# without them a buffer whose pin the global router could not reach (GRT-0029). The scheduler's
-# count paths run across the macro field, and u_sched.count_q[69]_reg passed the flow's repairs
-# on estimates and missed by 0.089 ns on the extracted layout with reset trees.
-# The buffers that a round adds are sized on wire estimates, and the last round's are never
-# extracted here. After two rounds at margins of 10, sign-off found 75 pins over the slew limit,
-# most of them on nets of buffers that the rounds had added (a clkbuf_1 repeater on 336 um, a
-# buf_6 on 1.3 mm with 32 antenna diodes), so the rounds repair to the flow's margins, without the
-# weakest buffers and never with the cells that the platform keeps out of the flow.
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+# On release 1.0, 13 of the 17 drivers of nets over the limits after the stage were clkbuf_2
+# repeaters that a round had added, each driving about 1 mm of wire that ran round the SRAMs, so
+# the two weakest sizes of both buffers are kept out of every round's repairs.
+# The balancing and the scan clock name their cells, and are run before this.
+set weak_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
+set final_round [expr {[info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL)}]
+if {$final_round} {
+  # The last round only sizes the drivers of nets over their limits on the extraction of the
+  # layout that the repair rounds left, and repairs hold; see flow/eco_electrical.tcl.
+  set_dont_use $weak_cells
+  source [file join [file dirname [info script]] eco_electrical.tcl]
+} else {
+  source [file join [file dirname [info script]] eco_balance.tcl]
+  source [file join [file dirname [info script]] eco_scan_clock.tcl]
+  set_dont_use $weak_cells
+  # Setup is repaired here by sizing alone. On the closure layout, setup repair with pin swaps left
+  # the detailed router aborting in guide generation (assertion in GuideProcessor::genGuides), and
+  # without them a buffer whose pin the global router could not reach (GRT-0029). The scheduler's
+  # count paths run across the macro field, and u_sched.count_q[69]_reg passed the flow's repairs
+  # on estimates and missed by 0.089 ns on the extracted layout with reset trees.
+  # The buffers that a round adds are sized on wire estimates, and the last round's are never
+  # extracted here. After two rounds at margins of 10, sign-off found 75 pins over the slew limit,
+  # most of them on nets of buffers that the rounds had added (a clkbuf_1 repeater on 336 um, a
+  # buf_6 on 1.3 mm with 32 antenna diodes), so the rounds repair to the flow's margins, without the
+  # weakest buffers and never with the cells that the platform keeps out of the flow (set above).
+  repair_design -slew_margin 30 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp
+  repair_timing -hold -hold_margin 0.05
+}
 
-# only new and resized cells move
+# only new, resized and moved cells move
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+  if {[info exists before($name)] && [lrange $before($name) 0 1] eq [lrange [instance_state $inst] 0 1]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -141,13 +154,26 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 global_connect
 
 # Nets that gained, lost or moved a pin are routed again. Pin swaps and removed buffers change
-# connections without moving a cell, so each cell's connections are compared too.
+# connections without moving a cell, so each cell's connections are compared too: a cell that moved
+# or changed its master has all its nets routed again, one that only changed a connection those of
+# that pin. On release 1.0 the first round buffered three address nets of g_port[3]'s SRAM, all 123
+# signal nets of that SRAM were routed again, and its dout1[11] net went from 27 to 132 um.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [instance_state $inst]
   if {[info exists before($name)]} {
     if {$before($name) eq $state} {
+      unset before($name)
+      continue
+    }
+    if {[lrange $before($name) 0 1] eq [lrange $state 0 1]} {
+      foreach old [lindex $before($name) 2] new [lindex $state 2] {
+        if {$old ne $new} {
+          dict set touched $old 1
+          dict set touched $new 1
+        }
+      }
       unset before($name)
       continue
     }

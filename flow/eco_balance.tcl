@@ -31,11 +31,75 @@ proc clock_input {inst} {
   return ""
 }
 
+# Sign-off holds each register on a port path within 0.5 ns of its tree's mean arrival, the figure
+# that the port budgets count from. On release 1.0 the deframer's input registers by the ch_rx pins
+# sat at the start of the core tree, 0.5006 ns before the mean. The leaf drivers of port registers
+# that arrive more than this before the mean are delayed as well, to no later than this after it.
+set port_budget 0.40
+
+# registers that a data port reaches through logic, or that reach an output port, as database
+# instances
+# Inputs that reach more registers than a data bus can (resets, scan_en, test_mode) are left out.
+proc port_registers {} {
+  set cells {}
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [sta::sta_to_db_inst $cell] 1
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"
+        || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set found {}
+    set seen {}
+    set front [list [$bterm getNet]]
+    while {[llength $front] && [dict size $found] <= 200} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[dict exists $registers $inst]} {
+            dict set found $inst 1
+          } elseif {[string match sky130_fd_sc_hd__* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+    if {[dict size $found] <= 200} {
+      set cells [dict merge $cells $found]
+    }
+  }
+  foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $start} cell] && [llength $cell]} {
+      dict set cells [sta::sta_to_db_inst $cell] 1
+    }
+  }
+  return $cells
+}
+set port_cells [port_registers]
+
 set block [ord::get_db_block]
 set inserted 0
 dict for {clock budget} $balance_budget {
   set drivers {}
+  set port_drivers {}
   set latest 0.0
+  set sum 0.0
+  set count 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
@@ -52,7 +116,21 @@ dict for {clock budget} $balance_budget {
     lassign [dict get $drivers $inst] earliest last
     dict set drivers $inst [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}]]
     set latest [expr {max($latest, $arrival)}]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[dict exists $port_cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+      if {![dict exists $port_drivers $inst]} {
+        dict set port_drivers $inst [list $arrival $arrival]
+      }
+      lassign [dict get $port_drivers $inst] earliest last
+      dict set port_drivers $inst [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}]]
+    }
   }
+  if {$count == 0} {
+    utl::warn FLW 962 "$clock: no register clock pin with an arrival"
+    continue
+  }
+  set mean [expr {$sum / $count}]
 
   set candidates {}
   dict for {name span} $drivers {
@@ -70,6 +148,21 @@ dict for {clock budget} $balance_budget {
     utl::warn FLW 961 [format "%s: %d of %d leaf drivers early, over %d, left unbalanced" \
       $clock [llength $candidates] [dict size $drivers] $balance_limit]
     set candidates {}
+  }
+  set early_ports 0
+  set chosen {}
+  foreach candidate $candidates {
+    dict set chosen [lindex $candidate 0] 1
+  }
+  dict for {name span} $port_drivers {
+    lassign $span earliest last
+    set need [expr {$mean - $port_budget - $earliest}]
+    if {$need > 0.0 && ![dict exists $chosen $name]} {
+      lassign [dict get $drivers $name] - branch_last
+      set room [expr {min($latest - $branch_last, $mean + $port_budget - $last)}]
+      lappend candidates [list $name $need $room]
+      incr early_ports
+    }
   }
   foreach candidate $candidates {
     lassign $candidate name need room
@@ -98,6 +191,6 @@ dict for {clock budget} $balance_budget {
       -buffer_name clock_balance_$inserted -net_name clknet_balance_$inserted
     incr delayed
   }
-  utl::info FLW 960 [format "%s: latest sink %.3f ns, %d leaf drivers, %d delayed" \
-    $clock $latest [dict size $drivers] $delayed]
+  utl::info FLW 960 [format "%s: mean %.3f ns, latest sink %.3f ns, %d leaf drivers, %d of port registers early, %d delayed" \
+    $clock $mean $latest [dict size $drivers] $early_ports $delayed]
 }

@@ -129,3 +129,25 @@ proc check_net_lengths {before limit floor} {
   }
   return $failed
 }
+
+# A buffer that lands on an SRAM or its halo is moved to the nearest point clear of it, and one
+# below the first row is moved up into it. Left there, the legalizer could not reach a row, and
+# the detailed router aborted in guide generation.
+proc clear_point {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set y [expr {max($y, [$core yMin] + [um 3.0])}]
+  set margin [um [expr {$::sram_halo + 15.0}]]
+  foreach sram [sram_instances] {
+    set box [$sram getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}

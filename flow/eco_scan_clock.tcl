@@ -7,28 +7,6 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 # halfway along each branch that is longer than the limit below.
 set scan_branch_limit 600.0
 
-# A buffer that lands on an SRAM or its halo is moved to the nearest point clear of it, and one
-# below the first row is moved up into it. Left there, the legalizer could not reach a row, and
-# the detailed router aborted in guide generation.
-proc clear_point {x y} {
-  set core [[ord::get_db_block] getCoreArea]
-  set y [expr {max($y, [$core yMin] + [um 3.0])}]
-  set margin [um [expr {$::sram_halo + 15.0}]]
-  foreach sram [sram_instances] {
-    set box [$sram getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-    }
-  }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 set scan_net [[$block findBTerm scan_clk] getNet]
 lassign [box_centre [[$block findBTerm scan_clk] getBBox]] pin_x pin_y
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$scan_net getName]] \
