@@ -143,9 +143,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # A net that an SRAM output drives near its capacitance limit has its one load moved beside the
-# pin, and the antenna diodes that were put along its old route are taken out; the routing
-# attempts add diodes again where the new route needs them. On release 1.0 g_port[1]'s dout1[2]
-# drove a repeater 43 um away over 162 um of wire, 29.3 fF against 27.56 fF at ss.
+# pin, with the antenna diodes that were put by the load. On release 1.0 g_port[1]'s dout1[2]
+# drove a repeater 43 um away over 162 um of wire, 29.3 fF against 27.56 fF at ss. The diodes are
+# moved, not removed: with four removed, the antenna repair of the next routing session crashed
+# (signal 11 in dbInst::getBBox under RepairAntennas::setDiodeLoc). The database then held 6,491
+# diodes numbered up to 6,495, which fits a repair that names a new diode by the count of diodes
+# and gets no instance when the name is taken.
 set block [ord::get_db_block]
 set moved 0
 foreach pin [near_limit] {
@@ -174,10 +177,11 @@ foreach pin [near_limit] {
   $load setLocation [um $x] [um $y]
   $load setPlacementStatus PLACED
   foreach diode $diodes {
-    odb::dbInst_destroy $diode
+    $diode setLocation [um $x] [um $y]
+    $diode setPlacementStatus PLACED
   }
   incr moved
-  utl::info FLW 985 "[$load getName] moved beside $pin, [llength $diodes] antenna diodes taken out"
+  utl::info FLW 985 "[$load getName] moved beside $pin with [llength $diodes] antenna diodes"
 }
 
 # Nets whose driver is at its strongest and that are still near a limit are split halfway between
