@@ -379,3 +379,43 @@ covers it.
      - The repair stage sizes cells for setup, without pin swaps, buffering
        or clones, which had stopped the router on the closure layout.
      - sign-off slack check at func ss (run record Second closure pass)
+   * - 30
+     - The repair stage's rounds size the buffers that they add on wire
+       estimates. Repeaters of its second round (``clkbuf_2``, ``buf_6``)
+       drove about 1 mm that the detailed router took round the SRAMs,
+       mostly on met1 and met2, with up to 42 antenna diodes by the load:
+       159 pins over the slew limit and 3 over capacitance at ss on
+       release 1.0.
+     - high
+     - A last round sizes the driver of every net within 10% of a limit on
+       the extraction, splits a net that ``buf_16`` cannot hold, moves an
+       SRAM output's one load beside its pin, and repairs hold; the two
+       weakest buffer sizes are kept out of the rounds' repairs.
+     - sign-off electrical check at ss, tt and ff (run record Third closure
+       pass)
+   * - 31
+     - The repair stage routed again every net of a cell whose connections
+       changed. When the first round buffered three address nets of
+       ``g_port[3]``'s SRAM, all 123 of its signal nets were routed again,
+       and its ``dout1[11]`` net went from 27 to 132 um.
+     - medium
+     - Only the nets of the changed pins are routed again, unless the cell
+       moved or changed its master.
+     - ``make check-eco-lengths`` (run record Third closure pass)
+   * - 32
+     - With the deframer's input registers by the ``ch_rx`` pins, at the
+       start of the core tree, six of them were clocked 0.5006 ns before
+       the tree's mean arrival, from which the port budgets count; sign-off
+       allows 0.5 ns.
+     - medium
+     - The repair stage delays the leaf drivers of port registers more than
+       0.4 ns before their tree's mean arrival.
+     - sign-off clocks check, port skew (run record Third closure pass)
+   * - 33
+     - The repair stage's last hold repair ran before its last routing, and
+       one shift-mode endpoint at ff came out 1.8 ps short on the final
+       extraction.
+     - low
+     - The last round repairs hold on the extraction of the second round's
+       layout, with 0.05 ns of margin.
+     - sign-off slack check at shift ff (run record Third closure pass)
