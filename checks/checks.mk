@@ -87,11 +87,13 @@ check_scan_lengths = mkdir -p $(CHECKS)/scan && rm -f $(CHECK_LENGTHS) && \
     grep -E "^chain|^  chain|^SCAN|chains in|ERROR" $(CHECKS)/scan/lengths.log; \
     [ $$status -eq 0 ] && [ -s $(CHECK_LENGTHS) ]; }
 
+# The verdict has a name of its own: the steps set "status" in the same shell, and a passing
+# shift run once overwrote a failed length check with 0.
 check-scan: $(CHECK_ODB) $(RESULTS)/scan_chains.txt $(CHECK_PLACE_NETLIST) $(CHECK_SRAM_MODEL)
-	@status=0; \
-	$(check_scan_lengths) || status=1; \
-	[ -s $(CHECK_LENGTHS) ] && { $(call check_shift_run,$(CHECK_STAGE),$(CHECK_PLACE_NETLIST)); } || status=1; \
-	if [ $$status -eq 0 ]; then echo "check-scan: PASS"; else echo "check-scan: FAIL"; exit 1; fi
+	@verdict=0; \
+	$(check_scan_lengths) || verdict=1; \
+	[ -s $(CHECK_LENGTHS) ] && { $(call check_shift_run,$(CHECK_STAGE),$(CHECK_PLACE_NETLIST)); } || verdict=1; \
+	if [ $$verdict -eq 0 ]; then echo "check-scan: PASS"; else echo "check-scan: FAIL"; exit 1; fi
 
 # The cut netlist must fail the shift run; the target fails if it passes.
 CHECK_SCAN_BAD ?= tests/cases/scan_chain_cut.sed

@@ -90,7 +90,12 @@ for {set chain 0} {$chain < [llength $declared]} {incr chain} {
     } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
       set input A
     } elseif {[string match scan_out_gate_* [$inst getName]]} {
+      # Timing repair may swap the gate's inputs; the chain is the one that test_mode does not drive.
       set input A
+      set other [[$inst findITerm A] getNet]
+      if {$other ne "NULL" && [$other getName] eq "test_mode"} {
+        set input B
+      }
     } elseif {[regexp {__(inv|clkinv)} $master]} {
       set inverted [expr {!$inverted}]
       set input A
