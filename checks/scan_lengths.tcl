@@ -36,6 +36,29 @@ if {$ports == 0 || [llength $declared] != $ports} {
   set failed 1
 }
 
+# whether a net is test_mode, or is driven from it through buffers and inverters
+proc from_test_mode {net} {
+  for {set steps 0} {$net ne "NULL" && $steps < 100} {incr steps} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""
+        || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Walk each chain back from its scan_out port to its scan_in port, counting
 # the flops. Buffers and inverters from repair may sit on the way.
 set lengths {}
@@ -90,10 +113,10 @@ for {set chain 0} {$chain < [llength $declared]} {incr chain} {
     } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
       set input A
     } elseif {[string match scan_out_gate_* [$inst getName]]} {
-      # Timing repair may swap the gate's inputs; the chain is the one that test_mode does not drive.
+      # Timing repair may swap the gate's inputs, and buffer either; the chain is on the input
+      # that test_mode does not drive.
       set input A
-      set other [[$inst findITerm A] getNet]
-      if {$other ne "NULL" && [$other getName] eq "test_mode"} {
+      if {[from_test_mode [[$inst findITerm A] getNet]]} {
         set input B
       }
     } elseif {[regexp {__(inv|clkinv)} $master]} {
