@@ -322,24 +322,18 @@ The stop/restart results are in the run record Stop and restart of stack A.
 Open items
 ----------
 
-The block is not signed off. Release 1.0 ended ``SIGNOFF FAIL`` with these
-items open, each in ``signoff/pending`` with its figure.
+Release 1.1 is signed off: its sign-off run and its release run ended
+``SIGNOFF PASS``. One target of the project's own checks stays open, in
+``signoff/pending`` with its figure:
 
-* Slew is over the 0.75 ns limit on 159 pins at ss (12 at tt, 2 at ff) and
-  capacitance on 3 pins at ss (1 SRAM ``dout1`` pin at tt), on long-wire
-  repeaters that the last repairs added across the macro field.
-* Hold at shift ff misses by 1.8 ps on one endpoint, a ring to sequencer
-  path on ``scan_clk``.
-* The core clock's port skew at func ss is 0.50056 ns against 0.5 ns, from
-  the deframer's input registers by the ``ch_rx`` pins.
-* The core tree's insertion delay and skew at ss are over their targets.
-  Both stack trees meet theirs, and every tree meets its targets at tt and
-  ff.
+* The core tree's insertion delay (4.048 ns) and skew (0.708 ns) at ss are
+  over their targets of 3.5 and 0.6 ns. Both stack trees meet theirs, and
+  every tree meets its targets at tt and ff.
 
 Measured figures
 ----------------
 
-The figures come from release 1.0 (run record Release 1.0): the sign-off run
+The figures come from release 1.1 (run record Release 1.1): the sign-off run
 of ``make signoff`` on the final database (``base_eco/6_final.odb``), ``make
 clock-report`` (flow SPEF, no derates) and ``make check-handoff`` on the same
 database. A model margin is how far the model is optimistic against the
@@ -347,42 +341,46 @@ signed-off flat timing at its worst port: for setup, how much later an
 input may arrive or how much earlier an output arrives in the model, and
 for hold the reverse.
 
-.. table:: Figures of release 1.0
+.. table:: Figures of release 1.1
 
    ==============================================  ======================================  ==========================
    Figure                                          Value                                   Run
    ==============================================  ======================================  ==========================
-   core_clk insertion / skew, ss / tt / ff         4.037 / 0.842, 2.293 / 0.460,           ``make clock-report``
-                                                   1.554 / 0.301 ns
-   stka_clk insertion / skew, ss / tt / ff         2.858 / 0.387, 1.601 / 0.221,           ``make clock-report``
-                                                   1.084 / 0.146 ns
-   stkb_clk insertion / skew, ss / tt / ff         2.882 / 0.422, 1.612 / 0.238,           ``make clock-report``
-                                                   1.089 / 0.156 ns
-   ring_clk insertion / skew, ss / tt / ff         2.615 / 0.426, 1.467 / 0.248,           ``make clock-report``
-                                                   0.994 / 0.170 ns
-   setup WNS, all modes and corners                +0.112 ns (func ss)                     ``signoff run``, slack
-   hold WNS, all modes and corners                 -0.0018 ns (shift ff), 1 endpoint       ``signoff run``, slack
-   slew over the 0.75 ns limit, ss                 159 pins, worst 1.998 ns                ``signoff run``, electrical
-   capacitance over the limit, ss                  3 pins, worst 233.9 fF                  ``signoff run``, electrical
-   core_clk port skew, func ss                     0.50056 ns                              ``signoff run``, clocks
+   core_clk insertion / skew, ss / tt / ff         4.048 / 0.708, 2.299 / 0.391,           ``make clock-report``
+                                                   1.558 / 0.259 ns
+   stka_clk insertion / skew, ss / tt / ff         2.870 / 0.416, 1.604 / 0.226,           ``make clock-report``
+                                                   1.091 / 0.155 ns
+   stkb_clk insertion / skew, ss / tt / ff         2.883 / 0.419, 1.613 / 0.236,           ``make clock-report``
+                                                   1.089 / 0.154 ns
+   ring_clk insertion / skew, ss / tt / ff         2.614 / 0.425, 1.467 / 0.247,           ``make clock-report``
+                                                   0.994 / 0.169 ns
+   setup WNS, all modes and corners                +0.115 ns (func ss)                     ``signoff run``, slack
+   hold WNS, all modes and corners                 +0.051 ns (ff)                          ``signoff run``, slack
+   slew against the 0.75 ns limit, ss              0 pins over, worst 0.726 ns at a core   ``signoff run``, electrical
+                                                   clock leaf buffer's input
+   capacitance against the limits, ss              0 pins over, worst 26.14 fF at an SRAM  ``signoff run``, electrical
+                                                   ``dout1`` pin (at most 27.56 fF)
+   port skew, ss                                   core_clk 0.361 ns (at most 0.5),        ``signoff run``, clocks
+                                                   scan_clk in shift 1.366 ns (at most
+                                                   1.5)
    mutants caught                                  29 of 30, 19 of 20 in control logic     ``signoff run``, mutants
    static drop, VDD / VSS                          0.313% / 0.303%, at the port 2 and      ``signoff run``, ir
                                                    port 4 SRAMs
-   power, workload window, tt                      110.8 mW (SRAMs 75.5 mW, clock trees    ``signoff run``, power
-                                                   18.2 mW)
+   power, workload window, tt                      110.86 mW (SRAMs 75.5 mW, clock trees   ``signoff run``, power
+                                                   18.3 mW)
    utilization after routing                       49.8%                                   ``signoff run``, placement
-   model margin, ss, inputs setup / hold           func 0.335 / 0.335, shift 1.303 /       ``make check-handoff``
-                                                   0.495 ns
-   model margin, ss, outputs setup / hold          func 0.258 / 0.388, shift 0.486 /       ``make check-handoff``
-                                                   0.583 ns
-   model margin, tt, inputs setup / hold           func 0.182 / 0.185, shift 0.732 /       ``make check-handoff``
-                                                   0.278 ns
-   model margin, tt, outputs setup / hold          func 0.141 / 0.195, shift 0.275 /       ``make check-handoff``
-                                                   0.325 ns
-   model margin, ff, inputs setup / hold           func 0.121 / 0.123, shift 0.496 /       ``make check-handoff``
-                                                   0.185 ns
-   model margin, ff, outputs setup / hold          func 0.091 / 0.129, shift 0.181 /       ``make check-handoff``
-                                                   0.216 ns
+   model margin, ss, inputs setup / hold           func 0.354 / 0.354, shift 1.296 /       ``make check-handoff``
+                                                   0.490 ns
+   model margin, ss, outputs setup / hold          func 0.258 / 0.398, shift 0.477 /       ``make check-handoff``
+                                                   0.579 ns
+   model margin, tt, inputs setup / hold           func 0.191 / 0.186, shift 0.728 /       ``make check-handoff``
+                                                   0.276 ns
+   model margin, tt, outputs setup / hold          func 0.141 / 0.195, shift 0.271 /       ``make check-handoff``
+                                                   0.322 ns
+   model margin, ff, inputs setup / hold           func 0.127 / 0.122, shift 0.493 /       ``make check-handoff``
+                                                   0.183 ns
+   model margin, ff, outputs setup / hold          func 0.091 / 0.129, shift 0.178 /       ``make check-handoff``
+                                                   0.214 ns
    output arcs later than flat without derates,    0.121 / 0.074 / 0.054 ns                ``make check-handoff``
    ss / tt / ff, at most
    ==============================================  ======================================  ==========================

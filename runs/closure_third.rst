@@ -123,7 +123,8 @@ A clean clone of 6e5fc51 with an empty build folder ran ``make finish`` at
 8 threads (110 minutes). Its stages up to GDS equal those of release 1.0:
 the netlist, the placed database and the routed SDC are byte for byte the
 same. ``make signoff`` then ran in the same clone on 9e2354c, pulled after
-``make finish`` and changed from 6e5fc51 only in the repair stage, so every
+``make finish`` and changed from 6e5fc51 only in the repair stage's scripts
+and the design review table, so every
 stage before it was reused by its input hash, and on 593a6c4, pulled while
 the repair stage ran, which changes only ``signoff/pending``.
 
@@ -164,4 +165,48 @@ markers, density not checked), LVS, antenna, equivalence, gate-level
 simulation, crossings, bench, coverage, mutants (the same two survivors),
 power and IR.
 
-OWN_CHECKS
+The own checks that ``make signoff`` runs after the command, on the final
+database:
+
+==================================  ==============================================================
+Check                               Result
+==================================  ==============================================================
+``make check-floorplan``            pass: every rule, 0 registers outside in each of 20 groups
+``make clock-report``               fail: core tree 4.048 ns and 0.708 ns at ss in both modes
+                                    (release 1.0: 4.037 and 0.842 ns); stack A 2.870 / 0.416 ns,
+                                    stack B 2.883 / 0.419 ns met; every tree met at tt and ff
+``make check-scan`` and fault       printed pass, but its length check had failed chain 12 (see
+                                    below); after the fix, pass on the same database: 16 chains
+                                    with their lengths, the shift run passing; the cut netlist
+                                    fails
+``make check-xprop`` and fault      pass on the RTL, synthesized and final netlists; the bad RTL
+                                    fails
+``make check-handoff`` and fault    pass: LEF, both netlists, six Liberty views; every damaged
+                                    view fails
+``make check-eco-lengths``          pass: no net over twice its length before the repair stage
+==================================  ==============================================================
+
+``make signoff`` ended with exit status 2, from ``make clock-report``.
+
+``make check-scan`` printed PASS while its length check reported chain 12
+open at ``test_mode``: repair had swapped the inputs of
+``scan_out_gate_12`` and buffered ``test_mode`` to it, the trace took that
+input, and the shift run's own ``status=0`` overwrote the failed length
+check's status in the same shell. The log of release 1.0 shows the same
+hidden failure. The verdict now has a name of its own (7219b44); with that
+alone, the target ended ``check-scan: FAIL`` on this database, and the
+length check now finds the chain's input by tracing ``test_mode`` back
+through buffers (5f27686), after which it passed as above.
+
+What remains
+------------
+
+The core tree misses its insertion and skew targets at ss after three
+attempts (run records First pass after placement, First full pass at depth
+16 and Closure pass). Its skew was 0.708 ns against 0.842 ns on release
+1.0: the earliest sink was then ``u_deframer.deframe_data_q[8]_reg`` at
+3.195 ns and is now ``u_deframer.deframe_data_q[26]_reg`` at 3.340 ns, with
+one core leaf delayed for port skew (which leaf drives which of these was
+not read). The tree balancing acts
+on at most 50 early leaf drivers and found 87. The miss stands in
+``signoff/pending`` with these figures.

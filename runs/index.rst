@@ -38,6 +38,9 @@ violations otherwise.
    layout B, reset trees,          d5b558e,   GDS, repair stage,     +0.112  0        -0.002    0         0      6.286
    release 1.0 (closure_second,    841575e    SIGNOFF FAIL                            (shift)
    release_1_0)
+   layout B, last repair round,    6e5fc51,   GDS, repair stage,     +0.115  0        +0.051    0         0      6.286
+   release 1.1 (closure_third,     9e2354c    SIGNOFF PASS
+   release_1_1)
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -58,6 +61,9 @@ one round of the repair stage; its setup miss after that round came from
 clock balancing with budgets since raised. The closure pass's repair stage
 aborted in the detailed router, so its figures are those of the routed
 database before the last repairs. Layouts A and B of the second closure
-pass completed the repair stage, and layout B is release 1.0, the run of
-record. Their TNS is the command's total over the failing endpoints of the
-worst group (recovery in A).
+pass completed the repair stage, and layout B is release 1.0. Their TNS is
+the command's total over the failing endpoints of the worst group (recovery
+in A). The third closure pass rebuilt layout B up to GDS (the same netlist,
+placed database and routed SDC, byte for byte) and
+changed only the repair stage; its run is release 1.1, the run of record,
+and the first to end SIGNOFF PASS.

@@ -74,7 +74,12 @@ Check                               Result
 ``make check-floorplan``            pass: every rule, 0 registers outside in each of 20 groups
 ``make clock-report``               fail: core tree 4.037 ns and 0.842 ns at ss in both modes;
                                     stack A 2.858 / 0.387 ns, stack B 2.882 / 0.422 ns
-``make check-scan`` and fault       pass: 16 chains; the cut netlist fails
+``make check-scan`` and fault       printed pass: the shift run passed 16 chains and the cut
+                                    netlist fails; the length check had failed chain 12 (the
+                                    trace took the swapped input of ``scan_out_gate_12`` to
+                                    ``test_mode``) and the shift run's status overwrote its
+                                    verdict (found and fixed in 7219b44, run record Third
+                                    closure pass)
 ``make check-xprop`` and fault      pass on the RTL, synthesized and final netlists; the bad RTL
                                     fails
 ``make check-handoff`` and fault    pass: LEF, both netlists, six Liberty views; every damaged

@@ -12,20 +12,21 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, signed off at
 ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Chafer-NBR, release 1.0 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/release_1_0.png)
+![Chafer-NBR, release 1.1 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/closure_third.png)
 
-Release 1.0 is commit 35e7473. The block is not signed off: the release run
-ended SIGNOFF FAIL on electrical, slack and clocks, with every miss listed
-in `signoff/pending` and in runs/release_1_0.rst.
+Release 1.1 is commit 2648e00. The block is signed off: `make signoff` on
+its layout ended SIGNOFF PASS with 29 checks passed (runs/closure_third.rst),
+and so did `signoff run --release` on that commit (runs/release_1_1.rst).
+Two targets of the project's own checks stay open: the core clock tree's
+insertion delay and skew at ss, in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from the release layout (runs/release_1_0.rst): a clean
-clone of d5b558e taken through `make signoff`, restarted after `make
-finish` on 5877877 and in the repair stage on 841575e, commits that change
-no earlier stage's inputs, and then `signoff run --release` on commit
-35e7473. Figures on SRAM paths rest on the SRAM's typical-only Liberty with a
-10% derate, so they are estimates.
+The figures come from the release layout (runs/closure_third.rst): a clean
+clone of 6e5fc51 taken through `make finish`, then `make signoff` in the same
+clone on 9e2354c, which changes only the repair stage, so every earlier
+stage was reused by its input hash. Figures on SRAM paths rest on the
+SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -34,12 +35,12 @@ no earlier stage's inputs, and then `signoff run --release` on commit
 | Floorplan groups | every register in its band | 0 outside in each of 20 groups (the east logic is left to the placer) | `make check-floorplan` |
 | SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
 | Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
-| Setup, every mode and corner | 0 failing | 0 failing; worst +0.112 ns at func ss | sign-off `slack` |
-| Hold, every mode and corner | 0 failing | 1 endpoint at shift ff, -0.0018 ns; otherwise met | sign-off `slack` |
-| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.037 ns missed; stack A 2.858 ns, stack B 2.882 ns met | `make clock-report` |
-| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.842 ns missed; stack A 0.387 ns, stack B 0.422 ns met | `make clock-report` |
-| Port skew | the command's 0.5 ns | 0.50056 ns on `core_clk` at func ss (2 of 96 port registers) | sign-off `clocks` |
-| Slew and capacitance | Liberty's and the SDC's limits | 159 pins over the 0.75 ns slew limit at ss (12 at tt, 2 at ff); 3 pins over their capacitance limit at ss, 1 at tt | sign-off `electrical` |
+| Setup, every mode and corner | 0 failing | 0 failing; worst +0.115 ns at func ss | sign-off `slack` |
+| Hold, every mode and corner | 0 failing | 0 failing; worst +0.051 ns at ff | sign-off `slack` |
+| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.048 ns missed; stack A 2.870 ns, stack B 2.883 ns met | `make clock-report` |
+| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.708 ns missed; stack A 0.416 ns, stack B 0.419 ns met | `make clock-report` |
+| Port skew | the command's limits | core 0.361 ns (at most 0.5), scan clock in shift 1.366 ns (at most 1.5), stacks 0.190 and 0.127 ns (at most 0.909) at ss | sign-off `clocks` |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner; worst slew 0.726 ns (at most 0.75) at a core clock leaf, worst capacitance 26.14 fF at an SRAM `dout1` pin (at most 27.56) | sign-off `electrical` |
 | Global route overflow | 0 | 0 | flow, global route |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
@@ -49,11 +50,11 @@ no earlier stage's inputs, and then `signoff run --release` on commit
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20); the two survivors cannot be seen at the ports, and the command proved one of them equivalent | sign-off `mutants` |
-| Bench time | within the command's 40 s | 22.31 s of simulation | sign-off `bench` |
+| Bench time | within the command's 40 s | 25.77 s of simulation | sign-off `bench` |
 | Antennas, DRC, LVS | none | none (DRC 0 markers, density not checked) | sign-off `antenna`, `drc`, `lvs` |
 | Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.313%, VSS 0.303% | sign-off `ir` |
-| Power on the workload | none set | 110.8 mW at tt | sign-off `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; `slack` (one hold endpoint), `clocks` (core port skew) and `electrical` (slew, capacitance) failed, each listed in `signoff/pending` | `signoff run --release` |
+| Power on the workload | none set | 110.86 mW at tt | sign-off `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff`, `signoff run --release` |
 
 ## Status
 
@@ -61,20 +62,19 @@ The RTL changed twice after the freeze at ac466d2, each for a reason named
 in its commit: the read gearbox's one-hot entry select (bdfc516, setup at
 func ss) and `ce_n` held low while a write word is taken (0e1d212, review
 case e). The outline is unchanged. Every open item stands in
-`signoff/pending` with its figure: sign-off items under
-`chafer_nbr:CHECK:ITEM`, and misses of the project's own scripts under keys
-without a colon.
+`signoff/pending` with its figure: misses of the project's own scripts
+under keys without a colon. No sign-off item is pending.
 
-Closed in release 1.0: setup and recovery in every mode and corner (the
-east logic left to the placer, buffer trees on the reset nets, setup sizing
-in the repair stage), shift hold on the channel inputs, the repair stage's
-stop on pins without an access point, and ten mid-burst stops in the
-stop/restart run. Open: slew and capacitance on long-wire repeaters that
-the repair stage adds across the macro field, one hold endpoint at shift ff
-(-0.0018 ns), the core clock's port skew (0.6 ps over), one SRAM `dout1`
-net that the repair stage left at 132 um (`make check-eco-lengths`), and
-the core clock tree's insertion delay and skew, which miss after three
-attempts (run records Closure pass and Second closure pass).
+Closed in release 1.1, all in the repair stage on the routed database
+(runs/closure_third.rst): slew and capacitance (a last round that sizes the
+drivers of nets near their limits on the extraction, splits what the
+strongest buffer cannot hold, and moves an SRAM output's load beside its
+pin), the last hold endpoint (hold repaired in that round), the core
+clock's port skew (leaves of early port registers delayed), the scan
+clock's port skew in shift mode (a delay cell at the ring's clock mux), and
+the grown SRAM `dout1` net (only the nets of changed pins routed again).
+Open: the core clock tree's insertion delay and skew at ss, which miss
+after three attempts (run records Closure pass and Second closure pass).
 
 ## Test command
 
@@ -94,8 +94,10 @@ of which the resize step of placement took about 44.
 
 `make signoff` is the full sign-off, outside CI. From a clean checkout it
 runs the flow to GDS (`make finish`), the last repairs on the routed
-database (`make eco`, two rounds in the flow variant `base_eco`, each
-editing in `flow/eco.tcl` and routing in `flow/eco_route.tcl`), the
+database (`make eco`, three rounds in the flow variant `base_eco`, each
+editing in `flow/eco.tcl` and routing in `flow/eco_route.tcl`; the last
+round, `flow/eco_electrical.tcl`, sizes the drivers of nets near their slew
+and capacitance limits on the extraction and repairs hold), the
 hand-off views (`make handoff`, into `build/handoff/`), `signoff run
 signoff/chafer_nbr.toml --record`, and the project's own checks on the final
 layout: `make check-floorplan` (utilization against the 45% start, keep-outs,
@@ -105,9 +107,11 @@ both modes, macro clock pins counted), `make check-scan` (a pattern through
 every chain, lengths and contents) and `make check-xprop` (four-state reset
 simulation in Icarus), the hand-off view checks (`make check-handoff` and
 its fault target) and `make check-eco-lengths`, each own check with its
-fault target. It fails if any step fails. For release 1.0, `make finish`
-took 106 minutes on 8 threads from an empty build folder and the whole
-target about 225 minutes with its stops and restarts (runs/release_1_0.rst).
+fault target. It fails if any step fails. For release 1.1, `make finish`
+took 110 minutes on 8 threads from an empty build folder, and `make signoff`
+after it about 90 minutes more to the sign-off verdict: 51 for the repair
+stage, 12 for the hand-off views and 26 for the sign-off run
+(runs/closure_third.rst).
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
 signed off. The project's own scripts cover what it does not measure. The
