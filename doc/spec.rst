@@ -410,6 +410,16 @@ and 0.6 ns of skew on the core, and 3.0 ns and 0.5 ns on each stack, at
 every corner and with the SRAM clock pins included. ``make clock-report``
 measures them.
 
+The port budgets count from each tree's mean clock arrival, and the
+registers on port paths must lie within 3% of the clock's period, and at
+least 0.5 ns, of that mean. The repair stage on the routed database delays
+the leaf drivers of port registers that arrive more than 0.4 ns before
+their tree's mean, and puts a delay cell at a clock mux's scan input when
+that tree's port registers arrive more than 1.2 ns before the scan clock's
+mean, which only shift mode passes through. On release 1.1 that delayed one
+core leaf, which clocks the deframer's input registers by the ``ch_rx``
+pins, and the ring's scan input (run record Third closure pass).
+
 Resets
 ------
 

@@ -100,8 +100,11 @@ before the core mean; the next came 0.360 ns before it. The stage now delays
 the leaf drivers of port registers more than 0.4 ns before their tree's
 mean, to no later than 0.4 ns after it, with the delay cells of its
 balancing step; the registers are those that a data input reaches through
-logic and those that reach an output, found from the netlist. One core leaf
-was delayed in each round.
+logic and those that reach an output, found from the netlist. On the
+release 1.1 layout the first round delayed the leaf of
+``rx_data_q[5..9]``, ``rx_parity_q[1]`` and seven ``deframe_data_q``
+registers, and the second that of ``rx_data_q[10]``, each with a
+``clkbuf_1``.
 
 A sign-off run of the slack, clocks and electrical checks on the layout that
 the first version of these rounds made (6 threads, in a scratch clone of the
@@ -145,8 +148,9 @@ rounds, finish and GDS                  leaf delayed for port skew; second: 126 
                                         ``clkbuf_1``; last: 10 drivers sized, 2 SRAM
                                         loads moved, 3 nets split, 22 hold buffers,
                                         49 nets routed again
-hand-off views and         38           the sign-off run took 26
-sign-off run
+hand-off views             5
+sign-off run               27
+own checks                 20
 =========================  ===========  ==============================================
 
 The flow's extraction after the stage read no slew or capacitance pin over
@@ -205,8 +209,8 @@ The core tree misses its insertion and skew targets at ss after three
 attempts (run records First pass after placement, First full pass at depth
 16 and Closure pass). Its skew was 0.708 ns against 0.842 ns on release
 1.0: the earliest sink was then ``u_deframer.deframe_data_q[8]_reg`` at
-3.195 ns and is now ``u_deframer.deframe_data_q[26]_reg`` at 3.340 ns, with
-one core leaf delayed for port skew (which leaf drives which of these was
-not read). The tree balancing acts
+3.195 ns, on the leaf that the first round delayed for port skew (with
+``rx_data_q[5..9]`` and ``rx_parity_q[1]``), and is now
+``u_deframer.deframe_data_q[26]_reg`` at 3.340 ns. The tree balancing acts
 on at most 50 early leaf drivers and found 87. The miss stands in
 ``signoff/pending`` with these figures.

@@ -109,9 +109,8 @@ simulation in Icarus), the hand-off view checks (`make check-handoff` and
 its fault target) and `make check-eco-lengths`, each own check with its
 fault target. It fails if any step fails. For release 1.1, `make finish`
 took 110 minutes on 8 threads from an empty build folder, and `make signoff`
-after it about 90 minutes more to the sign-off verdict: 51 for the repair
-stage, 12 for the hand-off views and 26 for the sign-off run
-(runs/closure_third.rst).
+after it 103 minutes: 51 for the repair stage, 5 for the hand-off views, 27
+for the sign-off run and 20 for the own checks (runs/release_1_1.rst).
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
 signed off. The project's own scripts cover what it does not measure. The
