@@ -21,6 +21,21 @@ set balance_delay [dict create \
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.89]
 set balance_cells [dict keys $balance_delay]
 
+# the weakest delay cell that gives the delay needed, or else the strongest that fits the room,
+# or "" if none fits
+proc delay_cell {need room} {
+  set choice ""
+  foreach cell $::balance_cells {
+    if {[dict get $::balance_delay $cell] <= $room} {
+      set choice $cell
+    }
+    if {[dict get $::balance_delay $cell] >= $need} {
+      break
+    }
+  }
+  return $choice
+}
+
 proc clock_input {inst} {
   foreach pin {A CLK} {
     set iterm [$inst findITerm $pin]
@@ -166,15 +181,7 @@ dict for {clock budget} $balance_budget {
   }
   foreach candidate $candidates {
     lassign $candidate name need room
-    set choice ""
-    foreach cell $balance_cells {
-      if {[dict get $balance_delay $cell] <= $room} {
-        set choice $cell
-      }
-      if {[dict get $balance_delay $cell] >= $need} {
-        break
-      }
-    }
+    set choice [delay_cell $need $room]
     if {$choice eq ""} {
       continue
     }

@@ -105,15 +105,7 @@ dict for {tree span} $spans {
   if {$need <= 0.0} {
     continue
   }
-  set choice ""
-  foreach cell $balance_cells {
-    if {[dict get $balance_delay $cell] <= $room} {
-      set choice $cell
-    }
-    if {[dict get $balance_delay $cell] >= $need} {
-      break
-    }
-  }
+  set choice [delay_cell $need $room]
   if {$choice eq ""} {
     utl::warn FLW 978 "scan_clk in the $tree tree: no delay cell fits between $need and $room ns"
     continue
