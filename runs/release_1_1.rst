@@ -103,3 +103,16 @@ The core tree misses its insertion delay (4.048 ns against 3.5 ns) and skew
 (0.708 ns against 0.6 ns) targets at ss, after three attempts; it is a
 target of the project's own ``make clock-report``, not a sign-off item, and
 stands in ``signoff/pending``.
+
+Commits after the release
+-------------------------
+
+Later commits change ``make check-scan``'s scripts (7219b44, 5f27686; its
+results above were taken with them on the release database) and, in
+bea407c, let one procedure choose the delay cell for the repair stage's
+leaf balancing and scan mux delay. Sourced on the second round's input with
+its extraction, the scripts before and after bea407c print the same figures
+and choices. No commit after the release has been taken through ``make
+signoff``, and ``make signoff`` has not yet run as one invocation from an
+empty build folder: this release's ran as ``make finish`` and then ``make
+signoff`` in the same clone.
