@@ -75,6 +75,10 @@ clock's port skew in shift mode (a delay cell at the ring's clock mux), and
 the grown SRAM `dout1` net (only the nets of changed pins routed again).
 Open: the core clock tree's insertion delay and skew at ss, which miss
 after three attempts (run records Closure pass and Second closure pass).
+`make check-scan` printed PASS on release 1.0 and on this run while its
+length check had failed on chain 12, a verdict that its shift run
+overwrote; with the check fixed, it passes on the release 1.1 database
+(runs/closure_third.rst).
 
 ## Test command
 
