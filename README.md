@@ -90,9 +90,11 @@ overwrote; with the check fixed, it passes on the release 1.1 database
   illegal macros, unconnected supplies), `make check-floorplan` and its fault
   target, and `signoff run --early` on the placed database.
 
-It closes with a line `N passed, N failed`. On a clean clone of 5877877,
-with an empty home directory, it ended `2 passed, 0 failed` in 55 minutes,
-of which the resize step of placement took about 44.
+It closes with a line `N passed, N failed`. On a clean clone of 7219b44,
+with an empty home directory, it ended `2 passed, 0 failed` in 57 minutes,
+of which the resize step of placement took about 44. The commits after it
+change the repair stage, `make check-scan` and records, none of which CI
+runs.
 
 ## Sign-off and other targets
 
