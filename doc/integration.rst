@@ -322,8 +322,9 @@ The stop/restart results are in the run record Stop and restart of stack A.
 Open items
 ----------
 
-Release 1.1 is signed off: its sign-off run and its release run ended
-``SIGNOFF PASS``. One target of the project's own checks stays open, in
+Releases 1.1 and 1.2 are signed off, with the same layout: their sign-off
+runs ended ``SIGNOFF PASS``, and release 1.2's ``make signoff`` ran once
+from an empty build folder (run record Release 1.2). One target of the project's own checks stays open, in
 ``signoff/pending`` with its figure:
 
 * The core tree's insertion delay (4.048 ns) and skew (0.708 ns) at ss are
@@ -333,7 +334,8 @@ Release 1.1 is signed off: its sign-off run and its release run ended
 Measured figures
 ----------------
 
-The figures come from release 1.1 (run record Release 1.1): the sign-off run
+The figures come from release 1.1 (run record Release 1.1), whose layout
+release 1.2 rebuilt with the same figures: the sign-off run
 of ``make signoff`` on the final database (``base_eco/6_final.odb``), ``make
 clock-report`` (flow SPEF, no derates) and ``make check-handoff`` on the same
 database. A model margin is how far the model is optimistic against the

@@ -41,6 +41,9 @@ violations otherwise.
    layout B, last repair round,    6e5fc51,   GDS, repair stage,     +0.115  0        +0.051    0         0      6.286
    release 1.1 (closure_third,     9e2354c    SIGNOFF PASS
    release_1_1)
+   one make signoff from an        64b446e    GDS, repair stage,     +0.115  0        +0.051    0         0      6.286
+   empty build folder, release                SIGNOFF PASS
+   1.2 (release_1_2)
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -65,5 +68,7 @@ pass completed the repair stage, and layout B is release 1.0. Their TNS is
 the command's total over the failing endpoints of the worst group (recovery
 in A). The third closure pass rebuilt layout B up to GDS (the same netlist,
 placed database and routed SDC, byte for byte) and
-changed only the repair stage; its run is release 1.1, the run of record,
-and the first to end SIGNOFF PASS.
+changed only the repair stage; its run is release 1.1, the first to end
+SIGNOFF PASS. The last row is ``make signoff`` run once from an empty build
+folder, which rebuilt release 1.1's layout from the committed files; it is
+release 1.2 and the run of record.

@@ -12,20 +12,24 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, signed off at
 ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Chafer-NBR, release 1.1 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/closure_third.png)
+![Chafer-NBR, release 1.1 and 1.2 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/closure_third.png)
 
-Release 1.1 is commit 2648e00. The block is signed off: `make signoff` on
-its layout ended SIGNOFF PASS with 29 checks passed (runs/closure_third.rst),
-and so did `signoff run --release` on that commit (runs/release_1_1.rst).
-Two targets of the project's own checks stay open: the core clock tree's
-insertion delay and skew at ss, in `signoff/pending`.
+The block is signed off. `make signoff` on commit 64b446e, run once from an
+empty build folder, ended SIGNOFF PASS with 29 checks passed (run record
+Release 1.2). It rebuilt release 1.1's layout (commit 2648e00, run records
+Third closure pass and Release 1.1) from the committed files: the same
+databases, DEF and GDS but for the GDS's date fields. Release 1.2 is the
+commit that adds that record. Two targets of the project's own checks stay
+open: the core clock tree's insertion delay and skew at ss, in
+`signoff/pending`.
 
 ## Targets and results
 
-The figures come from the release layout (runs/closure_third.rst): a clean
-clone of 6e5fc51 taken through `make finish`, then `make signoff` in the same
-clone on 9e2354c, which changes only the repair stage, so every earlier
-stage was reused by its input hash. Figures on SRAM paths rest on the
+The figures come from `make signoff` on a clean clone of 64b446e with an
+empty build folder, run once (run record Release 1.2); apart from the times
+they are the same, to the last digit, as those of release 1.1's layout (run
+record Release 1.1).
+Figures on SRAM paths rest on the
 SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 
 | Item | Target | Measured | Run |
@@ -44,13 +48,13 @@ SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 | Global route overflow | 0 | 0 | flow, global route |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
-| Stop/restart | 10 stops and 2 resets of stack A mid-burst in at most 40,000 core cycles | 10 stops and 2 resets, all mid-burst, 31,747 cycles (seed 1) | bench `stop_restart`, runs/stop_restart.rst |
+| Stop/restart | 10 stops and 2 resets of stack A mid-burst in at most 40,000 core cycles | 10 stops and 2 resets, all mid-burst, 31,747 cycles (seed 1) | bench `stop_restart`, run record Stop and restart of stack A |
 | Stop/restart word errors, stack B pauses | 0, 0 | 0, 0 | bench `stop_restart` |
 | Read latency | at most 6 core cycles | 6, fixed by the pipeline registers | Chafer-NBR design specification, Read path |
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20); the two survivors cannot be seen at the ports, and the command proved one of them equivalent | sign-off `mutants` |
-| Bench time | within the command's 40 s | 25.77 s of simulation | sign-off `bench` |
+| Bench time | within the command's 40 s | 21.74 s of simulation (25.77 s in release 1.1's run) | sign-off `bench` |
 | Antennas, DRC, LVS | none | none (DRC 0 markers, density not checked) | sign-off `antenna`, `drc`, `lvs` |
 | Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.313%, VSS 0.303% | sign-off `ir` |
 | Power on the workload | none set | 110.86 mW at tt | sign-off `power` |
@@ -66,7 +70,7 @@ case e). The outline is unchanged. Every open item stands in
 under keys without a colon. No sign-off item is pending.
 
 Closed in release 1.1, all in the repair stage on the routed database
-(runs/closure_third.rst): slew and capacitance (a last round that sizes the
+(run record Third closure pass): slew and capacitance (a last round that sizes the
 drivers of nets near their limits on the extraction, splits what the
 strongest buffer cannot hold, and moves an SRAM output's load beside its
 pin), the last hold endpoint (hold repaired in that round), the core
@@ -74,11 +78,12 @@ clock's port skew (leaves of early port registers delayed), the scan
 clock's port skew in shift mode (a delay cell at the ring's clock mux), and
 the grown SRAM `dout1` net (only the nets of changed pins routed again).
 Open: the core clock tree's insertion delay and skew at ss, which miss
-after three attempts (run records Closure pass and Second closure pass).
+after three attempts (run records Closure pass and Second closure pass)
+and a trial at the tree stage (run record Release 1.2).
 `make check-scan` printed PASS on release 1.0 and on this run while its
 length check had failed on chain 12, a verdict that its shift run
 overwrote; with the check fixed, it passes on the release 1.1 database
-(runs/closure_third.rst).
+(run record Third closure pass) and in the run of release 1.2.
 
 ## Test command
 
@@ -90,11 +95,10 @@ overwrote; with the check fixed, it passes on the release 1.1 database
   illegal macros, unconnected supplies), `make check-floorplan` and its fault
   target, and `signoff run --early` on the placed database.
 
-It closes with a line `N passed, N failed`. On a clean clone of 7219b44,
-with an empty home directory, it ended `2 passed, 0 failed` in 57 minutes,
-of which the resize step of placement took about 44. The commits after it
-change the repair stage, `make check-scan` and records, none of which CI
-runs.
+It closes with a line `N passed, N failed`. On a clean clone of 64b446e,
+with an empty home directory, it ended `2 passed, 0 failed` in 56 minutes,
+while `make signoff` ran beside it; the resize step of placement takes
+45 to 52 minutes of that.
 
 ## Sign-off and other targets
 
@@ -113,10 +117,12 @@ both modes, macro clock pins counted), `make check-scan` (a pattern through
 every chain, lengths and contents) and `make check-xprop` (four-state reset
 simulation in Icarus), the hand-off view checks (`make check-handoff` and
 its fault target) and `make check-eco-lengths`, each own check with its
-fault target. It fails if any step fails. For release 1.1, `make finish`
-took 110 minutes on 8 threads from an empty build folder, and `make signoff`
-after it 103 minutes: 51 for the repair stage, 5 for the hand-off views, 27
-for the sign-off run and 20 for the own checks (runs/release_1_1.rst).
+fault target. It fails if any step fails. At 64b446e, from an empty build
+folder on 8 threads, it took 204.5 minutes in one invocation: 110 to GDS
+(placement 55, detailed route 37), 47 for the repair stage, 5 for the
+hand-off views, 24.5 for the sign-off run and 19 for the own checks, and
+ended with exit status 2 from `make clock-report` (run record Release
+1.2).
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
 signed off. The project's own scripts cover what it does not measure. The
