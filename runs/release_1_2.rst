@@ -1,12 +1,13 @@
 Release 1.2
 ===========
 
-Release 1.2 is the first release whose ``make signoff`` ran as one
-invocation from an empty build folder. That run was on commit 64b446e; the
-release commit differs from it only in records (this one, the run index,
-the README and the reasons in ``signoff/pending``). Its layout is release
-1.1's, rebuilt from the committed files: the same database and DEF, and the
-same GDS but for its date fields. The block is signed off.
+Release 1.2 is commit 1378ddf, the first release whose ``make signoff`` ran
+as one invocation from an empty build folder. That run was on commit
+64b446e; the release commit differs from it only in records (this one, the
+run index, the README, the integration notes and the reasons in
+``signoff/pending``). Its layout is release 1.1's, rebuilt from the
+committed files: the same database and DEF, and the same GDS but for its
+date fields. The block is signed off.
 
 How it was built
 ----------------
@@ -102,6 +103,23 @@ Check                               Result
                                     damaged view fails
 ``make check-eco-lengths``          pass
 ==================================  ==============================================================
+
+Release run
+-----------
+
+A clean clone of 1378ddf, the commit that adds this record up to here,
+with its build folder linked to the one above:
+
+.. code-block:: text
+
+   signoff run signoff/chafer_nbr.toml --release --out build/signoff/release
+
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS chafer_nbr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed again, and the record check found the figures equal to
+those in ``runs/signoff.csv``. It took 27 minutes. Release 1.2 is commit
+1378ddf.
 
 A trial at the tree stage, not kept
 -----------------------------------

@@ -18,8 +18,10 @@ The block is signed off. `make signoff` on commit 64b446e, run once from an
 empty build folder, ended SIGNOFF PASS with 29 checks passed (run record
 Release 1.2). It rebuilt release 1.1's layout (commit 2648e00, run records
 Third closure pass and Release 1.1) from the committed files: the same
-databases, DEF and GDS but for the GDS's date fields. Release 1.2 is the
-commit that adds that record. Two targets of the project's own checks stay
+databases, DEF and GDS but for the GDS's date fields. Release 1.2 is
+commit 1378ddf, which adds that record; `signoff run --release` on it ended
+SIGNOFF PASS with 30 checks passed and its figures equal to the recorded
+ones. Two targets of the project's own checks stay
 open: the core clock tree's insertion delay and skew at ss, in
 `signoff/pending`.
 
