@@ -18,12 +18,11 @@ The block is signed off. `make signoff` on commit 64b446e, run once from an
 empty build folder, ended SIGNOFF PASS with 29 checks passed (run record
 Release 1.2). It rebuilt release 1.1's layout (commit 2648e00, run records
 Third closure pass and Release 1.1) from the committed files: the same
-databases, DEF and GDS but for the GDS's date fields. Release 1.2 is
-commit 1378ddf, which adds that record; `signoff run --release` on it ended
-SIGNOFF PASS with 30 checks passed and its figures equal to the recorded
-ones. Two targets of the project's own checks stay
-open: the core clock tree's insertion delay and skew at ss, in
-`signoff/pending`.
+databases, DEF and GDS but for the GDS's date fields. Release 1.2 is commit
+1378ddf, which adds that record; `signoff run --release` on it ended SIGNOFF
+PASS with 30 checks passed and its figures equal to the recorded ones. Two
+targets of the project's own checks stay open: the core clock tree's
+insertion delay and skew at ss, in `signoff/pending`.
 
 ## Targets and results
 
@@ -60,7 +59,7 @@ SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 | Antennas, DRC, LVS | none | none (DRC 0 markers, density not checked) | sign-off `antenna`, `drc`, `lvs` |
 | Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.313%, VSS 0.303% | sign-off `ir` |
 | Power on the workload | none set | 110.86 mW at tt | sign-off `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff`, `signoff run --release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 in the release run) | `make signoff`, `signoff run --release` |
 
 ## Status
 
@@ -71,21 +70,21 @@ case e). The outline is unchanged. Every open item stands in
 `signoff/pending` with its figure: misses of the project's own scripts
 under keys without a colon. No sign-off item is pending.
 
-Closed in release 1.1, all in the repair stage on the routed database
-(run record Third closure pass): slew and capacitance (a last round that sizes the
-drivers of nets near their limits on the extraction, splits what the
+Closed in release 1.1, all in the repair stage on the routed database (run
+record Third closure pass): slew and capacitance (a last round that sizes
+the drivers of nets near their limits on the extraction, splits what the
 strongest buffer cannot hold, and moves an SRAM output's load beside its
-pin), the last hold endpoint (hold repaired in that round), the core
-clock's port skew (leaves of early port registers delayed), the scan
-clock's port skew in shift mode (a delay cell at the ring's clock mux), and
-the grown SRAM `dout1` net (only the nets of changed pins routed again).
-Open: the core clock tree's insertion delay and skew at ss, which miss
-after three attempts (run records Closure pass and Second closure pass)
-and a trial at the tree stage (run record Release 1.2).
-`make check-scan` printed PASS on release 1.0 and on this run while its
-length check had failed on chain 12, a verdict that its shift run
-overwrote; with the check fixed, it passes on the release 1.1 database
-(run record Third closure pass) and in the run of release 1.2.
+pin), the last hold endpoint (hold repaired in that round), the core clock's
+port skew (leaves of early port registers delayed), the scan clock's port
+skew in shift mode (a delay cell at the ring's clock mux), and the grown
+SRAM `dout1` net (only the nets of changed pins routed again). Open: the
+core clock tree's insertion delay and skew at ss, which miss after three
+attempts (run records Closure pass and Second closure pass) and a trial at
+the tree stage (run record Release 1.2). `make check-scan` printed PASS on
+release 1.0 and in release 1.1's run while its length check had failed on
+chain 12, a verdict that its shift run overwrote; with the check fixed, it
+passes on the release 1.1 database (run record Third closure pass) and in
+the run of release 1.2.
 
 ## Test command
 
