@@ -49,16 +49,16 @@ route (``3_4_place_resized`` bf3e8670, ``4_1_cts`` 1291459e, ``5_2_route``
 a4039439) and for the repair stage's filled database (``6_1_fill`` of the
 variant ``base_eco``, 36b01cf6). Only the global route database differs
 (a074634b against 8ed38679), while its log is the same line for line but
-for the lines of times, and the next stage's result is the same. The final
-DEF is equal to release 1.1's, and the final GDS differs from it only in
-the 350 date fields of its library and structure headers: a digest taken
-record by record with those fields left out is the same for both. The
-hand-off LEF, netlist, Liberty views, SDC and the flat port timing of
-``make check-handoff`` are equal to release 1.1's, and its SPEF but for
-the date line. The three
-repair rounds printed the same slack tables before their edits, and the
-stage the same table after them, as release 1.1's; with the same database
-at the end, the refactor in bea407c made the same choices.
+for the lines of times, the DEF written from each database is the same, and
+the next stage's result is the same. The final DEF is equal to release
+1.1's, and the final GDS differs from it only in the 350 date fields of its
+library and structure headers: a digest taken record by record with those
+fields left out is the same for both. The hand-off LEF, netlist, Liberty
+views, SDC and the flat port timing of ``make check-handoff`` are equal to
+release 1.1's, and its SPEF but for the date line. The three repair rounds
+printed the same slack tables before their edits, and the stage the same
+table after them, as release 1.1's; with the same database at the end, the
+refactor in bea407c made the same choices.
 
 Sign-off run of make signoff
 ----------------------------
