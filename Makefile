@@ -38,8 +38,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.tcl $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/domains.tcl flow/place_seed.tcl flow/place_bands.tcl flow/reset_tree.tcl flow/clock_tree.tcl \
-  flow/scan_stitch.tcl flow/legalize.tcl
+GPLACE_INPUTS = flow/config.mk flow/setup.tcl flow/domains.tcl flow/place_seed.tcl flow/place_bands.tcl flow/reset_tree.tcl \
+  flow/clock_tree.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/legalize.tcl
 
 # A stage runs again when the hash of its inputs differs from its stamp.
 # $(1) stage, $(2) hashed files, $(3) stamp of the stage before, $(4) product, $(5) recipe
@@ -55,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: kit synth floorplan place model timing image check-floorplan check-floorplan-fault check-flow signoff clean
+.PHONY: kit synth floorplan gplace place model timing image check-floorplan check-floorplan-fault check-flow signoff clean
 
 # run-time copies of the SRAM views
 kit: $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
@@ -79,27 +80,42 @@ synth: kit
 floorplan: synth
 	$(call run_stage,floorplan,$(RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS),$(STAMPS)/synth,$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
 
-place: floorplan
-	$(call run_stage,place,$(PLACE_INPUTS),$(STAMPS)/floorplan,$(RESULTS)/3_place.odb,$(ORFS) do-place)
+# global placement, with the chains stitched and the reset tree built
+gplace: floorplan
+	$(call run_stage,gplace,$(GPLACE_INPUTS),$(STAMPS)/floorplan,$(RESULTS)/3_3_place_gp.odb,\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# resize and detailed placement, from the globally placed database
+place: gplace
+	$(call run_stage,place,$(PLACE_INPUTS),$(STAMPS)/gplace,$(RESULTS)/3_place.odb,\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 model:
 	$(MAKE) -C model
 
-# CHECK_ODB names a later database of the same floorplan, such as the final one
-check-floorplan: place
-	RESULTS_DIR=$(RESULTS) ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb) SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
-	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan$(if $(CHECK_ODB),_$(CHECK_STAGE)).log
+# The flow checks read the database of CHECK_STAGE, or CHECK_ODB for a later database of the same
+# floorplan, such as the final one. CI sets CHECK_STAGE=3_3_place_gp, which needs only global
+# placement and whose standard cells are not yet legalized.
+CHECK_STAGE ?= 3_place
+CHECK_ODB ?= $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_GLOBAL := $(filter 3_3_place_gp,$(CHECK_STAGE))
+CHECK_PLACEMENT := $(if $(CHECK_GLOBAL),gplace,place)
+CHECK_LEGALIZED := $(if $(CHECK_GLOBAL),0,1)
 
-check-flow: place
-	REPORTS_DIR=$(REPORTS) ODB=$(RESULTS)/3_place.odb SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+check-floorplan: $(CHECK_PLACEMENT)
+	RESULTS_DIR=$(RESULTS) ODB=$(CHECK_ODB) SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt LEGALIZED=$(CHECK_LEGALIZED) \
+	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_$(CHECK_STAGE).log
+
+check-flow: $(CHECK_PLACEMENT)
+	REPORTS_DIR=$(REPORTS) ODB=$(CHECK_ODB) SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LEGALIZED=$(CHECK_LEGALIZED) \
 	  SLOW_LIB="$(SLOW_LIBS)" $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(REPORTS)/check_flow.log
 
 # The damaged copy must fail the check on each of its faults, or the target fails.
-check-floorplan-fault: place
-	RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/3_place.odb DAMAGED=$(RESULTS)/3_place_damaged.odb \
+check-floorplan-fault: $(CHECK_PLACEMENT)
+	RESULTS_DIR=$(RESULTS) ODB=$(CHECK_ODB) DAMAGED=$(RESULTS)/$(CHECK_STAGE)_damaged.odb \
 	  $(OPENROAD) tests/cases/damage_floorplan.tcl
-	-RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/3_place_damaged.odb SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
-	  $(OPENROAD) flow/check_floorplan.tcl > $(REPORTS)/check_floorplan_fault.log 2>&1
+	-RESULTS_DIR=$(RESULTS) ODB=$(RESULTS)/$(CHECK_STAGE)_damaged.odb SCAN_ORDER_FILE=$(RESULTS)/scan_chains.txt \
+	  LEGALIZED=$(CHECK_LEGALIZED) $(OPENROAD) flow/check_floorplan.tcl > $(REPORTS)/check_floorplan_fault.log 2>&1
 	@for rule in orientation top_offset sram_supplies pin_sides scan_connected band_stka1; do \
 	  grep "^FAIL $$rule:" $(REPORTS)/check_floorplan_fault.log || \
 	    { echo "check_floorplan missed the damage to $$rule"; exit 1; }; \

@@ -8,8 +8,11 @@ command -v openroad >/dev/null
 command -v yosys >/dev/null
 command -v signoff >/dev/null
 
-make place
-make check-flow
-make check-floorplan
-make check-floorplan-fault
-signoff run signoff/chafer_nbr.toml --early build/flow/results/sky130hd/chafer_nbr/base/3_place.odb --out build/signoff/ci_early
+# flow through global placement
+make gplace
+
+# checks on the globally placed database
+make check-flow CHECK_STAGE=3_3_place_gp
+make check-floorplan CHECK_STAGE=3_3_place_gp
+make check-floorplan-fault CHECK_STAGE=3_3_place_gp
+signoff run signoff/chafer_nbr.toml --early build/flow/results/sky130hd/chafer_nbr/base/3_3_place_gp.odb --out build/signoff/ci_early

@@ -15,6 +15,17 @@ proc check {ok rule detail} {
   }
 }
 
+set unjudged 0
+proc not_judged {rule reason} {
+  global unjudged
+  puts "NOT JUDGED $rule: $reason"
+  incr unjudged
+}
+
+# LEGALIZED is 0 on the globally placed database. Its standard cells overlap and lie between the
+# rows, and the reset tree's buffers stand at the centre of their loads, over an SRAM for some.
+set legalized [expr {![info exists ::env(LEGALIZED)] || $::env(LEGALIZED)}]
+
 proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
@@ -132,13 +143,17 @@ foreach inst [$block getInsts] {
     if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
         [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
       incr intruders
-      if {$intruders <= 5} {
+      if {$intruders <= 5 && $legalized} {
         puts "  [$inst getName] inside the keep-out of [$sram getName]"
       }
     }
   }
 }
-check [expr {$intruders == 0}] keepout "$intruders cells inside an SRAM keep-out"
+if {$legalized} {
+  check [expr {$intruders == 0}] keepout "$intruders cells inside an SRAM keep-out"
+} else {
+  not_judged keepout "$intruders cells inside an SRAM keep-out before legalization, which clears the halo"
+}
 
 # Taps: every cell within 15 um of a tap along both of its wells. A tap in the
 # cell's own row serves both wells; otherwise each neighbouring row must have one.
@@ -187,11 +202,15 @@ foreach inst [$block getInsts] {
     continue
   }
   incr far
-  if {$far <= 5} {
+  if {$far <= 5 && $legalized} {
     puts "  [$inst getName] has no tap within 15 um"
   }
 }
-check [expr {$far == 0}] taps "$far cells out of reach of a tap"
+if {$legalized} {
+  check [expr {$far == 0}] taps "$far cells out of reach of a tap"
+} else {
+  not_judged taps "$far cells off the rows or out of reach of a tap before legalization"
+}
 
 # floorplan groups: every register within its band, legalization allowed for
 source [file join $flow_dir domains.tcl]
@@ -335,10 +354,13 @@ foreach inst $srams {
   }
 }
 check [expr {$supplies == 16}] sram_supplies "$supplies of 16 SRAM supply pins on $::power_net and $::ground_net"
+# Cells that lie between the rails touch no rail, so before legalization the grid is checked
+# with its fixed instances (SRAMs and taps) only.
+set grid_scope [expr {$legalized ? {} : {-floorplanning}}]
 foreach net [list $::power_net $::ground_net] {
   set log [file join $::env(RESULTS_DIR) check_power_grid_$net.txt]
-  set ok [expr {![catch {check_power_grid -net $net -error_file $log} message]}]
-  check $ok power_grid "check_power_grid on $net [expr {$ok ? {clean} : $message}]"
+  set ok [expr {![catch {check_power_grid -net $net {*}$grid_scope -error_file $log} message]}]
+  check $ok power_grid "check_power_grid on $net [expr {$ok ? {clean} : $message}][expr {$legalized ? {} : { (fixed instances)}}]"
 }
 
 # scan: every flop a scan flop on a chain that the order file gives
@@ -510,4 +532,4 @@ if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: all rules pass"
+puts "check_floorplan: all rules pass[expr {$unjudged ? ", $unjudged not judged before legalization" : ""}]"

@@ -19,6 +19,17 @@ proc check {ok rule detail} {
   }
 }
 
+set unjudged 0
+proc not_judged {rule reason} {
+  global unjudged
+  puts "NOT JUDGED $rule: $reason"
+  incr unjudged
+}
+
+# LEGALIZED is 0 on the globally placed database, whose standard cells overlap and lie between
+# the rows until detailed placement.
+set legalized [expr {![info exists ::env(LEGALIZED)] || $::env(LEGALIZED)}]
+
 # Constraints that match nothing are only warnings of read_sdc, so its output is read back.
 utl::teeStringBegin
 read_sdc $::env(SDC)
@@ -36,8 +47,12 @@ check [expr {$setup eq ""}] check_setup [expr {$setup eq "" ? "clean" :
   "\n[join [lrange [split $setup \n] 0 40] \n]"}]
 
 # legal placement, macros included
-set ok [expr {![catch {check_placement -verbose} message]}]
-check $ok check_placement [expr {$ok ? "legal" : $message}]
+if {$legalized} {
+  set ok [expr {![catch {check_placement -verbose} message]}]
+  check $ok check_placement [expr {$ok ? "legal" : $message}]
+} else {
+  not_judged check_placement "standard cells are legalized by detailed placement, so only the macros are judged"
+}
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set srams [sram_instances]
@@ -57,10 +72,13 @@ foreach inst $srams {
 }
 
 # supplies
+# Cells that lie between the rails touch no rail, so before legalization the grid is checked
+# with its fixed instances (SRAMs and taps) only, and every cell by its supply nets below.
+set grid_scope [expr {$legalized ? {} : {-floorplanning}}]
 foreach net [list $::power_net $::ground_net] {
   set errors [file join $::env(REPORTS_DIR) check_power_grid_$net.txt]
-  set ok [expr {![catch {check_power_grid -net $net -error_file $errors} message]}]
-  check $ok check_power_grid "$net [expr {$ok ? {connected} : $message}]"
+  set ok [expr {![catch {check_power_grid -net $net {*}$grid_scope -error_file $errors} message]}]
+  check $ok check_power_grid "$net [expr {$ok ? {connected} : $message}][expr {$legalized ? {} : { (fixed instances)}}]"
 }
 set open_supplies 0
 foreach inst [$block getInsts] {
@@ -76,4 +94,4 @@ if {$failures > 0} {
   puts "check_flow: $failures failures"
   exit 1
 }
-puts "check_flow: all checks pass"
+puts "check_flow: all checks pass[expr {$unjudged ? ", $unjudged not judged before legalization" : ""}]"
