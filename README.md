@@ -91,15 +91,30 @@ the run of release 1.2.
 `bash .ci/run`, which installs what it needs and runs `make ci`:
 
 - `signoff run signoff/chafer_nbr.toml --only lock,design,bench,coverage,mutants`;
-- the flow through synthesis, floorplan, global and detailed placement, with
+- the flow through synthesis, floorplan and global placement (`make gplace`,
+  which also stitches the scan chains and builds the reset trees), with
   `make check-flow` (unconstrained endpoints, constraints that match nothing,
   illegal macros, unconnected supplies), `make check-floorplan` and its fault
-  target, and `signoff run --early` on the placed database.
+  target, each given `CHECK_STAGE=3_3_place_gp`, and `signoff run --early` on
+  the globally placed database.
 
-It closes with a line `N passed, N failed`. On a clean clone of 64b446e,
-with an empty home directory, it ended `2 passed, 0 failed` in 56 minutes,
-while `make signoff` ran beside it; the resize step of placement takes
-45 to 52 minutes of that.
+The standard cells of that database are not yet legalized, so the checks
+print the legality of standard cells, the SRAM keep-outs and the reach of
+the taps as NOT JUDGED, and the power grid is checked with its fixed
+instances (SRAMs and taps) only. The other rules, the supply nets of every
+cell and the scan chains are judged as on the legalized database.
+`make place` goes on from the same database through resize and detailed
+placement. From an empty build folder it gave `3_3_place_gp.odb`,
+`3_place.odb` and `3_place.sdc` with the same sha256 as those that
+`make signoff` built at 64b446e (run record Release 1.2).
+
+`bash .ci/run` closes with a line `N passed, N failed`. On a clean clone of the CI
+change (commit a244b8f), with an empty home directory, it ended `2 passed,
+0 failed` in 12 minutes (725 s) on 8 threads, with other jobs on the
+machine. The function checks took 4.5 minutes, synthesis 1, the floorplan
+1, global placement 3.2, the three flow checks 1 and the early sign-off run
+1.4. Before the change CI also ran resize and detailed placement, and took
+56 minutes, 45 to 52 of them in the resize step.
 
 ## Sign-off and other targets
 
