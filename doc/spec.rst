@@ -420,6 +420,77 @@ mean, which only shift mode passes through. On release 1.1 that delayed one
 core leaf, which clocks the deframer's input registers by the ``ch_rx``
 pins, and the ring's scan input (run record Third closure pass).
 
+Core tree by levels
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder splits in two at every level, so the core tree above has
+eight stages below its driver. The flow variant ``levels`` builds the core
+tree's upper levels by script instead, as it builds the gates and twins,
+with each level's fanout set by load and span. The stack, ring and scan
+trees are built as above. Every buffer is a ``buf_16``, placed at the
+centre of the pins it drives except on the trunk.
+
+=================  ==================  ==========================================  ============  =============
+Level              Cell                Drives                                      Load at ss    Delay at ss
+=================  ==================  ==========================================  ============  =============
+pin and mux        ``mux2_4``          the driver                                  0.016 pF      0.34 to 0.40
+driver             ``buf_16``          the trunk's first segment, its pads and      at most 0.30  0.45 to 0.55
+                                       top buffers
+trunk repeater     ``buf_16``          the next segment, at most 1.2 mm            at most 0.30  0.55 to 0.65
+pad                ``clkdlybuf4s15_2`` one top buffer                              0.016 pF      0.55 to 0.65
+top buffer         ``buf_16``          level-2 buffers                             at most 0.30  0.45 to 0.63
+level 2            ``buf_16``          level-1 buffers within 900 um               at most 0.28  0.35 to 0.55
+level 1            ``buf_16``          gates and twins within 300 um               at most 0.15  0.20 to 0.42
+gate or twin       ``sdlclkp_4``,      up to 16 registers within 120 um            0.02 to 0.08  0.40 to 0.55
+                   ``clkbuf_4``
+=================  ==================  ==========================================  ============  =============
+
+Spans are the width plus the height of a group's bounding box. Loads count
+the pins and the wire as the flow estimates it, on met3 (0.215 fF per um).
+The levels are formed from the bottom. The gates, their copies and the
+twins are grouped into level-1 buffers, and those into level-2 buffers, by
+splitting at the median of the longer side until each group fits its load
+and span. At 0.15 pF a level-1 buffer drives about nine gates, and at
+0.28 pF a level-2 buffer about five level-1 buffers.
+
+The trunk runs west from the driver at the height of the core clock pin,
+along the channel between SRAM rows 2 and 3, to the west end of the
+level-2 buffers. Repeaters divide it into equal segments of at most
+1.2 mm. The level-2 buffers are grouped into top buffers by load, each
+placed on the trunk where it passes closest to the centre of its group.
+A top buffer on an earlier segment than the last gets one pad for each
+segment that remains, so every branch from the driver to a register has
+the same number of stages. The pad's delay matches a repeater's. The
+rest of the balance comes from the delay cells that the tree stage puts in
+front of early gates and twins, as for the other trees.
+
+With a gate or twin driving its registers directly, the leaf stage of the
+other trees is left out. A gate with more registers than one group holds
+is copied, each copy on the same enables. Release 1.2's 252 core gates
+then become about 1,500 gates and copies and 260 twins, which the two
+levels reduce to about 200 and 45 buffers.
+
+The slew target at the register clock pins is 0.40 ns at ss. The ss
+Liberty gives ``sdfxtp_1`` a clock-to-output delay of 0.616 ns at 0.08 ns
+of clock slew, 0.715 ns at 0.22 ns and 0.885 ns at 0.63 ns, about 0.4 ns
+for each ns of slew, while its setup time changes less. A gate that drives
+up to 16 registers within 120 um reaches about 0.25 to 0.40 ns, which costs
+up to 0.08 ns of clock-to-output against a leaf at 0.2 ns and saves a leaf
+stage of 0.30 to 0.42 ns. The target also leaves 0.35 ns to the 0.75 ns
+limit, since the extraction of release 1.2 raised the worst leaf slew from
+0.641 ns at the tree stage to 0.726 ns. The upper levels are held below
+0.45 ns by their 0.30 pF load limit.
+
+On the path to the latest register the stage figures give 0.35 ns for the
+mux, 0.50 ns for the driver, 0.62 ns for a repeater, 0.60 ns for a top
+buffer, 0.50 ns and 0.40 ns for the two levels and 0.50 ns for the gate,
+3.47 ns in all. Every trunk segment that the floorplan removes saves about
+0.6 ns. All clock nets route on met3 and met4.
+
+In mode ``shift`` the core tree is the same below the mux, so its skew is
+the same. Its insertion delay then comes closer to the stack trees', which
+takes hold repair off the shift paths between the domains.
+
 Resets
 ------
 
