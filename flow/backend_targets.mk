@@ -1,4 +1,4 @@
-CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl flow/cts.tcl \
+CTS_INPUTS = flow/config.mk flow/backend.mk flow/setup.tcl flow/clock_tree.tcl flow/cts.tcl flow/level_tree.tcl \
   flow/cts_repair.tcl flow/stage_timing.tcl $(FLOW_SDC)
 ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.tcl flow/antennas.tcl flow/stage_timing.tcl
 FINISH_INPUTS = flow/config.mk flow/backend.mk flow/final_timing.tcl $(FILL_LYT)

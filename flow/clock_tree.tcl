@@ -97,3 +97,35 @@ proc buffer_sinks {master driver_net iterms name} {
   move_iterms $iterms $net
   return $buffer
 }
+
+# Buffer tree over the input pins of a net, with leaves of at most 32 pins within 200 um and levels
+# of at most 8 buffers above them, each at the centre of its loads. Returns the buffer and level counts.
+proc load_tree {net prefix net_prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set leaf_span [expr {200 * [$block getDbUnitsPerMicron]}]
+  set loads [input_iterms $net]
+  set level 0
+  set buffers 0
+  while {[llength $loads] > 8} {
+    if {$level == 0} {
+      set parts [groups $loads 32 $leaf_span]
+    } else {
+      set parts [groups $loads 8 [expr {1 << 40}]]
+    }
+    set loads {}
+    foreach part $parts {
+      set name ${prefix}_tree_${level}_$buffers
+      set buffer [odb::dbInst_create $block $master $name]
+      place_at $buffer {*}[centre_of $part] PLACED
+      set branch [odb::dbNet_create $block ${net_prefix}_$name]
+      [$buffer findITerm X] connect $branch
+      move_iterms $part $branch
+      [$buffer findITerm A] connect $net
+      lappend loads [$buffer findITerm A]
+      incr buffers
+    }
+    incr level
+  }
+  return [list $buffers $level]
+}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] level_tree.tcl]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -16,13 +17,25 @@ set leaf_span [um 150]
 set unit_leaves 4
 set unit_span [um 200]
 
+# trees by levels
+# The core and stack trees are built by level_tree.tcl above their gates and twins, which drive
+# their registers directly. The settings are in backend.mk.
+set level_ports $::env(CLOCK_LEVEL_PORTS)
+set tree_levels $::env(TREE_LEVELS)
+set gate_sinks $::env(TREE_GATE_SINKS)
+set gate_span [um $::env(TREE_GATE_SPAN)]
+set ::tree_master $fast_buffer
+set ::pad_master [$db findMaster $::env(TREE_PAD_CELL)]
+set ::top_cap $::env(TREE_TOP_CAP)
+set ::trunk_segment $::env(TREE_TRUNK_SEGMENT)
+set ::repeaters 0
+
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # trees
-# Each clock mux sits at its pin with a driver beside it. On the core clock that driver
-# feeds the trunk, a single wire along the channel to the root that the tree builder puts
-# at the centre of the core sinks.
+# Each clock mux sits at its pin with a driver beside it. On a tree by levels the driver feeds
+# the trunk, and on the ring tree the root that the tree builder puts at the centre of its sinks.
 set tree_nets [list [[$block findBTerm scan_clk] getNet]]
 set pinned {}
 foreach port {core_clk stka_clk stkb_clk ring_clk} {
@@ -40,11 +53,15 @@ foreach port {core_clk stka_clk stkb_clk ring_clk} {
   $root_net setSigType CLOCK
   [$driver findITerm A] connect $mux_net
   [$driver findITerm X] connect $root_net
-  lappend tree_nets $root_net
+  set by_levels [expr {$port in $level_ports}]
+  if {!$by_levels} {
+    lappend tree_nets $root_net
+  }
 
-  # Every sink of the tree is a clock gate or its twin, a clkbuf_4, and each drives up to four
-  # leaf buffers. Gate and twin then have nearly the same delay, so that gated and free registers
-  # sit at the same depth. A gate with more leaves is copied, each copy on the same enables.
+  # Every sink of the tree is a clock gate or its twin, a clkbuf_4. On a tree by levels each drives
+  # its registers, and on the ring tree up to four leaf buffers. Gate and twin then have nearly the
+  # same delay, so that gated and free registers sit at the same depth. A gate with more registers
+  # or leaves than one group holds is copied, each copy on the same enables.
   set free {}
   set gates 0
   set copies 0
@@ -57,12 +74,16 @@ foreach port {core_clk stka_clk stkb_clk ring_clk} {
       continue
     }
     set gated_net [[$inst findITerm GCLK] getNet]
-    set leaves {}
-    foreach group [groups [input_iterms $gated_net] $leaf_sinks $leaf_span] {
-      set leaf [buffer_sinks $strong_buffer $gated_net $group [$inst getName]_leaf_[llength $leaves]]
-      lappend leaves [$leaf findITerm A]
+    if {$by_levels} {
+      set units [groups [input_iterms $gated_net] $gate_sinks $gate_span]
+    } else {
+      set leaves {}
+      foreach group [groups [input_iterms $gated_net] $leaf_sinks $leaf_span] {
+        set leaf [buffer_sinks $strong_buffer $gated_net $group [$inst getName]_leaf_[llength $leaves]]
+        lappend leaves [$leaf findITerm A]
+      }
+      set units [groups $leaves $unit_leaves $unit_span]
     }
-    set units [groups $leaves $unit_leaves $unit_span]
     if {[llength $units]} {
       place_at $inst {*}[centre_of [lindex $units 0]] PLACED
     }
@@ -82,14 +103,20 @@ foreach port {core_clk stka_clk stkb_clk ring_clk} {
     incr gates
     incr copies $copy
   }
-  set leaves {}
-  foreach group [groups $free $leaf_sinks $leaf_span] {
-    set leaf [buffer_sinks $strong_buffer $root_net $group ${port}_leaf_[llength $leaves]]
-    lappend leaves [$leaf findITerm A]
-  }
   set twins 0
-  foreach group [groups $leaves $unit_leaves $unit_span] {
-    buffer_sinks $gate_twin $root_net $group ${port}_twin_[incr twins]
+  if {$by_levels} {
+    foreach group [groups $free $gate_sinks $gate_span] {
+      buffer_sinks $gate_twin $root_net $group ${port}_twin_[incr twins]
+    }
+  } else {
+    set leaves {}
+    foreach group [groups $free $leaf_sinks $leaf_span] {
+      set leaf [buffer_sinks $strong_buffer $root_net $group ${port}_leaf_[llength $leaves]]
+      lappend leaves [$leaf findITerm A]
+    }
+    foreach group [groups $leaves $unit_leaves $unit_span] {
+      buffer_sinks $gate_twin $root_net $group ${port}_twin_[incr twins]
+    }
   }
   utl::info FLW 931 "$port: $gates clock gates, $copies copies and $twins twins on [$root_net getName]"
 }
@@ -97,6 +124,13 @@ foreach port {core_clk stka_clk stkb_clk ring_clk} {
 # The builder merges sinks that share a location and leaves one of them unconnected, so the
 # new cells are legalized first.
 detailed_placement
+
+foreach port $level_ports {
+  level_tree [$block findNet ${port}_root] [$block findInst ${port}_driver] $tree_levels $port
+}
+if {[llength $level_ports]} {
+  detailed_placement
+}
 
 # Muxes and drivers are fixed once legal, or the builder moves them to the centre of their trees.
 foreach inst $pinned {

@@ -76,9 +76,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # skew trim
-# Every leaf buffer whose registers the tree reaches more than trim_window ahead of the latest
-# register of the tree gets a delay cell in front, the longest one that does not overshoot. The
-# delays are those of the cells at the slow corner with one leaf buffer as load.
+# Every leaf buffer, or gate or twin without leaves, whose registers the tree reaches more than
+# trim_window ahead of the latest register of the tree gets a delay cell in front, the longest one
+# that does not overshoot. The delays are those of the cells at the slow corner with one leaf
+# buffer as load. The walk starts at the driver's input, since the driver can be copied for slew.
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
@@ -86,13 +87,27 @@ set delay_cells {
   sky130_fd_sc_hd__clkbuf_2 0.25
 }
 
+# a gate or twin that drives its registers without leaf buffers
+proc drives_registers {cell} {
+  if {![regexp {__s?dlclkp_} [get_property $cell ref_name]] && ![regexp {_twin_[0-9]+(_split[0-9]+)*$} [get_full_name $cell]]} {
+    return 0
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[regexp {_leaf_[0-9]+(_split[0-9]+)*$} [get_full_name [get_cells -of_objects $load]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc tree_leaves {net} {
   set leaves {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {[regexp {_leaf_[0-9]+(_split[0-9]+)*$} [get_full_name $cell]]} {
+    if {[regexp {_leaf_[0-9]+(_split[0-9]+)*$} [get_full_name $cell]] || [drives_registers $cell]} {
       lappend leaves $pin
-    } elseif {[regexp {__(clk)?buf_|__s?dlclkp_} [get_property $cell ref_name]]} {
+    } elseif {[regexp {__(clk)?buf_|__clkdlybuf|__s?dlclkp_} [get_property $cell ref_name]]} {
       set output [get_pins -of_objects $cell -filter "direction == output"]
       set leaves [concat $leaves [tree_leaves [get_nets -of_objects $output]]]
     }
@@ -101,9 +116,9 @@ proc tree_leaves {net} {
 }
 
 set trims 0
-foreach {port trim_window} {core_clk 0.4 stka_clk 0.3 stkb_clk 0.3 ring_clk 0.4} {
+foreach {port trim_window} [list core_clk $::env(CORE_TRIM_WINDOW) stka_clk 0.3 stkb_clk 0.3 ring_clk 0.4] {
   set arrivals {}
-  foreach pin [tree_leaves [get_nets ${port}_root]] {
+  foreach pin [tree_leaves [get_nets -of_objects [get_pins ${port}_driver/A]]] {
     set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
     set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     set arrival [tcl::mathfunc::max {*}[lmap sink $sinks {get_property $sink arrival_max_rise}]]

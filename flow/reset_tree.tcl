@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 # route. Each net with 64 or more reset pins gets a buffer tree first, with leaves of at most 32
 # pins within 200 um and levels of at most 8 buffers above them, each at the centre of its loads.
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-set leaf_span [expr {200 * [$block getDbUnitsPerMicron]}]
 set reset_nets {}
 foreach net [$block getNets] {
   set resets 0
@@ -22,30 +20,23 @@ foreach net [$block getNets] {
 }
 foreach net $reset_nets {
   regsub -all {[^A-Za-z0-9]+} [$net getName] _ prefix
-  set loads [input_iterms $net]
-  set sinks [llength $loads]
-  set level 0
-  set buffers 0
-  while {[llength $loads] > 8} {
-    if {$level == 0} {
-      set parts [groups $loads 32 $leaf_span]
-    } else {
-      set parts [groups $loads 8 [expr {1 << 40}]]
-    }
-    set loads {}
-    foreach part $parts {
-      set name ${prefix}_tree_${level}_$buffers
-      set buffer [odb::dbInst_create $block $master $name]
-      place_at $buffer {*}[centre_of $part] PLACED
-      set branch [odb::dbNet_create $block rstnet_$name]
-      [$buffer findITerm X] connect $branch
-      move_iterms $part $branch
-      [$buffer findITerm A] connect $net
-      lappend loads [$buffer findITerm A]
-      incr buffers
-    }
-    incr level
-  }
-  utl::info FLW 944 "[$net getName]: $sinks pins, $buffers tree buffers in $level levels"
+  set sinks [llength [input_iterms $net]]
+  lassign [load_tree $net $prefix rstnet] buffers levels
+  utl::info FLW 944 "[$net getName]: $sinks pins, $buffers tree buffers in $levels levels"
 }
+
+# scan enable tree
+# scan_en gets a tree like the reset nets, behind its port buffer. Left whole, its 13,800 pins were
+# estimated and timed again at every flop that repair_design resized, about 0.6 s each, because
+# repair reaches the port buffer last, and the resize step took 50 minutes.
+set net [[$block findBTerm scan_en] getNet]
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+    set net [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+set sinks [llength [input_iterms $net]]
+lassign [load_tree $net scan_en scannet] buffers levels
+utl::info FLW 945 "scan_en: $sinks pins, $buffers tree buffers in $levels levels"
+
 global_connect

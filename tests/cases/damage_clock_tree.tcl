@@ -1,5 +1,6 @@
 # Two faults that the clock report must catch: a port 0 SRAM clock pin cut from the tree,
-# and the first stack A tree buffer above a clock pin swapped for a 0.5 ns delay cell.
+# and the first stack A tree buffer above a clock pin swapped for a 0.5 ns delay cell. The walk
+# passes only buffers, since a clock gate has other pins than the delay cell.
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -23,10 +24,10 @@ while {$leaf eq ""} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal] || ![regexp {__(clk)?(buf|dlybuf4s[0-9]+)_|__s?dlclkp_} $master]} {
+    if {[$iterm isOutputSignal] || ![regexp {__(clk)?(buf|dlybuf4s[0-9]+)_} $master]} {
       continue
     }
-    set next [[$inst findITerm [expr {[string match *dlclkp* $master] ? "GCLK" : "X"}]] getNet]
+    set next [[$inst findITerm X] getNet]
     foreach load [$next getITerms] {
       if {[[$load getMTerm] getName] eq "CLK" && [[$load getInst] getName] ne [$inst getName]} {
         set leaf $inst
