@@ -419,3 +419,95 @@ covers it.
      - The last round repairs hold on the extraction of the second round's
        layout, with 0.05 ns of margin.
      - sign-off slack check at shift ff (run record Third closure pass)
+
+Findings on the trees by levels
+-------------------------------
+
+The section Trees by levels of the design specification was checked
+against the requirements alone before the trees were built, by working
+cases through it with the ss and ff Liberty tables and the SRAM's LEF. Each
+row below is a fault that a case showed, with the change made and the run
+that covers it. The tree-stage runs are those of the run record Release 1.3
+candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 34
+     - The latest core register, with every level at its load limit,
+       summed to 3.77 ns at ss on the Liberty tables (3.72 to 3.83 ns for
+       clock-pin slews of 0.05 to 0.30 ns), over the 3.5 ns limit, and
+       the plan gave the top buffer a shorter delay than a repeater at the
+       same load and input slew.
+     - high
+     - One level of ``buf_16`` at up to 0.25 pF within 500 um replaces
+       the two levels, which takes a stage out. The section gives the
+       stage delays measured on the path to the latest register.
+     - ``make clock-report`` at the tree stage (3.345 ns) and in
+       ``make signoff``
+   * - 35
+     - Equal depth does not bound the skew. A branch by the pin with one
+       or two sinks a level arrives 1.43 to 1.50 ns before the latest
+       register at ss, and the plan left the balancing open.
+     - high
+     - The section states the balancing: one delay cell in front of each
+       gate or twin more than 0.1 ns early on the tree stage's estimates,
+       up to about 1.1 ns a branch, then the repair stage's balancing on
+       the extraction.
+     - ``make clock-report`` at the tree stage (0.394 ns in both modes)
+       and in ``make signoff``
+   * - 36
+     - The plan grouped only gates, copies and twins, so an SRAM clock pin
+       hung on a level-1 buffer would be one stage short, 0.62 ns early,
+       with no cell in front of it to delay. The two pins of an SRAM lie
+       1,029 um apart and never share a group.
+     - high
+     - A clock pin that no gate drives is a free sink, and free sinks are
+       grouped into twins like a gate's registers, so each SRAM pin has a
+       twin and the full depth. The flow already did so, and the section
+       now says it.
+     - ``make clock-report``, which counts the 16 SRAM clock pins in the
+       core tree
+   * - 37
+     - The pad ``clkdlybuf4s15_2`` matches a repeater's delay but slews
+       0.153 ns against 0.47 ns, so its top buffer is faster and a pad
+       branch about 0.15 ns early at ss.
+     - medium
+     - Kept. With ``clkdlybuf4s25_2`` the pad branches became the latest
+       of the tree and it read 3.503 ns against 3.487 ns, while early pad
+       branches are trimmed.
+     - tree-stage runs with each pad
+   * - 38
+     - A 1.2 mm trunk segment carries 0.26 pF of wire, which leaves room
+       for three or four top buffers within 0.30 pF.
+     - medium
+     - The section gives the driver's load (0.36 pF) and states that the
+       tree stage copies the driver and the first repeater for slew, so
+       the mux drives two cells.
+     - tree-stage path to the latest core register
+   * - 39
+     - The plan claimed that shift mode takes hold repair off the paths
+       between domains. With a stack tree near its 3.0 ns limit and the
+       core near 3.5 ns, a direct stack-to-core path at ff has −0.10 ns
+       of hold with 5% OCV.
+     - medium
+     - The claim is removed. The section states that the difference
+       between the trees in shift is seen by the paths between domains,
+       which the flow repairs for hold in that mode, and that no chain
+       crosses a domain.
+     - sign-off slack check at shift ss and ff
+   * - 40
+     - Figures: a ``buf_16`` at 0.30 pF slews 0.47 ns, not under 0.45 ns,
+       ``sdfxtp_1`` has 0.648 ns of clock-to-output at 0.08 ns of clock
+       slew, a buffer at the centre of sinks on two sides of an SRAM
+       lands on the macro, and the SRAM's Liberty is typical only.
+     - low
+     - The figures are corrected, the move off a macro by legalization is
+       stated, and SRAM figures stay estimates as elsewhere.
+     - none

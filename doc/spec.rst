@@ -349,21 +349,22 @@ more flops, whose test enable the scan step connects to ``scan_en``.
 Clock trees
 ~~~~~~~~~~~
 
-The core sinks span from the core side of the gearboxes (x about 0.7 mm)
-to the east pins (x 2.89 mm) and include the 16 SRAM clock pins, ``clk0``
-on each macro's west edge and ``clk1`` at its north-east corner, about
-1 mm apart around the macro. The balanced tree is rooted at the centre of
-these sinks, near x = 1.8 mm. A trunk of about 1.1 mm runs west from the
-core clock mux at the pin, along the channel between SRAM rows 1 and 2, to
-the root, which feeds an H-tree over the core sinks. No branch runs back
-east. The stack clocks drive compact trees over their quarters of the west
-band, the ring clock a small tree in the north band, and ``scan_clk``
-reaches the four muxes from the south edge.
+The core sinks span from the core side of the gearboxes (x from about
+0.44 mm) to the east pins (x 2.89 mm) and include the 16 SRAM clock pins,
+``clk0`` on each macro's west edge and ``clk1`` at its north-east corner,
+about 1 mm apart around the macro. The core tree runs from the core clock
+mux at the pin along a trunk west through the channel between SRAM rows 1
+and 2, and each stack tree from its mux east over its quarter of the west
+band, both built by levels as given under Trees by levels. No branch runs
+back towards the pin. The ring clock drives a small tree in the north
+band, and ``scan_clk`` reaches the four muxes from the south edge, both
+built by the tree builder.
 
-Every tree has the same shape below its root. The tree builder balances a
-tree over the clock gates and over twins, ``clkbuf_4`` cells that stand in
+Every tree ends in clock gates and twins, ``clkbuf_4`` cells that stand in
 for a gate in front of free registers, so that gated and free registers sit
-at the same depth. Each gate or twin drives up to four leaf buffers
+at the same depth. On the core and stack trees each gate or twin drives up
+to 16 registers within 120 um. The tree builder balances the ring tree over
+its gates and twins, each of which drives up to four leaf buffers
 (``clkbuf_16``), and each leaf up to 20 registers within 150 um, which
 keeps the clock-pin slew near 120 ps at tt.
 
@@ -420,76 +421,100 @@ mean, which only shift mode passes through. On release 1.1 that delayed one
 core leaf, which clocks the deframer's input registers by the ``ch_rx``
 pins, and the ring's scan input (run record Third closure pass).
 
-Core tree by levels
-~~~~~~~~~~~~~~~~~~~
+Trees by levels
+~~~~~~~~~~~~~~~
 
-The tree builder splits in two at every level, so the core tree above has
-eight stages below its driver. The flow variant ``levels`` builds the core
-tree's upper levels by script instead, as it builds the gates and twins,
-with each level's fanout set by load and span. The stack, ring and scan
-trees are built as above. Every buffer is a ``buf_16``, placed at the
-centre of the pins it drives except on the trunk.
+The tree builder splits in two at every level, which gave release 1.2's
+core tree eight stages below its driver. The core and stack trees above
+their gates and twins are therefore built by script, with each level's
+fanout set by load and span. The ring and scan trees are built by the tree
+builder as above. Every buffer is a ``buf_16``, placed at the centre of the pins it
+drives except on the trunk. The stage delays below are those of the path
+to the latest core register at the tree stage, on placement estimates at
+ss (run record Release 1.3 candidate).
 
 =================  ==================  ==========================================  ============  =============
 Level              Cell                Drives                                      Load at ss    Delay at ss
 =================  ==================  ==========================================  ============  =============
-pin and mux        ``mux2_4``          the driver                                  0.016 pF      0.34 to 0.40
-driver             ``buf_16``          the trunk's first segment, its pads and      at most 0.30  0.45 to 0.55
+pin and mux        ``mux2_4``          the driver and its copy                     0.031 pF      0.40
+driver             ``buf_16``          the trunk's first segment, its pads and     0.36 pF       0.58
                                        top buffers
-trunk repeater     ``buf_16``          the next segment, at most 1.2 mm            at most 0.30  0.55 to 0.65
-pad                ``clkdlybuf4s15_2`` one top buffer                              0.016 pF      0.55 to 0.65
-top buffer         ``buf_16``          level-2 buffers                             at most 0.30  0.45 to 0.63
-level 2            ``buf_16``          level-1 buffers within 900 um               at most 0.28  0.35 to 0.55
-level 1            ``buf_16``          gates and twins within 300 um               at most 0.15  0.20 to 0.42
-gate or twin       ``sdlclkp_4``,      up to 16 registers within 120 um            0.02 to 0.08  0.40 to 0.55
+trunk repeater     ``buf_16``          the next segment, at most 1.2 mm            0.30 pF       0.71
+pad                ``clkdlybuf4s15_2`` one top buffer                              0.016 pF      0.54
+top buffer         ``buf_16``          level-1 buffers                             at most 0.30  0.65
+level 1            ``buf_16``          gates and twins within 500 um               at most 0.25  0.58
+gate or twin       ``sdlclkp_4``,      up to 16 registers within 120 um            0.02 to 0.08  0.30 to 0.56
                    ``clkbuf_4``
 =================  ==================  ==========================================  ============  =============
 
 Spans are the width plus the height of a group's bounding box. Loads count
 the pins and the wire as the flow estimates it, on met3 (0.215 fF per um).
-The levels are formed from the bottom. The gates, their copies and the
-twins are grouped into level-1 buffers, and those into level-2 buffers, by
+The gates, their copies and the twins are grouped into level-1 buffers by
 splitting at the median of the longer side until each group fits its load
-and span. At 0.15 pF a level-1 buffer drives about nine gates, and at
-0.28 pF a level-2 buffer about five level-1 buffers.
+and span, about 15 sinks a buffer. A register or SRAM clock pin that no
+gate drives is a free sink, and free sinks are grouped into twins by the
+same rule as a gate's registers, so that each SRAM clock pin has a twin of
+its own or one shared with registers within 120 um. Both pins of an SRAM,
+about 1 mm apart, are then at the same depth.
 
-The trunk runs west from the driver at the height of the core clock pin,
-along the channel between SRAM rows 2 and 3, to the west end of the
-level-2 buffers. Repeaters divide it into equal segments of at most
-1.2 mm. The level-2 buffers are grouped into top buffers by load, each
-placed on the trunk where it passes closest to the centre of its group.
-A top buffer on an earlier segment than the last gets one pad for each
-segment that remains, so every branch from the driver to a register has
-the same number of stages. The pad's delay matches a repeater's. The
-rest of the balance comes from the delay cells that the tree stage puts in
-front of early gates and twins, as for the other trees.
+The trunk runs from the driver at the height of the clock pin towards the
+far end of the level-1 buffers, west for the core tree along the channel
+between SRAM rows 1 and 2, east for a stack tree. Repeaters divide it into
+equal segments of at most 1.2 mm. The level-1 buffers are grouped into top
+buffers by load, each placed on the trunk where it passes closest to the
+centre of its group. A top buffer on an earlier segment than the last gets
+one pad for each segment that remains, so every branch from the driver to
+a register has the same number of stages. A top buffer placed over an SRAM
+is moved off it by legalization, which lengthens its wire.
+
+Equal depth does not give equal delay, since a branch near the pin drives
+less wire at every level. The tree stage measures the clock arrival at the
+registers of every gate and twin on the estimates, with the flow's
+constraints, and puts one delay cell (``clkdlybuf4s50_1``,
+``clkdlybuf4s25_1``, ``clkdlybuf4s15_1`` or ``clkbuf_2``, about 0.85,
+0.55, 0.42 and 0.25 ns at ss) in front of each gate or twin whose
+registers arrive more than 0.2 ns before the latest of the tree, as it does
+for the leaf buffers of the other trees. A branch more than about 1.1 ns
+early cannot be brought in by one cell. The repair stage then trims on the
+extraction, as for the other trees. The pad, ``clkdlybuf4s15_2``, is a
+little faster than a repeater with its segment, and its output slew is
+lower, so pad branches come out early and are trimmed. With
+``clkdlybuf4s25_2`` the pad branches were the latest of the tree, by
+0.016 ns, and the tree read 3.503 ns against 3.487 ns.
+
+A trunk segment of 1.2 mm carries 0.26 pF of wire alone, so the driver,
+which also carries the first segment's pads and top buffers, runs over the
+0.30 pF that the other levels keep. The tree stage copies any clock buffer
+whose loads see more than 0.5 ns of slew, and it copies the driver and the
+first repeater. The mux then drives two cells.
 
 With a gate or twin driving its registers directly, the leaf stage of the
 other trees is left out. A gate with more registers than one group holds
-is copied, each copy on the same enables. Release 1.2's 252 core gates
-then become about 1,500 gates and copies and 260 twins, which the two
-levels reduce to about 200 and 45 buffers.
+is copied, each copy on the same enables, and release 1.2's 252 core gates
+become about 1,480 gates and copies with about 260 twins. Each copy adds
+its ``GATE`` and ``SCE`` pins to the enable and ``scan_en`` nets, which
+placement buffers.
 
 The slew target at the register clock pins is 0.40 ns at ss. The ss
-Liberty gives ``sdfxtp_1`` a clock-to-output delay of 0.616 ns at 0.08 ns
-of clock slew, 0.715 ns at 0.22 ns and 0.885 ns at 0.63 ns, about 0.4 ns
-for each ns of slew, while its setup time changes less. A gate that drives
-up to 16 registers within 120 um reaches about 0.25 to 0.40 ns, which costs
-up to 0.08 ns of clock-to-output against a leaf at 0.2 ns and saves a leaf
-stage of 0.30 to 0.42 ns. The target also leaves 0.35 ns to the 0.75 ns
-limit, since the extraction of release 1.2 raised the worst leaf slew from
-0.641 ns at the tree stage to 0.726 ns. The upper levels are held below
-0.45 ns by their 0.30 pF load limit.
+Liberty gives ``sdfxtp_1`` with a 4.4 fF load a clock-to-output delay of
+0.648 ns at 0.08 ns of clock slew, 0.715 ns at 0.22 ns and 0.885 ns at
+0.63 ns, about 0.4 ns for each ns of slew, while its setup time changes
+less. A gate that drives up to 16 registers within 120 um reaches 0.2 to
+0.4 ns, which costs up to 0.08 ns of clock-to-output against a leaf at
+0.2 ns and saves a leaf stage of 0.30 to 0.42 ns. The target also leaves
+0.35 ns to the SDC's 0.75 ns limit, since the extraction of release 1.2
+raised the worst leaf slew from 0.641 ns at the tree stage to 0.726 ns.
+At 0.30 pF a ``buf_16`` output slews 0.47 ns at ss, which bounds the upper
+levels. All clock nets route on met3 and met4.
 
-On the path to the latest register the stage figures give 0.35 ns for the
-mux, 0.50 ns for the driver, 0.62 ns for a repeater, 0.60 ns for a top
-buffer, 0.50 ns and 0.40 ns for the two levels and 0.50 ns for the gate,
-3.47 ns in all. Every trunk segment that the floorplan removes saves about
-0.6 ns. All clock nets route on met3 and met4.
-
-In mode ``shift`` the core tree is the same below the mux, so its skew is
-the same. Its insertion delay then comes closer to the stack trees', which
-takes hold repair off the shift paths between the domains.
+On the floorplan of release 1.2 the core tree has the mux, the driver, one
+repeater, the top buffer, level 1 and the gate on the path to its latest
+register, against the mux, the driver, five builder levels, the gate and
+the leaf before. A stack tree has no repeater. In mode ``shift`` every tree
+runs from ``scan_clk`` through its mux, the trees below the muxes are those
+of ``func``, and the difference between the core and a stack tree's
+insertion delay is seen by the shift paths between domains, which the flow
+repairs for hold in that mode. No scan chain crosses a domain.
 
 Resets
 ------
@@ -950,6 +975,22 @@ is centred in the core and then moved down to the nearest top edge at the
 2085.00 um from the die origin. The highest is 129.28 um below the north
 edge of the core, and the lowest row starts 120.34 um above its south
 edge.
+
+The east band holds the channel registers by the east pins, their port
+buffers and the clock muxes and drivers, and little else, since the
+scheduler, framer, deframer and read select are left to the placer, which
+puts most of them in the field's channels. About a quarter of the core,
+685 by 2198 um, is therefore white space east of the field. A placement
+with the field 500 um further east, the gearbox and ring bands following
+it, was made to shorten the core clock tree (run record Release 1.3
+candidate). It opened 605 um between the stack and gearbox bands, which
+filled with 3,015 repeaters of the paths between them. The worst path
+under the 10 ns crossing bound then read -1.97 ns at placement, against
+-1.06 ns with the field centred, and 36 of its 39 failing endpoints were
+on the write gearbox entries into the stack logic. Core setup fell from
++0.39 ns to -0.76 ns in the scheduler, which spread along the moved
+field. The trees by levels meet the clock targets at the tree stage with
+the field centred, so the field stays centred and the white space east.
 
 Floorplan groups
 ~~~~~~~~~~~~~~~~
