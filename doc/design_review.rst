@@ -427,8 +427,8 @@ The section Trees by levels of the design specification was checked
 against the requirements alone before the trees were built, by working
 cases through it with the ss and ff Liberty tables and the SRAM's LEF. Each
 row below is a fault that a case showed, with the change made and the run
-that covers it. The tree-stage runs are those of the run record Release 1.3
-candidate.
+that covers it. The tree-stage runs are those of the run record Trees by
+levels.
 
 .. list-table::
    :header-rows: 1

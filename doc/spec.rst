@@ -431,7 +431,7 @@ fanout set by load and span. The ring and scan trees are built by the tree
 builder as above. Every buffer is a ``buf_16``, placed at the centre of the pins it
 drives except on the trunk. The stage delays below are those of the path
 to the latest core register at the tree stage, on placement estimates at
-ss (run record Release 1.3 candidate).
+ss (run record Trees by levels).
 
 =================  ==================  ==========================================  ============  =============
 Level              Cell                Drives                                      Load at ss    Delay at ss
@@ -982,10 +982,10 @@ scheduler, framer, deframer and read select are left to the placer, which
 puts most of them in the field's channels. About a quarter of the core,
 685 by 2198 um, is therefore white space east of the field. A placement
 with the field 500 um further east, the gearbox and ring bands following
-it, was made to shorten the core clock tree (run record Release 1.3
-candidate). It opened 605 um between the stack and gearbox bands, which
-filled with 3,015 repeaters of the paths between them. The worst path
-under the 10 ns crossing bound then read -1.97 ns at placement, against
+it, was made to shorten the core clock tree (run record Trees by levels).
+It opened 605 um between the stack and gearbox bands, which filled with
+3,015 repeaters of the paths between them. The worst path under the 10 ns
+crossing bound then read -1.97 ns at placement, against
 -1.06 ns with the field centred, and 36 of its 39 failing endpoints were
 on the write gearbox entries into the stack logic. Core setup fell from
 +0.39 ns to -0.76 ns in the scheduler, which spread along the moved
