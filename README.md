@@ -24,6 +24,14 @@ PASS with 30 checks passed and its figures equal to the recorded ones. Two
 targets of the project's own checks stay open: the core clock tree's
 insertion delay and skew at ss, in `signoff/pending`.
 
+From commit a8a6067 on, the flow builds the core and stack clock trees by
+levels above gates that drive their registers directly, and a buffer tree
+on `scan_en` after global placement (run records Trees by levels and
+Resize step). That is a new layout. At the tree stage its core tree reads
+3.345 ns and 0.394 ns at ss against release 1.2's 4.236 ns and 0.523 ns.
+Until its `make signoff` is recorded, the figures below are release 1.2's,
+which commit 1378ddf builds.
+
 ## Targets and results
 
 The figures come from `make signoff` on a clean clone of 64b446e with an
