@@ -349,24 +349,25 @@ more flops, whose test enable the scan step connects to ``scan_en``.
 Clock trees
 ~~~~~~~~~~~
 
-The core sinks span from the core side of the gearboxes (x from about
-0.44 mm) to the east pins (x 2.89 mm) and include the 16 SRAM clock pins,
-``clk0`` on each macro's west edge and ``clk1`` at its north-east corner,
-about 1 mm apart around the macro. The core tree runs from the core clock
-mux at the pin along a trunk west through the channel between SRAM rows 1
-and 2, and each stack tree from its mux east over its quarter of the west
-band, both built by levels as given under Trees by levels. No branch runs
-back towards the pin. The ring clock drives a small tree in the north
-band, and ``scan_clk`` reaches the four muxes from the south edge, both
-built by the tree builder.
+The core sinks span from the core side of the gearboxes (x about 0.7 mm)
+to the east pins (x 2.89 mm) and include the 16 SRAM clock pins, ``clk0``
+on each macro's west edge and ``clk1`` at its north-east corner, about
+1 mm apart around the macro. The balanced tree is rooted at the centre of
+these sinks, near x = 1.8 mm. A trunk of about 1.1 mm runs west from the
+core clock mux at the pin, along the channel between SRAM rows 1 and 2, to
+the root, which feeds an H-tree over the core sinks. No branch runs back
+east. The stack clocks drive compact trees over their quarters of the west
+band, the ring clock a small tree in the north band, and ``scan_clk``
+reaches the four muxes from the south edge.
 
-Every tree ends in clock gates and twins, ``clkbuf_4`` cells that stand in
+Every tree has the same shape below its root. The tree builder balances a
+tree over the clock gates and over twins, ``clkbuf_4`` cells that stand in
 for a gate in front of free registers, so that gated and free registers sit
-at the same depth. On the core and stack trees each gate or twin drives up
-to 16 registers within 120 um. The tree builder balances the ring tree over
-its gates and twins, each of which drives up to four leaf buffers
+at the same depth. Each gate or twin drives up to four leaf buffers
 (``clkbuf_16``), and each leaf up to 20 registers within 150 um, which
-keeps the clock-pin slew near 120 ps at tt.
+keeps the clock-pin slew near 120 ps at tt, under sign-off's 150 ps. The
+flow variant ``levels`` builds the core and stack trees by levels instead,
+as given under Trees by levels.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -425,10 +426,13 @@ Trees by levels
 ~~~~~~~~~~~~~~~
 
 The tree builder splits in two at every level, which gave release 1.2's
-core tree eight stages below its driver. The core and stack trees above
-their gates and twins are therefore built by script, with each level's
-fanout set by load and span. The ring and scan trees are built by the tree
-builder as above. Every buffer is a ``buf_16``, placed at the centre of the pins it
+core tree eight stages below its driver. In the flow variant ``levels`` the
+core and stack trees above their gates and twins are built by script
+instead, with each level's fanout set by load and span, and ``scan_en``
+gets a buffer tree after global placement (run record Resize step). The
+ring and scan trees are built by the tree builder as above. The variant's
+``make signoff`` ended SIGNOFF FAIL on the clock-pin slew at tt, given at
+the end of this section, so the default build keeps the trees above. Every buffer is a ``buf_16``, placed at the centre of the pins it
 drives except on the trunk. The stage delays below are those of the path
 to the latest core register at the tree stage, on placement estimates at
 ss (run record Trees by levels).
@@ -495,7 +499,7 @@ become about 1,480 gates and copies with about 260 twins. Each copy adds
 its ``GATE`` and ``SCE`` pins to the enable and ``scan_en`` nets, which
 placement buffers.
 
-The slew target at the register clock pins is 0.40 ns at ss. The ss
+The slew target at the register clock pins was set at 0.40 ns at ss. The ss
 Liberty gives ``sdfxtp_1`` with a 4.4 fF load a clock-to-output delay of
 0.648 ns at 0.08 ns of clock slew, 0.715 ns at 0.22 ns and 0.885 ns at
 0.63 ns, about 0.4 ns for each ns of slew, while its setup time changes
@@ -515,6 +519,16 @@ runs from ``scan_clk`` through its mux, the trees below the muxes are those
 of ``func``, and the difference between the core and a stack tree's
 insertion delay is seen by the shift paths between domains, which the flow
 repairs for hold in that mode. No scan chain crosses a domain.
+
+The 0.40 ns target left out sign-off's limit on the clock-pin slew, 150 ps
+at tt. In the variant's ``make signoff`` 658 of the 13,353 register and
+SRAM clock pins were over it, the worst at 192.68 ps
+(``g_port[2].u_gbx_rd.read_select_q[3]_reg``), all behind gates and twins
+that drive their registers directly (run record Trees by levels, make
+signoff). A gate's output slew at tt is about 0.6 of that at ss, so the
+limit is about 0.25 ns at ss, which a ``sdlclkp_4`` reaches at about
+0.047 pF, some eight registers within 60 um. Either the gates drive so few,
+or they keep their leaf buffers. Neither has been built.
 
 Resets
 ------

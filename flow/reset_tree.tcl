@@ -26,17 +26,19 @@ foreach net $reset_nets {
 }
 
 # scan enable tree
-# scan_en gets a tree like the reset nets, behind its port buffer. Left whole, its 13,800 pins were
-# estimated and timed again at every flop that repair_design resized, about 0.6 s each, because
-# repair reaches the port buffer last, and the resize step took 50 minutes.
-set net [[$block findBTerm scan_en] getNet]
-foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
-    set net [[[$iterm getInst] findITerm X] getNet]
+# In the flow variant levels, scan_en gets a tree like the reset nets, behind its port buffer. Left
+# whole, its 13,800 pins are estimated and timed again at every flop that repair_design resizes,
+# about 0.6 s each, because repair reaches the port buffer last, and the resize step takes 50 minutes.
+if {$::env(SCAN_ENABLE_TREE)} {
+  set net [[$block findBTerm scan_en] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+      set net [[[$iterm getInst] findITerm X] getNet]
+    }
   }
+  set sinks [llength [input_iterms $net]]
+  lassign [load_tree $net scan_en scannet] buffers levels
+  utl::info FLW 945 "scan_en: $sinks pins, $buffers tree buffers in $levels levels"
 }
-set sinks [llength [input_iterms $net]]
-lassign [load_tree $net scan_en scannet] buffers levels
-utl::info FLW 945 "scan_en: $sinks pins, $buffers tree buffers in $levels levels"
 
 global_connect
