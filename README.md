@@ -24,13 +24,17 @@ PASS with 30 checks passed and its figures equal to the recorded ones. Two
 targets of the project's own checks stay open: the core clock tree's
 insertion delay and skew at ss, in `signoff/pending`.
 
-From commit a8a6067 on, the flow builds the core and stack clock trees by
-levels above gates that drive their registers directly, and a buffer tree
-on `scan_en` after global placement (run records Trees by levels and
-Resize step). That is a new layout. At the tree stage its core tree reads
-3.345 ns and 0.394 ns at ss against release 1.2's 4.236 ns and 0.523 ns.
-Until its `make signoff` is recorded, the figures below are release 1.2's,
-which commit 1378ddf builds.
+Commits a8a6067 to 1c7c24e made the default build a new layout, with the
+core and stack clock trees built by levels above gates that drive their
+registers directly, and a buffer tree on `scan_en` after global placement
+(run records Trees by levels and Resize step). Its core tree read 3.345 ns
+and 0.394 ns at ss at the tree stage. Its `make signoff`, run once from an
+empty build folder, ended SIGNOFF FAIL in the clocks check: sign-off holds
+the clock-pin slew to 150 ps at tt, and 658 of 13,353 pins read up to
+192.68 ps (run record Trees by levels, make signoff). From a5af252 the
+default build is release 1.2's layout again, whose global placement and
+tree stage give release 1.2's database hashes, and the new trees are the
+flow variant `levels`.
 
 ## Targets and results
 
