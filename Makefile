@@ -164,10 +164,13 @@ ci-flow:
 SIGNOFF_STEPS := check-floorplan clock-report check-scan check-scan-fault check-xprop check-xprop-fault \
   check-handoff check-handoff-fault check-eco-lengths
 
+# A flow variant is signed off on its own databases, and its figures are not recorded.
+SIGNOFF_VARIANT = $(if $(filter base,$(VARIANT)),--record,-D results=$(RESULTS) -D final=$(ECO_RESULTS))
+
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "handoff: FAILED"; status=1; }; \
-	signoff run signoff/chafer_nbr.toml --record --out $(BUILD)/signoff/chafer_nbr || { echo "signoff run: FAILED"; status=1; }; \
+	signoff run signoff/chafer_nbr.toml $(SIGNOFF_VARIANT) --out $(BUILD)/signoff/chafer_nbr || { echo "signoff run: FAILED"; status=1; }; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
 	    || { echo "$$step: FAILED"; status=1; }; \
