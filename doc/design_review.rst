@@ -511,3 +511,15 @@ levels.
      - The figures are corrected, the move off a macro by legalization is
        stated, and SRAM figures stay estimates as elsewhere.
      - none
+   * - 41
+     - Gates and twins built to a clock-pin slew of 0.40 ns at ss, about
+       0.24 ns at tt, against sign-off's 150 ps at tt: in the variant's
+       ``make signoff`` 658 of 13,353 clock pins were over, the worst at
+       192.68 ps. The cases worked through the plan used the SDC's 0.75 ns
+       limit and did not bring up this one.
+     - high
+     - Not fixed. The trees by levels stay a flow variant, and the default
+       build keeps release 1.2's trees. The gates must drive about eight
+       registers within 60 um, or keep their leaf buffers.
+     - sign-off clocks check at tt (run record Trees by levels, make
+       signoff)

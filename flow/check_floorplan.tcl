@@ -366,7 +366,7 @@ foreach net [list $::power_net $::ground_net] {
 # scan: every flop a scan flop on a chain that the order file gives
 # Chains and the enable are traced through buffers, and on a repaired database through the
 # delay cells of hold repair too.
-set ::buffer_pattern {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
+set ::buffer_pattern {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
 set flops {}
 set plain {}
 foreach inst [$block getInsts] {

@@ -44,6 +44,9 @@ violations otherwise.
    one make signoff from an        64b446e    GDS, repair stage,     +0.115  0        +0.051    0         0      6.286
    empty build folder, release                SIGNOFF PASS
    1.2 (release_1_2)
+   trees by levels, one make       a8a6067    GDS, repair stage,     +0.099  0        +0.051    0         0      6.286
+   signoff (trees_by_levels,                  SIGNOFF FAIL (clock
+   levels_signoff)                            pin slew at tt)
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -71,4 +74,7 @@ placed database and routed SDC, byte for byte) and
 changed only the repair stage; its run is release 1.1, the first to end
 SIGNOFF PASS. The last row is ``make signoff`` run once from an empty build
 folder, which rebuilt release 1.1's layout from the committed files; it is
-release 1.2 and the run of record.
+release 1.2 and the run of record. The row after it is the layout with the
+core and stack trees built by levels, which met every clock target of the
+project's own report and failed the command's clock-pin slew at tt; its
+trees are the flow variant ``levels``.
