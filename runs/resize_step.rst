@@ -50,9 +50,10 @@ with the same procedure as the reset trees:
 
 Global placement is unchanged (iteration 470, HPWL 2.793431e+06 um, overflow
 0.0998), and the other 88,958 instances of ``3_3_place_gp.odb`` keep their
-cells and places. The flow builds the tree from commit a8a6067 on, and in
-the run of release 1.3 the step's ``repair_design`` took 66 s (run record
-Release 1.3).
+cells and places. The flow variant ``levels`` builds the tree, and in its
+``make signoff`` the step's ``repair_design`` took 66 s (run record Trees by
+levels, make signoff). The default build leaves it out, since it changes
+release 1.2's layout.
 
 Violations
 ----------
@@ -112,7 +113,7 @@ no trial of it went past the resize step.
 Not checked
 -----------
 
-Apart from the ``scan_en`` tree, which release 1.3 carries to sign-off, no
+Apart from the ``scan_en`` tree, which the variant carried to sign-off, no
 trial went past the resize step: the clock trees, routing, hold repair and
 sign-off were not run on the other changes. ``check_floorplan.tcl`` and
 ``check_flow.tcl`` passed on both placed databases at ``LEGALIZED=0``.

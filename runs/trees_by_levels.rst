@@ -8,14 +8,15 @@ path to the latest core register had the mux, the driver, five builder
 levels, a gate and a leaf buffer. This record covers the tree stages run to
 replace the builder's levels by levels built in ``flow/level_tree.tcl``, a
 placement with the macro field moved east, and the choice that went into
-the flow. The routed result is in the run record Release 1.3.
+the flow. The routed result is in the run record Trees by levels, make
+signoff.
 
 Each tree-stage run took the placed database, ran the flow's tree stage
 (``do-cts``, 4 threads, 4 to 6 minutes) and read the trees with
 ``flow/clock_report.tcl`` at ss on placement estimates in modes ``func``
 and ``shift``. Runs 1 to 9 used release 1.2's placed database. Runs 10 to
 13 used a placement with the ``scan_en`` tree of the run record Resize step,
-which the flow now builds.
+which the flow variant ``levels`` builds.
 
 Runs
 ----
@@ -138,8 +139,8 @@ Not checked
 
 Every figure above is a tree-stage estimate. The tree stage's estimates
 read 0.19 ns more insertion delay and 0.19 ns less skew than the routed and
-extracted release 1.2, and whether the new trees move the same way is in
-the run record Release 1.3. No wider wire rule was given to the trunks and
+extracted release 1.2. The new core tree read 3.226 ns and 0.503 ns after
+routing and the repair stage (run record Trees by levels, make signoff). No wider wire rule was given to the trunks and
 top levels: the flow routes every clock net on met3 and met4 already, and
 a rule was not tried. The field-east placement was not taken to the tree
 stage.

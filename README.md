@@ -152,6 +152,10 @@ hand-off views, 24.5 for the sign-off run and 19 for the own checks, and
 ended with exit status 2 from `make clock-report` (run record Release
 1.2).
 
+`make signoff VARIANT=levels` runs the same on the flow variant `levels`
+(trees by levels and the `scan_en` tree), signs off that variant's own
+databases and records no figures.
+
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
 signed off. The project's own scripts cover what it does not measure. The
 block is a single flat level, so the command's own timing is flat timing.
