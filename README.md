@@ -27,9 +27,10 @@ insertion delay and skew at ss, in `signoff/pending`.
 Commits a8a6067 to 1c7c24e made the default build a new layout, with the
 core and stack clock trees built by levels above gates that drive their
 registers directly, and a buffer tree on `scan_en` after global placement
-(run records Trees by levels and Resize step). Its core tree read 3.345 ns
-and 0.394 ns at ss at the tree stage. Its `make signoff`, run once from an
-empty build folder, ended SIGNOFF FAIL in the clocks check: sign-off holds
+(run records Trees by levels and Resize step). Its `make signoff`, run
+once from an empty build folder, met every target of `make clock-report`,
+the core tree at 3.226 ns and 0.503 ns at ss, but ended SIGNOFF FAIL in the
+command's clocks check: sign-off holds
 the clock-pin slew to 150 ps at tt, and 658 of 13,353 pins read up to
 192.68 ps (run record Trees by levels, make signoff). From a5af252 the
 default build is release 1.2's layout again, whose global placement and
