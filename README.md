@@ -124,7 +124,7 @@ placement. From an empty build folder it gave `3_3_place_gp.odb`,
 `bash .ci/run` closes with a line `N passed, N failed`. On a clean clone of the CI
 change (commit a244b8f), with an empty home directory, it ended `2 passed,
 0 failed` in 12 minutes (725 s) on 8 threads, with other jobs on the
-machine. The function checks took 4.5 minutes, synthesis 1, the floorplan
+machine, and on a clean clone of ab420d8 in 10 minutes (603 s). The function checks took 4.5 minutes, synthesis 1, the floorplan
 1, global placement 3.2, the three flow checks 1 and the early sign-off run
 1.4. Before the change CI also ran resize and detailed placement, and took
 56 minutes, 45 to 52 of them in the resize step.
