@@ -111,7 +111,28 @@ What stays open
 ---------------
 
 The trees need gates and twins that drive few enough registers for 150 ps
-at tt, about 0.25 ns at ss or some eight registers within 60 um, or their
-leaf buffers back, and then a ``make signoff`` of that layout. Neither was
-built. The hand-off views, the integration notes and the README's figures
+at tt, about 0.25 ns at ss, or their leaf buffers back, and then a
+``make signoff`` of that layout. After the run two tree stages were tried
+on the same placed database, read by the clock report at ss and at tt on
+placement estimates (the run's own tree stage read 0.190 ns at tt there,
+against 192.68 ps signed off):
+
+=====================  ==============  ===============  ==================  ===========
+Gate or twin drives    Core, ss (ns)   Worst clock-pin  Gates and copies,   Setup at
+                                       slew, tt (ns)    twins (core)        slow corner
+=====================  ==============  ===============  ==================  ===========
+16 within 120 um       3.345 / 0.394   0.190            1,473, 266          -0.515, 3
+(the run)
+10 within 80 um        3.330 / 0.448   0.155            2,209, 328          -1.957, 74
+8 within 60 um         3.329 / 0.436   0.108            2,710, 371          -0.445, 42
+=====================  ==============  ===============  ==================  ===========
+
+At eight registers within 60 um every tree's clock pins stay under 0.11 ns
+at tt, and the insertion delay does not grow. The 39 new setup misses are
+clock-gating checks at the ``GATE`` pins of gates with many copies, up to
+-0.41 ns on port 7's first write gearbox entry, whose enable now drives
+twelve copies; the tree stage's timing repair did not mend them. Those
+enables need buffering, or fewer copies from gates that sit closer to
+their registers, before such a layout is routed. Neither was built. The
+two trials are not in the flow. The hand-off views, the integration notes and the README's figures
 stay release 1.2's.
