@@ -82,7 +82,7 @@ capture     1              0            one ``scan_clk`` edge with the reset syn
 
 ``test_mode`` is a static pin. It selects ``scan_clk`` at every domain's
 clock mux, so it is set before a test starts and held until the test ends.
-The block is signed off in ``func`` and ``shift``, and capture is timed
+Sign-off covers ``func`` and ``shift``, and capture is timed
 within ``shift``, whose SDC leaves ``scan_en`` free.
 
 Resets
@@ -322,10 +322,12 @@ The stop/restart results are in the run record Stop and restart of stack A.
 Open items
 ----------
 
-Releases 1.1 and 1.2 are signed off, with the same layout: their sign-off
-runs ended ``SIGNOFF PASS``, and release 1.2's ``make signoff`` ran once
-from an empty build folder (run record Release 1.2). One target of the project's own checks stays open, in
-``signoff/pending`` with its figure:
+The block is not signed off, because the core clock tree misses its
+insertion delay and skew targets at ss. Releases 1.1 and 1.2 have the same
+layout, and their sign-off command runs ended ``SIGNOFF PASS``, but release
+1.2's ``make signoff``, run once from an empty build folder, ended with exit
+status 2 from ``make clock-report`` (run record Release 1.2). That target
+stands in ``signoff/pending`` with its figures:
 
 * The core tree's insertion delay (4.048 ns) and skew (0.708 ns) at ss are
   over their targets of 3.5 and 0.6 ns. Both stack trees meet theirs, and

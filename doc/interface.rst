@@ -157,7 +157,8 @@ other cycle, so it rises after a read burst's last strobe while that
 strobe's bytes are still on their way. A command or read operation
 started from idle begins one cycle after its operation word is taken, and
 a write burst two cycles after. A no-operation word never makes ``ce_n``
-0. Under a stop request no operation starts, so ``ce_n`` is 1 between
+0. A no-operation word between two operations may delay the second, and
+``ce_n`` may stay 0 in the cycles between. Under a stop request no operation starts, so ``ce_n`` is 1 between
 operations even when the next word is ready.
 
 ``dieP_we_n`` and ``dieP_re_n`` are strobe enables for one cycle, not
@@ -182,7 +183,8 @@ or address cycle is cycle *c*, the values of ``dieP_rb_n`` in cycles *c*
 to *c* + 7 are ignored, and a strobe follows 2 cycles after a cycle in
 which ``dieP_rb_n`` is 1, so the earliest first read strobe is in cycle
 *c* + 10. Once a burst has started, ``dieP_rb_n`` is not read until the
-next read burst.
+next read burst. A read burst that follows a read burst reads
+``dieP_rb_n`` from the cycle before the previous burst's last strobe.
 
 Flow control on the die bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +195,8 @@ the byte. The first byte of a write data word is strobed only when the word
 is at the head of the write gearbox, and the sequencer takes the word from
 the gearbox with that byte. A read strobe is made only when the read
 gearbox has room for its byte and for every byte that is already in
-flight.
+flight. The four bytes of a write data word are strobed in consecutive
+cycles unless a stop request holds the stack.
 
 The sequencer takes a write burst's operation word from the gearbox while
 the operation before it runs. A read burst that directly follows a read
@@ -252,7 +255,9 @@ is returned, when any of these holds at its gearbox write:
 * the port's ``reset_flag`` or ``error_flag`` is set;
 * the port's sequencer has not yet acknowledged the end of an abort.
 
-A word whose parity is wrong is never written. It sets the port's
+A word whose parity is wrong is never written. Words sent before it are
+written, and every later word of the port is dropped until the
+acknowledge. It sets the port's
 ``error_flag``, adds one to its ``event_number`` and ``parity_errors``, and
 its credit is returned. It is not counted in ``dropped_words``. Only
 ``ch_rx_data`` is covered by parity. ``ch_rx_port`` and the credit fields
@@ -360,8 +365,8 @@ For port *p* (0 to 7), with base *s* = 146 + 30 *p*:
 Bits           Field           Meaning
 =============  ==============  ==================================================
 s              reset_flag      a reset of the port's stack has been seen and not
-                               acknowledged, or the port still drops words
-                               (see Events and their acknowledge)
+                               acknowledged, or the port still drops words while
+                               error_flag is 0 (see Events and their acknowledge)
 s+1            error_flag      a parity error has been seen and not acknowledged
 s+5:s+2        event_number    reset and error events of the port, modulo 16
 s+13:s+6       aborted_bursts  read bursts discarded, modulo 256
@@ -407,7 +412,7 @@ until the destination's update_pending bit is 0. A burst always runs with
 the burst length latched when its operation started. Because an
 operation that is queued in the gearbox latches the length only when it
 starts, a port's burst_length may be changed only while that port has no
-operation queued or running, and a ring reset, which restores the default
+operation queued, and a ring reset, which restores the default
 of 512, may be made only while every port is idle.
 
 Events and their acknowledge
@@ -426,7 +431,8 @@ can still drop words after that: while its stack is in reset or has not
 finished its flush, and while its sequencer has not finished discarding
 the words of an abort, which needs the stack clock to run and both
 gearboxes of the port to be empty. reset_flag reads 1 in the status for
-as long as the port drops words for any of these reasons (even after a
+as long as the port drops words for any of these reasons while error_flag
+is 0 (even after a
 parity error alone, once error_flag is cleared, and after a core reset
 until the stack's flush is over), so a controller that waits for both
 flags to read 0 never sends into a port that still drops. An update that repeats an older event_ack, as when the ring
@@ -469,8 +475,10 @@ Core reset
 
 While the core is in reset and during the two core edges of its
 synchronizer, the channel accepts nothing: words and read credits are
-ignored and use no credit. The controller starts sending only after it has
-received the first write credit. The die ports are idle throughout. The
+ignored and use no credit. ``ch_tx_valid`` and ``ch_tx_credit_valid`` are 0
+from the assertion of ``core_rst_n``. The controller starts sending words only
+after it has received the first write credit. Read credits count from the
+third core edge after ``core_rst_n`` rises. The die ports are idle throughout. The
 credits issued after the core reset are the only credits that the
 controller may hold for each port at the start.
 
@@ -520,12 +528,14 @@ a ring load while a handshake is pending                the configuration regist
                                                         request after the acknowledge
 a stack reset during a burst's last word                the burst is committed in full or discarded in
                                                         full, as given under Stack reset
-a parity error in a write burst                         the port aborts: the burst ends after the current
-                                                        byte, the die sees no further cycle of it, words
-                                                        already in the gearbox are discarded with their
-                                                        credits returned, a read burst in progress on the
-                                                        port is discarded, and later words are dropped
-                                                        until the acknowledge
+a parity error in a write burst                         the port aborts. For the word with the error on the
+                                                        channel in core cycle *n*, no byte of it or of a
+                                                        later word reaches the die, and the port's die
+                                                        outputs are idle from the third stack edge after
+                                                        core edge *n* + 4. Words still in the gearbox are
+                                                        discarded with their credits returned, a read burst
+                                                        in progress on the port is discarded, and later
+                                                        words are dropped until the acknowledge
 words for a port in reset or not yet acknowledged       dropped, counted in dropped_words, credit returned
 a burst-length change during a burst                    the burst keeps the length latched at its start;
                                                         the new length applies to operations that start

@@ -288,8 +288,8 @@ flush has run. The controller reads the port clear and reissues. The
 reissued operation word is dropped with its credit returned, the flush
 ends, and the data word after it is taken as an operation word.
 
-Fix. ``reset_flag`` and ``error_flag`` read 1 in the status for as long as
-the port drops words, that is while a flag, the stack level as the core
+Fix. ``reset_flag`` reads 1 in the status for as long as the port drops
+words and ``error_flag`` is 0, that is while a flag, the stack level as the core
 sees it, the abort request or the acknowledge is 1. ``stka_in_reset`` is
 not enough, because it reaches the ring through other synchronizers.
 

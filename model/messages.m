@@ -15,7 +15,7 @@ const
   -- the sequencer drops its acknowledge only when both gearboxes are empty
   DRAIN_FIX: true;
 
-  -- the flags read 1 in the status for as long as the port drops words
+  -- reset_flag reads 1 in the status for as long as the port drops words
   STATUS_FIX: true;
 
 type

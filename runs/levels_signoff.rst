@@ -115,7 +115,7 @@ at tt, about 0.25 ns at ss, or their leaf buffers back, and then a
 ``make signoff`` of that layout. After the run two tree stages were tried
 on the same placed database, read by the clock report at ss and at tt on
 placement estimates (the run's own tree stage read 0.190 ns at tt there,
-against 192.68 ps signed off):
+against 192.68 ps in the sign-off run):
 
 =====================  ==============  ===============  ==================  ===========
 Gate or twin drives    Core, ss (ns)   Worst clock-pin  Gates and copies,   Setup at

@@ -3,7 +3,8 @@ Release 1.1
 
 Release 1.1 is commit 2648e00. Its layout is layout B of the second closure
 pass up to GDS, taken through the repair stage of the third closure pass
-(run record Third closure pass). The block is signed off.
+(run record Third closure pass). The block is not signed off, because the
+core clock tree misses its insertion delay and skew targets at ss.
 
 How it was built
 ----------------

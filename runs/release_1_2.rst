@@ -7,7 +7,9 @@ as one invocation from an empty build folder. That run was on commit
 run index, the README, the integration notes and the reasons in
 ``signoff/pending``). Its layout is release 1.1's, rebuilt from the
 committed files: the same database and DEF, and the same GDS but for its
-date fields. The block is signed off.
+date fields. The block is not signed off, because the core clock tree
+misses its insertion delay and skew targets at ss, which made ``make
+signoff`` end with exit status 2.
 
 How it was built
 ----------------

@@ -2,7 +2,7 @@ Trees by levels
 ===============
 
 Release 1.2's core tree read 4.236 ns of insertion delay and 0.523 ns of
-skew at ss at the tree stage, and 4.048 ns and 0.708 ns signed off, against
+skew at ss at the tree stage, and 4.048 ns and 0.708 ns on the routed layout, against
 3.5 ns and 0.6 ns. The tree builder splits in two at every level, so the
 path to the latest core register had the mux, the driver, five builder
 levels, a gate and a leaf buffer. This record covers the tree stages run to

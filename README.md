@@ -8,21 +8,23 @@ held in that port's 512x32 SRAM until its burst is complete, and sent on the
 channel in slots granted by a weighted round-robin scheduler. Write data and
 die operations travel the other way. A 10 MHz serial register ring holds the
 configuration and the status. The block is one flat level, `chafer_nbr`, in
-sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, signed off at
-ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
+sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, with
+sign-off at ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
 ![Chafer-NBR, release 1.1 and 1.2 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/closure_third.png)
 
-The block is signed off. `make signoff` on commit 64b446e, run once from an
+The block is not signed off, because the core clock tree misses its insertion
+delay and skew targets at ss. `make signoff` on commit 64b446e, run once from an
 empty build folder, ended SIGNOFF PASS with 29 checks passed (run record
 Release 1.2). It rebuilt release 1.1's layout (commit 2648e00, run records
 Third closure pass and Release 1.1) from the committed files: the same
 databases, DEF and GDS but for the GDS's date fields. Release 1.2 is commit
 1378ddf, which adds that record; `signoff run --release` on it ended SIGNOFF
-PASS with 30 checks passed and its figures equal to the recorded ones. Two
-targets of the project's own checks stay open: the core clock tree's
-insertion delay and skew at ss, in `signoff/pending`.
+PASS with 30 checks passed and its figures equal to the recorded ones. Its
+`make clock-report` failed on the core tree (4.048 ns and 0.708 ns against
+3.5 and 0.6 ns), so that run ended with exit status 2; both targets stand in
+`signoff/pending`.
 
 Commits a8a6067 to 1c7c24e made the default build a new layout, with the
 core and stack clock trees built by levels above gates that drive their
