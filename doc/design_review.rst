@@ -518,8 +518,9 @@ levels.
        192.68 ps. The cases worked through the plan used the SDC's 0.75 ns
        limit and did not bring up this one.
      - high
-     - Not fixed. The trees by levels stay a flow variant, and the default
-       build keeps release 1.2's trees. The gates must drive about eight
-       registers within 60 um, or keep their leaf buffers.
-     - sign-off clocks check at tt (run record Trees by levels, make
-       signoff)
+     - Gates and twins drive at most eight registers within 60 um, and
+       electrical repair runs once the trees stand, for the enables that
+       drive the added copies. The worst clock pin reads 0.108 ns at tt at
+       the tree stage.
+     - sign-off clocks check at tt in ``make signoff`` (run record Trees by
+       levels)

@@ -360,14 +360,17 @@ east. The stack clocks drive compact trees over their quarters of the west
 band, the ring clock a small tree in the north band, and ``scan_clk``
 reaches the four muxes from the south edge.
 
-Every tree has the same shape below its root. The tree builder balances a
-tree over the clock gates and over twins, ``clkbuf_4`` cells that stand in
-for a gate in front of free registers, so that gated and free registers sit
-at the same depth. Each gate or twin drives up to four leaf buffers
-(``clkbuf_16``), and each leaf up to 20 registers within 150 um, which
-keeps the clock-pin slew near 120 ps at tt, under sign-off's 150 ps. The
-flow variant ``levels`` builds the core and stack trees by levels instead,
-as given under Trees by levels.
+Every tree has the same shape below its root. Each tree is built over
+the clock gates and over twins, ``clkbuf_4`` cells that stand in for a gate
+in front of free registers, so that gated and free registers sit at the
+same depth. The core and stack trees are built by levels, as given under
+Trees by levels, and their gates and twins drive their registers directly.
+The ring tree is left to the tree builder. Each of its gates or twins
+drives up to four leaf buffers (``clkbuf_16``), and each leaf up to 20
+registers within 150 um, which keeps the clock-pin slew near 120 ps at tt,
+under sign-off's 150 ps. The flow variant ``builder`` leaves the core and
+stack trees to the tree builder in the same way, as releases 1.0 to 1.2
+did.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -426,28 +429,27 @@ Trees by levels
 ~~~~~~~~~~~~~~~
 
 The tree builder splits in two at every level, which gave release 1.2's
-core tree eight stages below its driver. In the flow variant ``levels`` the
-core and stack trees above their gates and twins are built by script
-instead, with each level's fanout set by load and span, and ``scan_en``
-gets a buffer tree after global placement (run record Resize step). The
-ring and scan trees are built by the tree builder as above. The variant's
-``make signoff`` ended SIGNOFF FAIL on the clock-pin slew at tt, given at
-the end of this section, so the default build keeps the trees above. Every buffer is a ``buf_16``, placed at the centre of the pins it
-drives except on the trunk. The stage delays below are those of the path
-to the latest core register at the tree stage, on placement estimates at
-ss (run record Trees by levels).
+core tree eight stages below its driver. The core and stack trees above
+their gates and twins are therefore built by script, with each level's
+fanout set by load and span, and ``scan_en`` gets a buffer tree after
+global placement (run record Resize step). The ring and scan trees are
+built by the tree builder as above. Every buffer is a ``buf_16``, placed
+at the centre of the pins it drives except on the trunk. The stage delays
+below are those of the path to the latest core register at the tree stage,
+on placement estimates at ss (run record Trees by levels, eight registers
+a gate). The pad is on other branches.
 
 =================  ==================  ==========================================  ============  =============
 Level              Cell                Drives                                      Load at ss    Delay at ss
 =================  ==================  ==========================================  ============  =============
-pin and mux        ``mux2_4``          the driver and its copy                     0.031 pF      0.40
-driver             ``buf_16``          the trunk's first segment, its pads and     0.36 pF       0.58
+pin and mux        ``mux2_4``          the driver and its copy                     0.045 pF      0.41
+driver             ``buf_16``          the trunk's first segment, its pads and     0.37 pF       0.55
                                        top buffers
-trunk repeater     ``buf_16``          the next segment, at most 1.2 mm            0.30 pF       0.71
+trunk repeater     ``buf_16``          the next segment, at most 1.2 mm            0.33 pF       0.68
 pad                ``clkdlybuf4s15_2`` one top buffer                              0.016 pF      0.54
-top buffer         ``buf_16``          level-1 buffers                             at most 0.30  0.65
-level 1            ``buf_16``          gates and twins within 500 um               at most 0.25  0.58
-gate or twin       ``sdlclkp_4``,      up to 16 registers within 120 um            0.02 to 0.08  0.30 to 0.56
+top buffer         ``buf_16``          level-1 buffers                             at most 0.30  0.61
+level 1            ``buf_16``          gates and twins within 500 um               at most 0.25  0.48
+gate or twin       ``sdlclkp_4``,      up to 8 registers within 60 um              0.018 pF      0.40
                    ``clkbuf_4``
 =================  ==================  ==========================================  ============  =============
 
@@ -458,7 +460,7 @@ splitting at the median of the longer side until each group fits its load
 and span, about 15 sinks a buffer. A register or SRAM clock pin that no
 gate drives is a free sink, and free sinks are grouped into twins by the
 same rule as a gate's registers, so that each SRAM clock pin has a twin of
-its own or one shared with registers within 120 um. Both pins of an SRAM,
+its own or one shared with registers within 60 um. Both pins of an SRAM,
 about 1 mm apart, are then at the same depth.
 
 The trunk runs from the driver at the height of the clock pin towards the
@@ -494,22 +496,24 @@ first repeater. The mux then drives two cells.
 
 With a gate or twin driving its registers directly, the leaf stage of the
 other trees is left out. A gate with more registers than one group holds
-is copied, each copy on the same enables, and release 1.2's 252 core gates
-become about 1,480 gates and copies with about 260 twins. Each copy adds
-its ``GATE`` and ``SCE`` pins to the enable and ``scan_en`` nets, which
-placement buffers.
+is copied, each copy on the same enables, and the 252 core gates become
+about 2,700 gates and copies with about 370 twins. Each copy adds its
+``GATE`` and ``SCE`` pins to the enable and ``scan_en`` nets. An enable
+that drives many copies across a gearbox's bit columns (19 for a write
+gearbox entry) slews over 3 ns at ss until it is buffered, so electrical
+repair runs on the whole design once the trees stand, before the tree
+stage's timing repair.
 
-The slew target at the register clock pins was set at 0.40 ns at ss. The ss
-Liberty gives ``sdfxtp_1`` with a 4.4 fF load a clock-to-output delay of
-0.648 ns at 0.08 ns of clock slew, 0.715 ns at 0.22 ns and 0.885 ns at
-0.63 ns, about 0.4 ns for each ns of slew, while its setup time changes
-less. A gate that drives up to 16 registers within 120 um reaches 0.2 to
-0.4 ns, which costs up to 0.08 ns of clock-to-output against a leaf at
-0.2 ns and saves a leaf stage of 0.30 to 0.42 ns. The target also leaves
-0.35 ns to the SDC's 0.75 ns limit, since the extraction of release 1.2
-raised the worst leaf slew from 0.641 ns at the tree stage to 0.726 ns.
-At 0.30 pF a ``buf_16`` output slews 0.47 ns at ss, which bounds the upper
-levels. All clock nets route on met3 and met4.
+Sign-off holds every register and SRAM clock pin to 150 ps of slew at tt.
+A gate's output slew at tt is about 0.6 of that at ss, and the tt Liberty
+gives a ``sdlclkp_4`` 150 ps at about 0.047 pF, so a gate or twin drives
+at most eight registers within 60 um. At the tree stage the worst clock
+pin then reads 0.108 ns at tt and 0.175 ns at ss. The ss Liberty gives
+``sdfxtp_1`` with a 4.4 fF load a clock-to-output delay of 0.648 ns at
+0.08 ns of clock slew and 0.715 ns at 0.22 ns, so the gate's slew costs
+little, and leaving out the leaf stage saves 0.30 to 0.42 ns. At 0.30 pF a
+``buf_16`` output slews 0.47 ns at ss, which bounds the upper levels. All
+clock nets route on met3 and met4.
 
 On the floorplan of release 1.2 the core tree has the mux, the driver, one
 repeater, the top buffer, level 1 and the gate on the path to its latest
@@ -520,15 +524,6 @@ of ``func``, and the difference between the core and a stack tree's
 insertion delay is seen by the shift paths between domains, which the flow
 repairs for hold in that mode. No scan chain crosses a domain.
 
-The 0.40 ns target left out sign-off's limit on the clock-pin slew, 150 ps
-at tt. In the variant's ``make signoff`` 658 of the 13,353 register and
-SRAM clock pins were over it, the worst at 192.68 ps
-(``g_port[2].u_gbx_rd.read_select_q[3]_reg``), all behind gates and twins
-that drive their registers directly (run record Trees by levels, make
-signoff). A gate's output slew at tt is about 0.6 of that at ss, so the
-limit is about 0.25 ns at ss, which a ``sdlclkp_4`` reaches at about
-0.047 pF, some eight registers within 60 um. Either the gates drive so few,
-or they keep their leaf buffers. Neither has been built.
 
 Resets
 ------

@@ -78,12 +78,13 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_seed.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_bands.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
-# The flow variant levels also buffers scan_en after global placement, which takes the resize
-# step from about 50 minutes to 2 (run record Resize step).
-ifneq ($(filter levels levels_eco,$(FLOW_VARIANT)),)
-export SCAN_ENABLE_TREE = 1
-else
+# A buffer tree on scan_en after global placement takes the resize step from about 50 minutes
+# to 2 (run record Resize step). The flow variant builder leaves scan_en to repair, as releases
+# 1.0 to 1.2 did.
+ifneq ($(filter builder builder_eco,$(FLOW_VARIANT)),)
 export SCAN_ENABLE_TREE = 0
+else
+export SCAN_ENABLE_TREE = 1
 endif
 export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_chains.txt
 include $(FLOW_DIR)/backend.mk

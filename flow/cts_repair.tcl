@@ -143,6 +143,11 @@ foreach {port trim_window} [list core_clk $::env(CORE_TRIM_WINDOW) stka_clk 0.3 
 utl::info FLW 941 "$trims delay cells for clock skew"
 estimate_parasitics -placement
 
+# Copies of a clock gate share its enable net, whose driver then sees every copy's GATE pin.
+if {$::env(TREE_REPAIR_DESIGN)} {
+  repair_design_helper
+}
+
 # timing and hold
 repair_timing_helper
 detailed_placement

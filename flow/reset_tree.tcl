@@ -26,7 +26,7 @@ foreach net $reset_nets {
 }
 
 # scan enable tree
-# In the flow variant levels, scan_en gets a tree like the reset nets, behind its port buffer. Left
+# Unless SCAN_ENABLE_TREE is 0, scan_en gets a tree like the reset nets, behind its port buffer. Left
 # whole, its 13,800 pins are estimated and timed again at every flop that repair_design resizes,
 # about 0.6 s each, because repair reaches the port buffer last, and the resize step takes 50 minutes.
 if {$::env(SCAN_ENABLE_TREE)} {

@@ -34,10 +34,11 @@ once from an empty build folder, met every target of `make clock-report`,
 the core tree at 3.226 ns and 0.503 ns at ss, but ended SIGNOFF FAIL in the
 command's clocks check: sign-off holds
 the clock-pin slew to 150 ps at tt, and 658 of 13,353 pins read up to
-192.68 ps (run record Trees by levels, make signoff). From a5af252 the
-default build is release 1.2's layout again, whose global placement and
-tree stage give release 1.2's database hashes, and the new trees are the
-flow variant `levels`.
+192.68 ps (run record Trees by levels, make signoff). The default build
+now builds the trees by levels with gates and twins that drive at most
+eight registers within 60 um, which read 0.108 ns of clock-pin slew at tt
+at the tree stage, and the flow variant `builder` keeps release 1.2's
+trees. That build's layout has not been signed off.
 
 ## Targets and results
 
@@ -155,8 +156,8 @@ hand-off views, 24.5 for the sign-off run and 19 for the own checks, and
 ended with exit status 2 from `make clock-report` (run record Release
 1.2).
 
-`make signoff VARIANT=levels` runs the same on the flow variant `levels`
-(trees by levels and the `scan_en` tree), signs off that variant's own
+`make signoff VARIANT=builder` runs the same on the flow variant `builder`
+(release 1.2's trees, no `scan_en` tree), signs off that variant's own
 databases and records no figures.
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is
