@@ -106,6 +106,48 @@ The clock report gives this register 3.345 ns. ``report_checks`` reads
 0.17 ns more on the same database, and the clock report is what the targets
 are judged by, as for release 1.2's 4.236 ns.
 
+Clock-pin slew at tt
+--------------------
+
+The variant's ``make signoff`` failed on sign-off's 150 ps limit on the
+clock-pin slew at tt (run record Trees by levels, make signoff). Five more
+tree stages ran on one placement of the variant (``make place
+VARIANT=levels`` on 1cc56b8), each read by the clock report at tt and ss:
+
+====  ==========================================  ============  ============  ============  ==========  ============  =======
+Run   Gates and twins drive                       Core, ss      Stack A, ss   Stack B, ss   Pin slew,   Setup         Hold
+                                                                                            tt (ns)
+====  ==========================================  ============  ============  ============  ==========  ============  =======
+13    16 registers within 120 um (the variant)    3.345 0.394   2.177 0.318   2.181 0.353   0.190       -0.515, 3     0.033
+14    12 within 90 um                             3.434 0.456   2.251 0.404   2.269 0.412   0.159       -1.756, 52    0.043
+15    8 within 60 um                              3.330 0.437   2.169 0.293   2.168 0.289   0.108       -0.445, 42    0.050
+16    as 15, electrical repair after the trim     3.330 0.437   2.169 0.293   2.168 0.289   0.108       -0.445, 3     0.051
+17    as 13, at most 0.04 pF, electrical repair   3.390 0.420   2.153 0.286   2.155 0.315   0.137       -0.475, 3     0.047
+18    as 13, at most 0.03 pF, electrical repair   3.454 0.484   2.196 0.406   2.211 0.430   0.114       -0.452, 3     0.040
+====  ==========================================  ============  ============  ============  ==========  ============  =======
+
+Smaller groups did not lengthen the trees. Their copies did break the
+clock-gating checks: run 15's 39 new misses were all at copies of two
+gates, port 7's write gearbox entries 0 and 3, each copied 19 times because
+an entry's 32 registers lie across the gearbox's bit columns. The worst
+path, at -0.414 ns, ended in the enable's ``nor2_2``:
+
+.. code-block:: text
+
+   Fanout  Cap    Slew   Delay   Time
+       19  0.207  3.489  3.056  14.289 ^ _38555_/Y (nor2_2)
+                  3.489  0.010  14.299 ^ g_port[7].u_gbx_wr.g_entry[0].u_gate.u_gate_copy_11/GATE
+                                       library setup time -1.022
+
+The tree stage's timing repair left it. ``repair_design`` run after the
+trim found 629 slew violations, inserted 1,745 buffers in 416 nets in
+12 s, and no clock-gating check failed (run 16). Runs 17 and 18 grouped by
+load instead, up to 16 registers within 120 um: at 0.04 pF the pins read
+0.137 ns, too near the limit for routed wires, and at 0.03 pF the core tree
+read 3.454 ns. The flow takes run 16: gates and twins drive at most eight
+registers within 60 um, and electrical repair runs once the trees stand.
+Run 14 was read without electrical repair.
+
 Field moved east
 ----------------
 
