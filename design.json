@@ -90,7 +90,8 @@
       "+test=reset_sweep",
       "+test=ring",
       "+test=review",
-      "+test=aborts"
+      "+test=aborts",
+      "+test=events"
     ]
   },
   "spec": "doc/spec.rst",

@@ -155,21 +155,30 @@ module nbr_deframer (
   assign port_abort = blocked;
 
   // port events and their acknowledge
-  logic [7:0] parity_event;
-  logic [7:0] reset_event;
-  logic [7:0] stack_reset_seen_q;
-  logic [7:0] acknowledged;
-  logic [7:0] reset_flag_q;
-  logic [7:0] error_flag_q;
-  logic [7:0] reset_flag_next;
-  logic [7:0] error_flag_next;
+  logic [7:0]      parity_event;
+  logic [7:0]      reset_event;
+  logic [7:0]      stack_reset_seen_q;
+  logic [7:0][3:0] ack_q;
+  logic            ack_valid_q;
+  logic [7:0]      ack_changed;
+  logic [7:0]      acknowledged;
+  logic [7:0]      stale_match;
+  logic [7:0]      reset_flag_q;
+  logic [7:0]      error_flag_q;
+  logic [7:0]      reset_flag_next;
+  logic [7:0]      error_flag_next;
 
   // a stack reset that meets a parity error of its port is counted one cycle later, to avoid a Gray event number that changes two bits at once
+  // an update acknowledges only with an event_ack that differs from the last one taken, so a blocked port's event number steps past that value in a cycle without an event
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       parity_event[p] = deframe_valid_q[p] & deframe_error_q;
       reset_event[p] = stack_reset[p] & ~stack_reset_seen_q[p] & ~parity_event[p];
-      acknowledged[p] = config_load && ((config_event_ack[p] ^ (config_event_ack[p] >> 1)) == event_gray[p]);
+      ack_changed[p] = config_event_ack[p] != ack_q[p];
+      acknowledged[p] = config_load && ack_valid_q && ack_changed[p] &&
+                        ((config_event_ack[p] ^ (config_event_ack[p] >> 1)) == event_gray[p]);
+      stale_match[p] = (reset_flag_q[p] | error_flag_q[p]) && ack_valid_q &&
+                       ((ack_q[p] ^ (ack_q[p] >> 1)) == event_gray[p]);
     end
   end
 
@@ -185,6 +194,17 @@ module nbr_deframer (
         reset_flag_next[p] = reset_flag_q[p];
         error_flag_next[p] = error_flag_q[p];
       end
+    end
+  end
+
+  // last event_ack taken since the core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_q <= '0;
+      ack_valid_q <= 1'b0;
+    end else if (config_load) begin
+      ack_q <= config_event_ack;
+      ack_valid_q <= 1'b1;
     end
   end
 
@@ -225,7 +245,7 @@ module nbr_deframer (
       parity_gray <= '0;
     end else begin
       for (int p = 0; p < 8; p++) begin
-        if (reset_event[p] || parity_event[p]) begin
+        if (reset_event[p] || parity_event[p] || stale_match[p]) begin
           event_gray[p] <= event_gray_next(event_gray[p]);
         end
         if (word_dropped[p]) begin

@@ -4,6 +4,7 @@ module chafer_nbr_tb;
   real core_period = 12.5;
   real stack_half = 15.15;
   string test_name = "workload";
+  string events_case = "";
   int seed = 1;
 
   // clocks
@@ -614,7 +615,7 @@ module chafer_nbr_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (ports[p]) begin
         channel.hold[p] = 1;
-        ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
+        ring.desired.event_ack[p] = int'(4'(scoreboard.event_number(p)));
       end
     end
     // the flags are read as they leave the ring, ahead of the rest of the status
@@ -624,8 +625,8 @@ module chafer_nbr_tb;
       done = !set;
       for (int p = 0; p < PORTS; p++) begin
         if (!ports[p]) continue;
-        if (ring.desired.event_ack[p] != int'(4'(scoreboard.event_count[p]))) begin
-          ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
+        if (ring.desired.event_ack[p] != int'(4'(scoreboard.event_number(p)))) begin
+          ring.desired.event_ack[p] = int'(4'(scoreboard.event_number(p)));
           done = 0;
         end
       end
@@ -1349,7 +1350,7 @@ module chafer_nbr_tb;
                                 p, channel.credits[p], channel.depth - 1));
 
     if (acknowledge_stopped) begin
-      ring.desired.event_ack[p] = int'(4'(scoreboard.event_count[p]));
+      ring.desired.event_ack[p] = int'(4'(scoreboard.event_number(p)));
       wait_taken(1, 0, 0, 200000.0);
       if (ring.status.error_flag[p] !== 1'b0 || stack_run[s])
         scoreboard.fail($sformatf("port %0d: error_flag %0d after the core took the acknowledge, stack clock running %0d",
@@ -1413,7 +1414,7 @@ module chafer_nbr_tb;
     stack_reset_pulse(s, 125.0);
     for (int q = 4 * s; q < 4 * s + 4; q++) begin
       channel.hold[q] = 1;
-      ring.desired.event_ack[q] = int'(4'(scoreboard.event_count[q]));
+      ring.desired.event_ack[q] = int'(4'(scoreboard.event_number(q)));
     end
     ring.wait_loaded(when);
     ring.next_status();
@@ -1841,14 +1842,14 @@ module chafer_nbr_tb;
   endtask
 
   // every port holds a committed 2 KB burst without a read credit, so the next read burst stops with its
-  // first words in the read gearbox. each round aborts that burst with 16 parity errors on every port, which
-  // brings event_number back to its value, so the defaults of a ring reset acknowledge the round without a
-  // ring frame. 130 rounds take aborted_bursts past 128.
+  // first words in the read gearbox. each round aborts that burst with parity errors on every port. an even
+  // round sends one error and is acknowledged by a ring load. an odd round sends as many errors as bring
+  // event_number to 0, so the defaults of a ring reset acknowledge it without a ring frame, which they can
+  // because the load before took another event_ack. 130 rounds take aborted_bursts past 128.
   localparam int ABORT_ROUNDS = 130;
-  localparam int ABORT_WORDS = 16;
 
-  // the ports take words again about 600 ns after the ring reset ends. a round resumes 1.2 us after it
-  // without reading a status, because a status costs two ring frames.
+  // the ports take words again about 600 ns after the core takes the acknowledge. a round resumes 1.2 us
+  // after that without reading a status, because a status costs two ring frames.
   localparam real ABORT_RESUME_NS = 1200.0;
 
   task automatic test_aborts();
@@ -1863,10 +1864,13 @@ module chafer_nbr_tb;
     end
     $display("case %0d read bursts aborted on every port with their first words in the read gearbox", ABORT_ROUNDS);
     for (int round = 0; round < ABORT_ROUNDS; round++) begin
+      bit by_load = round % 2 == 0;
+      bit check = round == 0 || round == ABORT_ROUNDS - 1;
       wait_gathered(200000.0);
       #200.0;
       for (int p = 0; p < PORTS; p++) begin
-        for (int i = 0; i < ABORT_WORDS; i++) begin
+        int errors = by_load ? 1 : 16 - int'(scoreboard.event_number(p) % 16);
+        for (int i = 0; i < errors; i++) begin
           nbr_op op = scoreboard.make_nop(p);
           channel.corrupt_words[op.serial] = -1;
           channel.enqueue(op);
@@ -1878,9 +1882,20 @@ module chafer_nbr_tb;
 
       // the acknowledge must come more than 1 us after the last event, or the model cannot tell the order
       #1200.0;
-      ring_reset_pulse();
-      if (round == 0 || round == ABORT_ROUNDS - 1) begin
-        read_after_ring_reset();
+      if (by_load) begin
+        real when;
+        for (int p = 0; p < PORTS; p++) ring.desired.event_ack[p] = int'(scoreboard.event_number(p) % 16);
+        ring.running = 1;
+        ring.wait_loaded(when);
+        if (check) ring.next_status();
+        else #(600.0 + ABORT_RESUME_NS);
+      end else begin
+        ring_reset_pulse();
+        for (int p = 0; p < PORTS; p++) ring.desired.event_ack[p] = 0;
+        if (check) read_after_ring_reset();
+        else #(ABORT_RESUME_NS);
+      end
+      if (check) begin
         for (int p = 0; p < PORTS; p++) begin
           if (scoreboard.aborted_lo[p] != round + 1 || scoreboard.aborted_hi[p] != round + 1)
             scoreboard.fail($sformatf("port %0d: model counts %0d to %0d aborted bursts after %0d rounds", p,
@@ -1889,8 +1904,6 @@ module chafer_nbr_tb;
             scoreboard.fail($sformatf("port %0d: aborted_bursts %0d after %0d rounds", p,
                                       ring.status.aborted_bursts[p], round + 1));
         end
-      end else begin
-        #(ABORT_RESUME_NS);
       end
 
       // the bursts of the last round are not sent again
@@ -1942,6 +1955,122 @@ module chafer_nbr_tb;
     #200.0;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+  endtask
+
+  // event_ack values left from before the latest events
+  task automatic test_events();
+    start_up();
+    ring.running = 1;
+    for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
+
+    // +case=NAME runs one case alone
+    if (events_case inside {"", "sixteen_errors"}) begin
+      $display("case sixteen_errors: 16 parity errors in a row on port 5 bring event_number back to its event_ack");
+      sixteen_errors(5);
+    end
+    if (events_case inside {"", "ack_after_core_reset"}) begin
+      $display("case ack_after_core_reset: event_ack 1 kept over a core reset, then a stack A reset in a write burst on port 0");
+      ack_after_core_reset(0);
+    end
+    if (events_case inside {"", "repeat_after_event"}) begin
+      $display("case repeat_after_event: ring reset defaults repeat event_ack 0 around the error that brings port 1 to 0");
+      repeat_after_event(1);
+    end
+    drain(100000.0);
+    check_credits("end of events");
+  endtask
+
+  // words held back after an event are sent once a routine load has repeated the controller's old
+  // event_ack, and must all be dropped
+  task automatic send_after_repeated_ack(int p, string name);
+    int s = stack_of(p);
+    ring.next_status();
+    #2000.0;
+    quiet_port = p;
+    quiet_cycles = 0;
+    quiet_strobes = 0;
+    channel.hold[p] = 0;
+    wait_sent(p);
+    #3000.0;
+    quiet_port = -1;
+    ring.next_status();
+    if (ring.status.reset_flag[p] !== 1'b1 && ring.status.error_flag[p] !== 1'b1)
+      scoreboard.fail($sformatf("%s: port %0d flags cleared by a load that repeats event_ack %0d, event_number %0d",
+                                name, p, ring.loaded.event_ack[p], ring.status.event_number[p]));
+    if (quiet_cycles > 0)
+      scoreboard.fail($sformatf("%s: port %0d ran %0d die cycles, %0d of them strobes, from words sent after the event",
+                                name, p, quiet_cycles, quiet_strobes));
+    acknowledge_and_resume(s == 0 ? 8'h0f : 8'hf0);
+    drain(200000.0, s == 0 ? 8'h0f : 8'hf0);
+  endtask
+
+  task automatic sixteen_errors(int p);
+    nbr_op burst;
+    nbr_op bad = scoreboard.make_nop(p);
+    channel.corrupt_words[bad.serial] = 0;
+    channel.enqueue(bad);
+    wait_sent(p);
+    #1000.0;
+    acknowledge_and_resume(8'h01 << p);
+    ring.next_status();
+    for (int i = 0; i < 16; i++) begin
+      bad = scoreboard.make_nop(p);
+      channel.corrupt_words[bad.serial] = 0;
+      channel.enqueue(bad);
+    end
+    burst = command_like_write(p);
+    channel.enqueue(burst);
+    while (burst.words_sent < 8) @(negedge core_clk);
+    channel.hold[p] = 1;
+    send_after_repeated_ack(p, "sixteen_errors");
+  endtask
+
+  task automatic ack_after_core_reset(int p);
+    int s = stack_of(p);
+    nbr_op burst;
+    nbr_op bad = scoreboard.make_nop(p);
+    channel.corrupt_words[bad.serial] = 0;
+    channel.enqueue(bad);
+    wait_sent(p);
+    #1000.0;
+    acknowledge_and_resume(8'h01 << p);
+    core_reset_pulse(125.0);
+    wait_ready();
+    burst = command_like_write(p);
+    channel.enqueue(burst);
+    while (burst.cycles_seen < 100) @(negedge core_clk);
+    stack_reset_pulse(s, 125.0);
+    channel.hold[p] = 1;
+    send_after_repeated_ack(p, "ack_after_core_reset");
+  endtask
+
+  // the defaults of a ring reset repeat the last event_ack taken (0), and a parity error brings the blocked
+  // port's event_number from 15 to 0 close to the cycle in which the core takes them. the error is swept over
+  // 48 core cycles after ring_rst_n rises, which contain that cycle, so one round has the error counted in the
+  // cycle before the take.
+  task automatic repeat_after_event(int p);
+    nbr_op bad;
+    for (int offset = 16; offset < 64; offset++) begin
+      int errors = 15 - int'(scoreboard.event_number(p) % 16);
+      for (int i = 0; i < errors; i++) begin
+        bad = scoreboard.make_nop(p);
+        channel.corrupt_words[bad.serial] = 0;
+        channel.enqueue(bad);
+      end
+      wait_sent(p);
+      #200.0;
+      ring_reset_pulse();
+      repeat (offset) @(negedge core_clk);
+      #1.0;
+      bad = scoreboard.make_nop(p);
+      channel.corrupt_words[bad.serial] = 0;
+      channel.enqueue(bad);
+      wait_sent(p);
+      #2000.0;
+    end
+    ring.running = 1;
+    acknowledge_and_resume(8'h01 << p);
+    drain(100000.0, 8'h01 << p);
   endtask
 
   // a stack reset swept over the last words of a burst and the transfer of its last word
@@ -2217,6 +2346,7 @@ module chafer_nbr_tb;
       "ring": test_ring();
       "review": test_review();
       "aborts": test_aborts();
+      "events": test_events();
       default: scoreboard.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2226,6 +2356,7 @@ module chafer_nbr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", events_case));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     stack_phase[0] = $urandom_range(0, 30000) / 1000.0;
@@ -2238,8 +2369,11 @@ module chafer_nbr_tb;
     finish();
   end
 
+  // half the rounds of the aborts run wait for a ring frame
   initial begin
-    #(watchdog_ns);
+    #1.0;
+    if (test_name == "aborts") watchdog_ns = 6.0e6;
+    #(watchdog_ns - 1.0);
     scoreboard.fail($sformatf("watchdog: test %s still running at %0.1f us", test_name, watchdog_ns / 1000.0));
     finish();
   end

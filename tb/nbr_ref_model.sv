@@ -346,6 +346,12 @@ package nbr_ref_pkg;
     bit flag_uncertain[PORTS];
     int die_mismatches;
 
+    // event_ack of the last update the core took, and the latest that the ring holds
+    int ack_last[PORTS];
+    bit ack_valid;
+    bit ack_unresolved[PORTS];
+    int ring_ack[PORTS];
+
     // words still dropped after the flags clear
     bit draining[PORTS];
     realtime flags_clear_time[PORTS];
@@ -488,6 +494,7 @@ package nbr_ref_pkg;
         return;
       end
       if (bad_parity) begin
+        settle_step(port, now);
         parity_count[port]++;
         event_count[port]++;
         event_time[port] = now;
@@ -617,6 +624,7 @@ package nbr_ref_pkg;
       stack_in_reset[which] = 1;
       if (core_in_reset) return;
       for (int p = 4 * which; p < 4 * which + 4; p++) begin
+        settle_step(p, now);
         event_count[p]++;
         event_time[p] = now;
         reset_flag[p] = 1;
@@ -641,6 +649,7 @@ package nbr_ref_pkg;
 
     function void core_reset();
       core_in_reset = 1;
+      ack_valid = 0;
       for (int d = 0; d < 3; d++) copy_lost(d, $realtime);
       for (int p = 0; p < PORTS; p++) begin
         foreach (live[p][i]) live[p][i].state = OP_DEAD;
@@ -651,6 +660,7 @@ package nbr_ref_pkg;
         reset_flag[p] = 0;
         error_flag[p] = 0;
         event_count[p] = 0;
+        ack_unresolved[p] = 0;
         parity_count[p] = 0;
         dropped_lo[p] = 0;
         dropped_hi[p] = 0;
@@ -662,10 +672,13 @@ package nbr_ref_pkg;
       end
     endfunction
 
-    // the stack levels stay high in the core until the flush after the core reset, so every port drains
+    // the stack levels stay high in the core until the flush after the core reset, so every port drains.
+    // the ring sends its configuration again, which the core takes as its first update.
     function void core_release();
       core_in_reset = 0;
+      ack_valid = 1;
       for (int p = 0; p < PORTS; p++) begin
+        ack_last[p] = ring_ack[p];
         accepting[p] = !stack_in_reset[stack_of(p)];
         start_drain(p);
         flags_clear_time[p] = $realtime;
@@ -680,22 +693,51 @@ package nbr_ref_pkg;
              op.cycles_seen < op.total_cycles() - margin;
     endfunction
 
-    // the core takes an update with these acknowledges
+    // the core takes an update with these acknowledges. only an event_ack that differs from the last
+    // one taken can clear the flags.
     function void acknowledge(int port, int ack, realtime now);
+      bit changed;
       flag_uncertain[port] = 0;
       if (core_in_reset) return;
-      if (4'(event_count[port]) == 4'(ack) && (reset_flag[port] || error_flag[port])) begin
+      // an acknowledge next to its event was taken after it, so the flags are clear by now
+      if (ack_unresolved[port]) begin
+        ack_unresolved[port] = 0;
+        if (4'(event_count[port]) == 4'(ack_last[port])) clear_flags(port, now);
+      end
+      settle_step(port, now);
+      changed = ack_valid && 4'(ack) != 4'(ack_last[port]);
+      ack_last[port] = int'(4'(ack));
+      ack_valid = 1;
+      if (changed && 4'(event_count[port]) == 4'(ack) && (reset_flag[port] || error_flag[port])) begin
         if (event_time[port] > now - 1000.0) begin
           flag_uncertain[port] = 1;
+          ack_unresolved[port] = 1;
           return;
         end
-        reset_flag[port] = 0;
-        error_flag[port] = 0;
-        flags_clear_time[port] = now;
-        drain_edges[port] = 0;
-        drain_late_edges[port] = 0;
-        drain_end[port] = -1.0;
+        clear_flags(port, now);
       end
+    endfunction
+
+    function void clear_flags(int port, realtime now);
+      reset_flag[port] = 0;
+      error_flag[port] = 0;
+      flags_clear_time[port] = now;
+      drain_edges[port] = 0;
+      drain_late_edges[port] = 0;
+      drain_end[port] = -1.0;
+    endfunction
+
+    // a blocked port's event_number steps past the last event_ack in a core cycle without an event
+    function void settle_step(int port, realtime now);
+      if (core_in_reset || !ack_valid || ack_unresolved[port] || !(reset_flag[port] || error_flag[port])) return;
+      if (4'(event_count[port]) != 4'(ack_last[port]) || now - event_time[port] < 1.5 * core_period) return;
+      event_count[port]++;
+    endfunction
+
+    // the event_number that a status read now shows once it has settled
+    function longint event_number(int port);
+      settle_step(port, $realtime);
+      return event_count[port];
     endfunction
 
     // the controller has confirmed the flags are clear and the stack is flushed
@@ -942,6 +984,7 @@ package nbr_ref_pkg;
       state.time_taken = $realtime;
       state.core_in_reset = core_in_reset;
       for (int p = 0; p < PORTS; p++) begin
+        settle_step(p, state.time_taken);
         state.reset_flag[p] = status_reset_flag(p, state.time_taken);
         state.error_flag[p] = error_flag[p];
         state.event_count[p] = event_count[p];
@@ -1026,6 +1069,7 @@ package nbr_ref_pkg;
     function void ring_reset(realtime now);
       update_event(now);
       for (int s = 0; s < 2; s++) stop_loaded(s, 0);
+      for (int p = 0; p < PORTS; p++) ring_ack[p] = 0;
       if (available[0]) begin
         for (int p = 0; p < PORTS; p++) acknowledge(p, 0, now);
       end
@@ -1057,6 +1101,7 @@ package nbr_ref_pkg;
       load_time = now;
       update_event(now);
       for (int st = 0; st < 2; st++) stop_loaded(st, loaded.stop(st));
+      for (int p = 0; p < PORTS; p++) ring_ack[p] = int'(4'(loaded.event_ack[p]));
       if (available[0]) begin
         for (int p = 0; p < PORTS; p++) acknowledge(p, loaded.event_ack[p], now);
       end
