@@ -156,8 +156,10 @@ module nbr_deframer (
 
   // port events and their acknowledge
   logic [7:0]      parity_event;
+  logic [7:0]      reset_waiting;
   logic [7:0]      reset_event;
   logic [7:0]      stack_reset_seen_q;
+  logic [7:0]      reset_deferred_q;
   logic [7:0][3:0] ack_q;
   logic            ack_valid_q;
   logic [7:0]      ack_changed;
@@ -168,12 +170,13 @@ module nbr_deframer (
   logic [7:0]      reset_flag_next;
   logic [7:0]      error_flag_next;
 
-  // a stack reset that meets a parity error of its port is counted one cycle later, to avoid a Gray event number that changes two bits at once
+  // a stack reset that meets a parity error of its port is held until a cycle without one, to avoid a Gray event number that changes two bits at once
   // an update acknowledges only with an event_ack that differs from the last one taken, so a blocked port's event number steps past that value in a cycle without an event
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       parity_event[p] = deframe_valid_q[p] & deframe_error_q;
-      reset_event[p] = stack_reset[p] & ~stack_reset_seen_q[p] & ~parity_event[p];
+      reset_waiting[p] = (stack_reset[p] & ~stack_reset_seen_q[p]) | reset_deferred_q[p];
+      reset_event[p] = reset_waiting[p] & ~parity_event[p];
       ack_changed[p] = config_event_ack[p] != ack_q[p];
       acknowledged[p] = config_load && ack_valid_q && ack_changed[p] &&
                         ((config_event_ack[p] ^ (config_event_ack[p] >> 1)) == event_gray[p]);
@@ -212,6 +215,7 @@ module nbr_deframer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stack_reset_seen_q <= '1;
+      reset_deferred_q <= '0;
       reset_flag_q <= '0;
       error_flag_q <= '0;
       reset_flag <= '0;
@@ -219,11 +223,8 @@ module nbr_deframer (
       abort_request <= '0;
       credit_dropped <= '0;
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        if (!parity_event[p]) begin
-          stack_reset_seen_q[p] <= stack_reset[p];
-        end
-      end
+      stack_reset_seen_q <= stack_reset;
+      reset_deferred_q <= reset_waiting & parity_event;
       reset_flag_q <= reset_flag_next;
       error_flag_q <= error_flag_next;
       abort_request <= reset_flag_next | error_flag_next | (abort_request & ~acknowledge_sync);

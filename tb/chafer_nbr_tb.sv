@@ -1957,7 +1957,7 @@ module chafer_nbr_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // event_ack values left from before the latest events
+  // stale acknowledges and a stack reset behind parity errors
   task automatic test_events();
     start_up();
     ring.running = 1;
@@ -1967,6 +1967,10 @@ module chafer_nbr_tb;
     if (events_case inside {"", "sixteen_errors"}) begin
       $display("case sixteen_errors: 16 parity errors in a row on port 5 bring event_number back to its event_ack");
       sixteen_errors(5);
+    end
+    if (events_case inside {"", "reset_behind_errors"}) begin
+      $display("case reset_behind_errors: stack A reset under 40 parity errors in a row on port 3");
+      reset_behind_errors(3, 40);
     end
     if (events_case inside {"", "ack_after_core_reset"}) begin
       $display("case ack_after_core_reset: event_ack 1 kept over a core reset, then a stack A reset in a write burst on port 0");
@@ -2023,6 +2027,27 @@ module chafer_nbr_tb;
     while (burst.words_sent < 8) @(negedge core_clk);
     channel.hold[p] = 1;
     send_after_repeated_ack(p, "sixteen_errors");
+  endtask
+
+  task automatic reset_behind_errors(int p, int count);
+    int s = stack_of(p);
+    int expected;
+    for (int i = 0; i < count; i++) begin
+      nbr_op bad = scoreboard.make_nop(p);
+      channel.corrupt_words[bad.serial] = 0;
+      channel.enqueue(bad);
+    end
+    while (channel.queued(p) == count) @(negedge core_clk);
+    stack_reset_pulse(s, 125.0);
+    wait_sent(p);
+    ring.next_status();
+    ring.next_status();
+    expected = int'(scoreboard.event_number(p) % 16);
+    if (ring.status.reset_flag[p] !== 1'b1 || ring.status.event_number[p] != expected)
+      scoreboard.fail($sformatf("reset_behind_errors: port %0d reset_flag %0d event_number %0d (expected 1 and %0d)", p,
+                                ring.status.reset_flag[p], ring.status.event_number[p], expected));
+    acknowledge_and_resume(s == 0 ? 8'h0f : 8'hf0);
+    drain(200000.0, s == 0 ? 8'h0f : 8'hf0);
   endtask
 
   task automatic ack_after_core_reset(int p);
