@@ -250,11 +250,17 @@ module chafer_nbr #(
   logic stka_pointer_reset_n;
   logic stkb_pointer_reset_n;
   logic ring_reset_n;
+  logic stka_handshake_reset_n;
+  logic stkb_handshake_reset_n;
   logic stka_domain_rst_n;
   logic stkb_domain_rst_n;
+  logic stka_handshake_rst_n;
+  logic stkb_handshake_rst_n;
 
   assign stka_domain_rst_n = stka_rst_n & core_rst_n;
   assign stkb_domain_rst_n = stkb_rst_n & core_rst_n;
+  assign stka_handshake_rst_n = stka_domain_rst_n & ring_rst_n;
+  assign stkb_handshake_rst_n = stkb_domain_rst_n & ring_rst_n;
 
   nbr_reset_sync u_core_reset (
     .clk       (core_clock),
@@ -289,6 +295,21 @@ module chafer_nbr #(
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .rst_sync_n(stkb_pointer_reset_n)
+  );
+
+  // the stacks' ends of the ring's update handshakes
+  nbr_reset_sync u_stka_handshake_reset (
+    .clk       (stka_clock),
+    .rst_n     (stka_handshake_rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(stka_handshake_reset_n)
+  );
+
+  nbr_reset_sync u_stkb_handshake_reset (
+    .clk       (stkb_clock),
+    .rst_n     (stkb_handshake_rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(stkb_handshake_reset_n)
   );
 
   nbr_reset_sync u_ring_reset (
@@ -552,11 +573,13 @@ module chafer_nbr #(
     .core_event_ack   (core_event_ack),
     .stka_clk         (stka_clock),
     .stka_rst_n       (stka_reset_n),
+    .stka_handshake_rst_n(stka_handshake_reset_n),
     .stka_config_valid(stka_config_valid),
     .stka_burst_length(stka_burst_length),
     .stka_stop        (stka_stop),
     .stkb_clk         (stkb_clock),
     .stkb_rst_n       (stkb_reset_n),
+    .stkb_handshake_rst_n(stkb_handshake_reset_n),
     .stkb_config_valid(stkb_config_valid),
     .stkb_burst_length(stkb_burst_length),
     .stkb_stop        (stkb_stop),

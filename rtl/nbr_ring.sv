@@ -13,12 +13,14 @@ module nbr_ring (
 
   input  logic            stka_clk,
   input  logic            stka_rst_n,
+  input  logic            stka_handshake_rst_n,
   output logic            stka_config_valid,
   output logic [3:0][9:0] stka_burst_length,
   output logic            stka_stop,
 
   input  logic            stkb_clk,
   input  logic            stkb_rst_n,
+  input  logic            stkb_handshake_rst_n,
   output logic            stkb_config_valid,
   output logic [3:0][9:0] stkb_burst_length,
   output logic            stkb_stop,
@@ -311,9 +313,10 @@ module nbr_ring (
   end
 
   // A destination takes its copy only after the synchronized request has been
-  // high for two cycles. A request withdrawn by a ring reset can be left in the
-  // first stage of a stopped destination, and must not load a held copy that
-  // is being refreshed.
+  // high for two cycles. The ring reset also clears each stack's handshake
+  // flops, because a request that it withdraws would otherwise stay in them
+  // while the stack clock is stopped and load a held copy that is being
+  // refreshed, or leave an acknowledge that answers the next request.
 
   // core copy
   logic core_request_sync;
@@ -360,23 +363,29 @@ module nbr_ring (
     .WIDTH(1)
   ) u_stka_request_sync (
     .clk  (stka_clk),
-    .rst_n(stka_rst_n),
+    .rst_n(stka_handshake_rst_n),
     .d    (request_q[STACK_A]),
     .q    (stka_request_sync)
   );
 
   assign stka_take = stka_request_sync && stka_request_seen_q && !stka_acknowledge_q;
 
-  always_ff @(posedge stka_clk or negedge stka_rst_n) begin
-    if (!stka_rst_n) begin
+  always_ff @(posedge stka_clk or negedge stka_handshake_rst_n) begin
+    if (!stka_handshake_rst_n) begin
       stka_request_seen_q <= 1'b0;
       stka_acknowledge_q <= 1'b0;
+    end else begin
+      stka_request_seen_q <= stka_request_sync;
+      stka_acknowledge_q <= stka_request_sync && stka_request_seen_q;
+    end
+  end
+
+  always_ff @(posedge stka_clk or negedge stka_rst_n) begin
+    if (!stka_rst_n) begin
       stka_config_valid <= 1'b0;
       stka_burst_length <= {4{10'd512}};
       stka_stop <= 1'b0;
     end else begin
-      stka_request_seen_q <= stka_request_sync;
-      stka_acknowledge_q <= stka_request_sync && stka_request_seen_q;
       if (stka_take) begin
         stka_config_valid <= 1'b1;
         stka_burst_length <= stka_burst_length_held;
@@ -394,23 +403,29 @@ module nbr_ring (
     .WIDTH(1)
   ) u_stkb_request_sync (
     .clk  (stkb_clk),
-    .rst_n(stkb_rst_n),
+    .rst_n(stkb_handshake_rst_n),
     .d    (request_q[STACK_B]),
     .q    (stkb_request_sync)
   );
 
   assign stkb_take = stkb_request_sync && stkb_request_seen_q && !stkb_acknowledge_q;
 
-  always_ff @(posedge stkb_clk or negedge stkb_rst_n) begin
-    if (!stkb_rst_n) begin
+  always_ff @(posedge stkb_clk or negedge stkb_handshake_rst_n) begin
+    if (!stkb_handshake_rst_n) begin
       stkb_request_seen_q <= 1'b0;
       stkb_acknowledge_q <= 1'b0;
+    end else begin
+      stkb_request_seen_q <= stkb_request_sync;
+      stkb_acknowledge_q <= stkb_request_sync && stkb_request_seen_q;
+    end
+  end
+
+  always_ff @(posedge stkb_clk or negedge stkb_rst_n) begin
+    if (!stkb_rst_n) begin
       stkb_config_valid <= 1'b0;
       stkb_burst_length <= {4{10'd512}};
       stkb_stop <= 1'b0;
     end else begin
-      stkb_request_seen_q <= stkb_request_sync;
-      stkb_acknowledge_q <= stkb_request_sync && stkb_request_seen_q;
       if (stkb_take) begin
         stkb_config_valid <= 1'b1;
         stkb_burst_length <= stkb_burst_length_held;

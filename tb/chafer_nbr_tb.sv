@@ -1957,7 +1957,7 @@ module chafer_nbr_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // stale acknowledges and a stack reset behind parity errors
+  // stale acknowledges, a ring reset behind a stopped stack clock, and a stack reset behind parity errors
   task automatic test_events();
     start_up();
     ring.running = 1;
@@ -1975,6 +1975,10 @@ module chafer_nbr_tb;
     if (events_case inside {"", "ack_after_core_reset"}) begin
       $display("case ack_after_core_reset: event_ack 1 kept over a core reset, then a stack A reset in a write burst on port 0");
       ack_after_core_reset(0);
+    end
+    if (events_case inside {"", "ring_reset_stopped_stack"}) begin
+      $display("case ring_reset_stopped_stack: ring reset while stack B is stopped with a request in its synchronizer");
+      ring_reset_stopped_stack(4);
     end
     if (events_case inside {"", "repeat_after_event"}) begin
       $display("case repeat_after_event: ring reset defaults repeat event_ack 0 around the error that brings port 1 to 0");
@@ -2069,6 +2073,49 @@ module chafer_nbr_tb;
     send_after_repeated_ack(p, "ack_after_core_reset");
   endtask
 
+  // the request of a routine load reaches the stack's synchronizer in two edges of a clock that then stops,
+  // the ring reset withdraws it, and two more edges come just before the ring requests the defaults
+  task automatic ring_reset_stopped_stack(int p);
+    int s = stack_of(p);
+    bit pending;
+    ring.desired.burst_length[p] = 87;
+    wait_taken(0, s == 0, s == 1, 200000.0);
+    adopt_lengths();
+    stop_clock_low(s);
+    @(posedge ring_load);
+    repeat (4) @(posedge ring_clk);
+    two_stack_edges(s);
+    ring.halt();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring.reset_state();
+    #300.0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    #20.0;
+    two_stack_edges(s);
+    for (int q = 0; q < PORTS; q++) begin
+      ring.desired.burst_length[q] = 512;
+      ring.desired.weight[q] = 1;
+      ring.desired.event_ack[q] = 0;
+    end
+    ring.desired.stka_stop = 0;
+    ring.desired.stkb_stop = 0;
+    ring.running = 1;
+    ring.next_status();
+    pending = ring.status.stack_update_pending[s];
+    if (pending !== 1'b1)
+      scoreboard.fail($sformatf("ring_reset_stopped_stack: stack %s update_pending %b with its clock stopped since the ring reset",
+                                s == 0 ? "A" : "B", pending));
+    start_clock(s);
+    wait_taken(0, s == 0, s == 1, 200000.0);
+    adopt_lengths();
+    channel.enqueue(scoreboard.make_read(p, bench_length[p]));
+    channel.enqueue(scoreboard.make_write(p, bench_length[p]));
+    drain(200000.0, s == 0 ? 8'h0f : 8'hf0);
+  endtask
+
   // the defaults of a ring reset repeat the last event_ack taken (0), and a parity error brings the blocked
   // port's event_number from 15 to 0 close to the cycle in which the core takes them. the error is swept over
   // 48 core cycles after ring_rst_n rises, which contain that cycle, so one round has the error counted in the
@@ -2096,6 +2143,12 @@ module chafer_nbr_tb;
     ring.running = 1;
     acknowledge_and_resume(8'h01 << p);
     drain(100000.0, 8'h01 << p);
+  endtask
+
+  task automatic two_stack_edges(int s);
+    start_clock(s);
+    repeat (2) @(posedge (s == 0 ? stka_clk : stkb_clk));
+    stop_clock_low(s);
   endtask
 
   // a stack reset swept over the last words of a burst and the transfer of its last word
