@@ -368,7 +368,8 @@ s              reset_flag      a reset of the port's stack has been seen and not
                                acknowledged, or the port still drops words while
                                error_flag is 0 (see Events and their acknowledge)
 s+1            error_flag      a parity error has been seen and not acknowledged
-s+5:s+2        event_number    reset and error events of the port, modulo 16
+s+5:s+2        event_number    reset and error events of the port, and its steps
+                               past event_ack, modulo 16
 s+13:s+6       aborted_bursts  read bursts discarded, modulo 256
 s+21:s+14      dropped_words   channel words dropped, modulo 256
 s+29:s+22      parity_errors   channel words with a parity error, modulo 256
@@ -422,25 +423,38 @@ A port event is either a reset of the port's stack (counted once when the
 core first sees the stack in reset) or a word with a parity error. Each
 event adds one to the port's event_number and sets reset_flag or
 error_flag. While either flag is set, the port's words are dropped and its
-sequencer starts no operation. The controller writes the port's event_ack
-field with the event_number that it read, waits until a later status
-shows both flags of the port at 0, and only then reissues what was
-aborted. Both flags of the port are cleared when the core takes an update
-whose event_ack equals the port's event_number at that moment. The port
-can still drop words after that: while its stack is in reset or has not
-finished its flush, and while its sequencer has not finished discarding
-the words of an abort, which needs the stack clock to run and both
-gearboxes of the port to be empty. reset_flag reads 1 in the status for
-as long as the port drops words for any of these reasons while error_flag
-is 0 (even after a
-parity error alone, once error_flag is cleared, and after a core reset
-until the stack's flush is over), so a controller that waits for both
-flags to read 0 never sends into a port that still drops. An update that repeats an older event_ack, as when the ring
-repeats its configuration after a stack reset, clears nothing. Note that
-event numbers wrap at 16, so the controller must acknowledge before 16
-further events can occur. For the same reason the default event_ack of 0,
-which a ring reset sends, acknowledges a port whose event_number is 0,
-which is only possible after a multiple of 16 events.
+sequencer starts no operation.
+
+The controller acknowledges by writing the port's event_ack field with the
+event_number that it read. It then waits until a later status shows both
+flags of the port at 0, and only then reissues what was aborted. While a
+later status still shows a flag set, the controller writes the
+event_number of that status in the same way.
+
+The core keeps the event_ack of the last update that it took since its
+own reset. An update acknowledges a port, and clears both of its flags,
+only if its event_ack differs from that of the previous update the core
+took and equals the port's event_number at that moment. An update that
+repeats the previous event_ack therefore clears nothing, as when the ring
+repeats its configuration after a stack reset, and so does the first
+update after a core reset, which carries only the values loaded before it.
+While either flag of a port is set and its event_number equals the last
+event_ack taken, event_number steps by one in the next core cycle without
+an event. The number that the controller reads thus differs from the one
+that it wrote last, also after 16 events or after events counted before
+the first update that follows a core reset, except in a status that
+captured the single cycle before such a step. The default event_ack of 0
+that a ring reset sends acknowledges a port whose event_number is 0 when
+the last event_ack taken was not 0.
+
+The port can still drop words after the flags clear: while its stack is in
+reset or has not finished its flush, and while its sequencer has not
+finished discarding the words of an abort, which needs the stack clock to
+run and both gearboxes of the port to be empty. reset_flag reads 1 in the
+status for as long as the port drops words for any of these reasons while
+error_flag is 0 (even after a parity error alone, once error_flag is cleared, and after a core
+reset until the stack's flush is over), so a controller that waits for
+both flags to read 0 never sends into a port that still drops.
 
 Resets
 ------
@@ -456,7 +470,8 @@ Pin             Minimum   What the reset does alone
                           every gearbox. Status counters, flags and event
                           numbers return to 0, configuration copies to
                           their defaults. The ring domain keeps its
-                          configuration and sends it again.
+                          configuration and sends it again, and that
+                          first update clears no flag.
 ``stka_rst_n``  125 ns    resets stack A's sequencers and the stack-side
                           control of its gearboxes (never a gearbox
                           pointer). The core and stack B run on.
@@ -511,6 +526,12 @@ While the ring is in reset and during the two ring edges of its
 synchronizer, ``ring_in`` and ``ring_load`` are ignored and ``ring_out`` is
 0.
 
+The ring reset also clears each stack's side of its update handshake,
+which is released two stack clock edges after ``ring_rst_n`` rises. A
+request that the reset withdraws is discarded, also by a stack whose clock
+is stopped, so the stack takes the defaults when its clock runs, and its
+update_pending bit reads 1 until it has.
+
 Where requests meet
 -------------------
 
@@ -543,9 +564,11 @@ a burst-length change during a burst                    the burst keeps the leng
 an event and an acknowledging update in one cycle       the event counts first, so the update's event_ack
                                                         no longer matches and the flags stay set
 a stack reset seen and a parity error for one port in   both count as events. The parity error counts in
-one cycle                                               that cycle and the reset one cycle later, so
-                                                        event_number rises by two, one step per cycle,
-                                                        and both flags are set
+one cycle                                               that cycle and the reset in the first later cycle
+                                                        without a parity error of the port, so
+                                                        event_number steps once per cycle and both flags
+                                                        are set. A second stack reset seen before that
+                                                        cycle is counted with the first.
 a stack reset while its clock is stopped                the die outputs go idle at once; the flush and the
                                                         end of the reset take effect when the clock runs
 core reset together with a stack or ring reset          the core reset decides; no port event is counted

@@ -123,6 +123,11 @@ Left out
   the entry freed or drops the word).
 * The fetch of the next operation during a read burst, more than one read
   burst on a port, parity errors on the reader, the core reset and stack B.
+* Updates that repeat the controller's event_ack, and the step of
+  event_number past the last event_ack taken. The model sends an update
+  only when the controller's event_ack changes, which is the only kind of
+  update that can clear a flag, and with at most two events in a run the
+  event number never comes back to an acknowledged value.
 
 Pipeline model
 --------------

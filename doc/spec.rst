@@ -542,7 +542,8 @@ with its pointers and synchronizers, the
 core copy and its request synchronizer
 stack A sequencers, stack side of their      ``stka_rst_n`` or               ``u_stka_reset``
 gearboxes except pointers, stack A copy      ``core_rst_n``
-and its request synchronizer
+stack A's request synchronizer, request      ``stka_rst_n``, ``core_rst_n``  ``u_stka_handshake_reset``
+seen and acknowledge                         or ``ring_rst_n``
 stack side pointers of stack A's gearboxes   ``core_rst_n``                  ``u_stka_pointer_reset``
 and their synchronizers
 ring input registers, shift register,        ``ring_rst_n``                  ``u_ring_reset``
@@ -551,11 +552,12 @@ and pending flags, acknowledge, copy-valid
 and status synchronizers
 ===========================================  ==============================  ==========================
 
-Stack B is reset as stack A, through ``u_stkb_reset`` and
-``u_stkb_pointer_reset``. Each synchronizer runs on the clock of the logic
-it resets. Gearbox entries, SRAM read registers, held configuration copies
-and SRAM contents have no reset. In ``test_mode`` every reset synchronizer
-is bypassed and its pin drives the resets directly.
+Stack B is reset as stack A, through ``u_stkb_reset``,
+``u_stkb_handshake_reset`` and ``u_stkb_pointer_reset``. Each synchronizer
+runs on the clock of the logic it resets. Gearbox entries, SRAM read
+registers, held configuration copies and SRAM contents have no reset. In
+``test_mode`` every reset synchronizer is bypassed and its pin drives the
+resets directly.
 
 A stack reset never resets the core side of a stack's logic, since that
 would be a reset crossing inside the core domain. The stack domain instead
@@ -594,8 +596,10 @@ Resets. Inside the block they are these.
 * A ring reset clears the serial part, restores the configuration
   registers to their defaults, withdraws every request and marks an update
   pending for every destination. Its acknowledge synchronizers reset to 1
-  and its copy-valid synchronizers to 0. The destinations keep their
-  copies until they take the defaults, as given under Register ring.
+  and its copy-valid synchronizers to 0. It also clears each stack's
+  request synchronizer, request-seen and acknowledge flops, also while the
+  stack clock is stopped. The destinations keep their copies until they
+  take the defaults, as given under Register ring.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -661,7 +665,9 @@ The core synchronizes it with a reset value of 1. While the core sees the
 level high it drops the port's channel words and returns their credits,
 and ``nbr_reasm`` rewinds the open burst and discards the read gearbox's
 words. The cycle in which the core first sees the level high sets the
-port's ``reset_flag`` and adds one to its event number.
+port's ``reset_flag`` and adds one to its event number, unless a parity
+error of the port is counted in that cycle (see Events and the abort
+handshake).
 
 Flush by catch-up
 ~~~~~~~~~~~~~~~~~
@@ -713,9 +719,23 @@ sees a stack's level high sets ``reset_flag``. Each adds one to the port's
 event number, which steps by at most one per core cycle so that it crosses
 to the ring Gray coded. When a level edge and a parity error of the same
 port fall in one cycle, the parity error is counted in that cycle and the
-reset in the next, since the level is still high then. Both flags clear
-when the core takes an update whose ``event_ack`` equals the event number
-at that moment. An event in the same cycle wins.
+reset is kept in a flop of the port (``reset_deferred_q``) until the first
+cycle without a parity error of the port, in which it is counted. The
+level can fall during a long run of errors, so the flop, not the level,
+holds the deferred event.
+
+The core keeps the ``event_ack`` of the last update that it took
+(``ack_q``, 4 bits a port) and a flop that is set by every update taken
+(``ack_valid_q``), both cleared by the core reset. Both flags clear when
+the core takes an update while ``ack_valid_q`` is 1 and the port's
+``event_ack`` differs from ``ack_q`` and equals the event number at that
+moment. An event in the same cycle wins. While a flag is set and
+``ack_valid_q`` is 1, an event number equal to ``ack_q`` steps once more
+in the next cycle without an event. So a number that has come back to an
+old acknowledge (after 16 events, or after a core reset while the ring
+repeats the controller's last ``event_ack``) is never taken as
+acknowledged, and the controller can always acknowledge the number that
+it reads.
 
 A flag aborts its port through a four-phase handshake with the port's
 sequencer. The core raises ``abort_request`` with either flag. After the
@@ -760,7 +780,8 @@ No word lost, duplicated or reordered
 * A word in a write gearbox at the reset is discarded with its credit
   returned, and later words are dropped with their credits returned until
   the controller has acknowledged the event, so no data word is taken as
-  an operation word.
+  an operation word. Only an ``event_ack`` written after the event can
+  acknowledge it (see Events and the abort handshake).
 * Every pointer moves forward by single Gray steps only, so no synchronizer
   samples a value that its pointer never held.
 
@@ -817,18 +838,20 @@ unacknowledged and while the copy-valid is 0. For a destination whose
 clock runs, it returns to 0 five or six ring cycles after the cycle of
 ``ring_load``.
 
-The core compares each ``event_ack`` with the event number on every
-update. The default of 0 that a ring reset sends therefore acknowledges a
-port whose event number is 0, which with a flag set is only possible after
-a multiple of 16 events. The ``errors`` run wraps a port's event number to
-0 and checks that a ring reset clears its flag.
+The core compares each ``event_ack`` with the event number and with the
+last ``event_ack`` taken on every update, as given under Events and the
+abort handshake. The default of 0 that a ring reset sends therefore
+acknowledges a port whose event number is 0 when the last ``event_ack``
+taken was not 0. The ``errors`` run wraps a port's event number to 0 and
+checks that a ring reset clears its flag.
 
 Ring reset
 ~~~~~~~~~~
 
 A ring reset withdraws a request in progress, and every destination must
 still hold a complete copy (its previous one, the withdrawn one or the
-defaults), never a mix. Two rules keep it so.
+defaults), never a mix, and must take the defaults. Three rules keep it
+so.
 
 * The ring's acknowledge synchronizers reset to 1, so the ring raises no
   request after a ring reset until it has seen the destination's
@@ -837,15 +860,24 @@ defaults), never a mix. Two rules keep it so.
   the request for the defaults at once, take the old acknowledge as the
   answer and drop it, and the destination would never take the defaults
   while ``update_pending`` read 0.
-* A destination takes its copy only after its synchronized request has
-  been 1 at two successive edges. A stack clock can stop just after the
-  first stage of its request synchronizer has taken a request that a ring
-  reset then withdraws. On the restart that stale 1 reaches the
-  synchronizer's output at the first edge, possibly while the ring
-  refreshes the held copy for the defaults, and a copy taken on it could
-  mix two values. A second 1 comes only from a request sampled after the
-  restart, and the held copy is stable from then on.
+* The ring reset also clears each stack's request synchronizer,
+  request-seen and acknowledge flops, asynchronously, through
+  ``u_stka_handshake_reset`` and ``u_stkb_handshake_reset``, which release
+  them two stack edges after the pin rises. A stack clock can stop while
+  these flops hold a request that the ring reset then withdraws. Without
+  the clear, the stack would take the withdrawn copy at its second edge
+  after a restart and raise an acknowledge that the ring, if it had
+  already requested the defaults, would take as their answer, so the
+  stack would keep the withdrawn copy while ``update_pending`` read 0.
+* The core's handshake flops are not cleared by the ring reset. The core
+  clock never stops, so a withdrawn request leaves the core's
+  synchronizer within two core edges, long before the ring refreshes the
+  held copy, which it does only after it has seen the core's acknowledge
+  at 0. Every destination also takes its copy only after its
+  synchronized request has been 1 at two successive edges.
 
+The ``events`` run stops stack B with a withdrawn request in its
+synchronizer and checks that it takes the defaults after the restart.
 The ``ring`` run resets the ring under traffic, and the ``resets`` run
 resets it alone, together with the other resets and from random states.
 
@@ -892,7 +924,8 @@ counters, per port
 ``core_rst_n``                            pin, all      reset            ``u_core_reset``, pointer and stack
                                                                          reset synchronizers
 ``stka_rst_n``, ``stkb_rst_n``            pin, stack    reset            ``u_stka_reset``, ``u_stkb_reset``
-``ring_rst_n``                            pin, ring     reset            ``u_ring_reset``
+``ring_rst_n``                            pin, ring,    reset            ``u_ring_reset``, the stacks' handshake
+                                          stack                          reset synchronizers
 ========================================  ============  ===============  ====================================
 
 The die inputs are not crossings. The die-side PHY drives them on the stack
