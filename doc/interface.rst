@@ -452,9 +452,10 @@ reset or has not finished its flush, and while its sequencer has not
 finished discarding the words of an abort, which needs the stack clock to
 run and both gearboxes of the port to be empty. reset_flag reads 1 in the
 status for as long as the port drops words for any of these reasons while
-error_flag is 0 (even after a parity error alone, once error_flag is cleared, and after a core
-reset until the stack's flush is over), so a controller that waits for
-both flags to read 0 never sends into a port that still drops.
+error_flag is 0 (even after a parity error alone, once error_flag is
+cleared, and after a core reset until the stack's flush is over), so a
+controller that waits for both flags to read 0 never sends into a port
+that still drops.
 
 Resets
 ------
