@@ -2122,6 +2122,9 @@ module chafer_nbr_tb;
   // cycle before the take.
   task automatic repeat_after_event(int p);
     nbr_op bad;
+    // a first ring reset makes the defaults' 0 the last event_ack taken, so that no later one changes it
+    ring_reset_pulse();
+    #2000.0;
     for (int offset = 16; offset < 64; offset++) begin
       int errors = 15 - int'(scoreboard.event_number(p) % 16);
       for (int i = 0; i < errors; i++) begin
@@ -2139,6 +2142,9 @@ module chafer_nbr_tb;
       channel.enqueue(bad);
       wait_sent(p);
       #2000.0;
+      // a port that the defaults reopened would run this command on the die
+      channel.enqueue(scoreboard.make_command(p, 1, 3'b000, 24'h000077));
+      wait_sent(p);
     end
     ring.running = 1;
     acknowledge_and_resume(8'h01 << p);
