@@ -186,10 +186,11 @@ Cases found on a second reading
        has seen it, so aborted work is never reissued.
      - high
      - Each port has an event number in the status and an ``event_ack``
-       field in the configuration. Flags clear only when ``event_ack``
-       equals the current event number at the moment of the update.
+       field in the configuration. Flags clear only when an update's
+       ``event_ack`` differs from the last one the core took and equals the
+       current event number (row 42).
      - ``review`` case d, ``errors`` (event number wrapped to 0 and
-       acknowledged by a ring reset)
+       acknowledged by a ring reset), ``events``
    * - 15
      - Scan capture between domains was timed in no mode, since ``func``
        leaves out ``scan_clk`` and ``shift`` held ``scan_en`` at 1.
@@ -231,9 +232,10 @@ Hazards found while the RTL was written
      - high
      - The ring's acknowledge synchronizers reset to 1, and a destination
        takes its copy only after its synchronized request has been 1 at
-       two successive edges.
+       two successive edges. The ring reset also clears each stack's
+       request synchronizer, request-seen and acknowledge flops (row 43).
      - ``ring`` and ``resets`` (ring reset under traffic and from random
-       states). No bench run stops a clock across a ring reset.
+       states), ``events`` case ``ring_reset_stopped_stack``
    * - 18
      - A read byte still in the sequencer's return path when an abort
        begins reaches the read gearbox after ``read_clear``, starts a new
@@ -524,3 +526,55 @@ levels.
        the tree stage.
      - sign-off clocks check at tt in ``make signoff`` (run record Trees by
        levels)
+
+Findings on resets and acknowledges
+-----------------------------------
+
+Simulation at the pins of release 1.2's RTL, at gearbox depths 16 and 8,
+showed three faults that the rows above had not closed. Each case below
+failed on that RTL and passes on the repaired one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 42
+     - A port's flags were cleared by an ``event_ack`` written for an
+       earlier event. The core reset returns the event numbers to 0 while
+       the ring keeps and resends the controller's ``event_ack``, and
+       sixteen parity errors in a row bring a blocked port's number back to
+       the acknowledged value. Either way a routine load reopened the port,
+       and data words of a burst ran on the die as operations.
+     - high
+     - The core keeps the last ``event_ack`` it took since its reset. An
+       update acknowledges only with an ``event_ack`` that differs from it
+       and equals the event number, the first update after a core reset
+       acknowledges nothing, and a blocked port's event number steps past
+       the last ``event_ack`` taken.
+     - ``events`` cases ``ack_after_core_reset``, ``sixteen_errors`` and
+       ``repeat_after_event``
+   * - 43
+     - A ring reset while a stack clock was stopped left the withdrawn
+       request in the stack's handshake flops. On the restart the stack
+       took the held copy of the withdrawn update, its acknowledge answered
+       the ring's request for the defaults, and ``update_pending`` read 0
+       with the old burst length in force.
+     - high
+     - The ring reset also clears each stack's request synchronizer,
+       request-seen and acknowledge flops, through a reset synchronizer on
+       the stack clock.
+     - ``events`` case ``ring_reset_stopped_stack``
+   * - 44
+     - A stack reset that met a run of parity errors of its port was put
+       off only while the stack's reset level was high, and was lost when
+       the flush ended inside the run: ``reset_flag`` was never set and
+       ``event_number`` was one short.
+     - low
+     - A flop for each port keeps the deferred reset until a cycle without
+       a parity error of the port.
+     - ``events`` case ``reset_behind_errors``

@@ -205,11 +205,12 @@ Controller
   destination's ``update_pending`` bit reads 0. A burst keeps the length
   latched at its start.
 * After an event the controller reads the status, reissues what was lost,
-  and writes the port's ``event_ack`` with the event number it read. It must
-  acknowledge before 16 further events of the port, since event numbers wrap
-  at 16. A ring reset sends the default ``event_ack`` of 0, which
-  acknowledges a port whose event number has wrapped to 0, so the
-  controller reads the status again after a ring reset.
+  and writes the port's ``event_ack`` with the event number it read, again
+  for each later status that still shows a flag. An ``event_ack`` that
+  repeats the last one the core took acknowledges nothing. A ring reset
+  sends the default ``event_ack`` of 0, which acknowledges a port whose
+  event number is 0, so the controller reads the status again after a ring
+  reset.
 * ``aborted_bursts`` counts bursts of which at least one word reached the
   core. A read that was still waiting for ready/busy, or whose bytes had not
   yet formed a word, is lost without being counted, so the controller
