@@ -1846,6 +1846,8 @@ module chafer_nbr_tb;
   // round sends one error and is acknowledged by a ring load. an odd round sends as many errors as bring
   // event_number to 0, so the defaults of a ring reset acknowledge it without a ring frame, which they can
   // because the load before took another event_ack. 130 rounds take aborted_bursts past 128.
+  // the frame of an even round starts at the ring reset before it and carries the event_ack that its one
+  // error will give, so the round waits for the rest of that frame only.
   localparam int ABORT_ROUNDS = 130;
 
   // the ports take words again about 600 ns after the core takes the acknowledge. a round resumes 1.2 us
@@ -1866,6 +1868,7 @@ module chafer_nbr_tb;
     for (int round = 0; round < ABORT_ROUNDS; round++) begin
       bit by_load = round % 2 == 0;
       bit check = round == 0 || round == ABORT_ROUNDS - 1;
+      real last_error;
       wait_gathered(200000.0);
       #200.0;
       for (int p = 0; p < PORTS; p++) begin
@@ -1879,6 +1882,7 @@ module chafer_nbr_tb;
       for (int p = 0; p < PORTS; p++) wait_sent(p);
       channel.corrupt_words.delete();
       for (int p = 0; p < PORTS; p++) channel.hold[p] = 1;
+      last_error = $realtime;
 
       // the acknowledge must come more than 1 us after the last event, or the model cannot tell the order
       #1200.0;
@@ -1887,13 +1891,21 @@ module chafer_nbr_tb;
         for (int p = 0; p < PORTS; p++) ring.desired.event_ack[p] = int'(scoreboard.event_number(p) % 16);
         ring.running = 1;
         ring.wait_loaded(when);
+        if (when < last_error + 1000.0)
+          scoreboard.fail($sformatf("round %0d: ring load at %0.1f ns, within 1 us of the last parity error", round, when));
         if (check) ring.next_status();
         else #(600.0 + ABORT_RESUME_NS);
       end else begin
         ring_reset_pulse();
         for (int p = 0; p < PORTS; p++) ring.desired.event_ack[p] = 0;
         if (check) read_after_ring_reset();
-        else #(ABORT_RESUME_NS);
+        else begin
+          for (int p = 0; p < PORTS; p++) ring.desired.event_ack[p] = int'((scoreboard.event_number(p) + 1) % 16);
+          // the ring shifts again from the third ring cycle after its reset
+          repeat (3) @(negedge ring_clk);
+          ring.running = 1;
+          #(ABORT_RESUME_NS - 300.0);
+        end
       end
       if (check) begin
         for (int p = 0; p < PORTS; p++) begin
