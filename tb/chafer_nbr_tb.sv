@@ -1972,6 +1972,8 @@ module chafer_nbr_tb;
   // stale acknowledges, a ring reset behind a stopped stack clock, and a stack reset behind parity errors
   task automatic test_events();
     start_up();
+    // port 4 takes the length of ring_reset_stopped_stack with the first load, while the cases before it run
+    if (events_case inside {"", "ring_reset_stopped_stack"}) ring.desired.burst_length[4] = 87;
     ring.running = 1;
     for (int p = 0; p < PORTS; p++) channel.credit_target[p] = 1000;
 
@@ -2004,7 +2006,10 @@ module chafer_nbr_tb;
   // event_ack, and must all be dropped
   task automatic send_after_repeated_ack(int p, string name);
     int s = stack_of(p);
-    ring.next_status();
+    realtime start = $realtime;
+    realtime repeated;
+    // a load within 1 us of the event may have been taken before it
+    do ring.next_load(repeated); while (repeated <= start + 1000.0);
     #2000.0;
     quiet_port = p;
     quiet_cycles = 0;
@@ -2013,7 +2018,7 @@ module chafer_nbr_tb;
     wait_sent(p);
     #3000.0;
     quiet_port = -1;
-    ring.next_status();
+    ring.status_since(repeated);
     if (ring.status.reset_flag[p] !== 1'b1 && ring.status.error_flag[p] !== 1'b1)
       scoreboard.fail($sformatf("%s: port %0d flags cleared by a load that repeats event_ack %0d, event_number %0d",
                                 name, p, ring.loaded.event_ack[p], ring.status.event_number[p]));
@@ -2025,6 +2030,7 @@ module chafer_nbr_tb;
   endtask
 
   task automatic sixteen_errors(int p);
+    realtime when;
     nbr_op burst;
     nbr_op bad = scoreboard.make_nop(p);
     channel.corrupt_words[bad.serial] = 0;
@@ -2032,7 +2038,7 @@ module chafer_nbr_tb;
     wait_sent(p);
     #1000.0;
     acknowledge_and_resume(8'h01 << p);
-    ring.next_status();
+    ring.next_load(when);
     for (int i = 0; i < 16; i++) begin
       bad = scoreboard.make_nop(p);
       channel.corrupt_words[bad.serial] = 0;
@@ -2057,7 +2063,7 @@ module chafer_nbr_tb;
     stack_reset_pulse(s, 125.0);
     wait_sent(p);
     ring.next_status();
-    ring.next_status();
+    ring.status_since(ring.status_load_time);
     expected = int'(scoreboard.event_number(p) % 16);
     if (ring.status.reset_flag[p] !== 1'b1 || ring.status.event_number[p] != expected)
       scoreboard.fail($sformatf("reset_behind_errors: port %0d reset_flag %0d event_number %0d (expected 1 and %0d)", p,

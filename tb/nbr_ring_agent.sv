@@ -227,6 +227,13 @@ module nbr_ring_agent (
     halting = 0;
   endtask
 
+  // wait for the next load of the running ring
+  task automatic next_load(output realtime when);
+    realtime start = $realtime;
+    do @(load_done); while (load_time <= start);
+    when = load_time;
+  endtask
+
   // wait for a status captured by a load that came after this call
   task automatic next_status();
     status_since($realtime);
