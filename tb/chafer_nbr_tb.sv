@@ -1547,7 +1547,9 @@ module chafer_nbr_tb;
       begin
         nbr_op burst;
         $display("case finding_3: stack B reset at the last word of one burst and in a word of another");
+        // port 5 takes the length of case a in the same load
         set_lengths(4, 7, 16);
+        ring.desired.burst_length[5] = 64;
         for (int p = 4; p < 8; p++) channel.hold_ops[p] = 1;
         wait_taken(0, 0, 1, 200000.0);
         adopt_lengths();
@@ -1563,11 +1565,6 @@ module chafer_nbr_tb;
         drain(400000.0, 8'hf0);
 
         $display("case a: strobe enables give one byte per enabled cycle at the full rate");
-        set_lengths(5, 5, 64);
-        channel.hold_ops[5] = 1;
-        wait_taken(0, 0, 1, 200000.0);
-        adopt_lengths();
-        channel.hold_ops[5] = 0;
         pauses = scoreboard.pause_cycles[5];
         channel.enqueue(scoreboard.make_write(5, 64));
         channel.enqueue(scoreboard.make_read(5, 64));
@@ -1598,7 +1595,7 @@ module chafer_nbr_tb;
         stack_reset_pulse(1, 125.0);
         wait_sent(4);
         ring.next_status();
-        ring.next_status();
+        ring.status_since(ring.status_load_time);
         if (ring.status.reset_flag[4] !== 1'b1)
           scoreboard.fail("port 4 reset_flag cleared by the ring's repeated update after the second reset");
         acknowledge_and_resume(8'hf0);
