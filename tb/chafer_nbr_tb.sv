@@ -1490,6 +1490,7 @@ module chafer_nbr_tb;
     fork
       begin
         real loaded_at;
+        real first_load;
         nbr_op bad = scoreboard.make_write(1, bench_length[1]);
         $display("case finding_4: parity error on a data word of a write burst");
         channel.corrupt_words[bad.serial] = 100;
@@ -1505,13 +1506,13 @@ module chafer_nbr_tb;
         stop_clock(0);
         ring.desired.stka_stop = 1;
         ring.desired.burst_length[0] = 100;
-        ring.wait_loaded(loaded_at);
+        ring.wait_loaded(first_load);
         ring.desired.stka_stop = 0;
         ring.desired.burst_length[0] = 48;
         ring.wait_loaded(loaded_at);
         if (stack_run[0]) scoreboard.fail("stack A clock ran during the two loads");
         channel.hold_ops[0] = 1;
-        ring.next_status();
+        ring.status_since(first_load);
         if (ring.status.stack_update_pending[0] !== 1'b1)
           scoreboard.fail("stka_update_pending is 0 while stack A is stopped with a load pending");
         start_clock(0);
@@ -1563,6 +1564,9 @@ module chafer_nbr_tb;
         stack_reset_pulse(1, 125.0);
         acknowledge_and_resume(8'hf0);
         drain(400000.0, 8'hf0);
+        // port 7 takes the weight and length of commit_to_write_pointer while cases a to d run
+        ring.desired.weight[7] = 0;
+        ring.desired.burst_length[7] = 20;
 
         $display("case a: strobe enables give one byte per enabled cycle at the full rate");
         pauses = scoreboard.pause_cycles[5];
