@@ -2275,7 +2275,7 @@ module chafer_nbr_tb;
     ring.frame(random_config(), 1);
     $display("case a frame shifted without a load");
     ring.frame(random_config(), 0);
-    ring.frame(defaults, 1);
+    // the first routine frame reads this load back
     ring.frame(defaults, 1);
     ring.desired = defaults.clone();
     ring.running = 1;
