@@ -46,12 +46,16 @@ proc near_limit {args} {
   return [dict keys $pins]
 }
 
-# the cell that drives the net of a pin, or "" for a port, a macro or a clock net
+# the cell that drives the net of a pin or output port, or "" for an input port, a macro or a
+# clock net
 # Clock nets are left to the tree and its balancing, which set their latencies.
 proc net_driver {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {![llength $pin]} {
-    return ""
+    set pin [get_ports -quiet $pin_name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+      return ""
+    }
   }
   set net [get_nets -quiet -of_objects $pin]
   if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
@@ -191,7 +195,11 @@ foreach pin [near_limit] {
 set split_nets {}
 foreach pin [near_limit] {
   if {[net_driver $pin] ne ""} {
-    dict set split_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    set object [get_pins -quiet $pin]
+    if {![llength $object]} {
+      set object [get_ports $pin]
+    }
+    dict set split_nets [get_full_name [get_nets -of_objects $object]] 1
   }
 }
 set split 0
@@ -215,6 +223,12 @@ foreach net_name [dict keys $split_nets] {
       incr count
     }
   }
+  foreach bterm [$db_net getBTerms] {
+    set box [$bterm getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
   if {!$count || ![info exists driver_xy]} {
     continue
   }
@@ -222,13 +236,15 @@ foreach net_name [dict keys $split_nets] {
   set y [expr {round(([lindex $driver_xy 1] + $ys / $count) / 2.0)}]
   unset driver_xy
   incr split
-  insert_buffer -buffer_cell $electrical_split_cell -net $net -load_pins $loads \
+  # an output port is the net's only load, and the buffer then takes the whole net
+  set load_args [expr {[llength $loads] ? [list -load_pins $loads] : {}}]
+  insert_buffer -buffer_cell $electrical_split_cell -net $net {*}$load_args \
     -location [clear_point $x $y] -buffer_name electrical_split_$split \
     -net_name electrical_split_net_$split
   utl::info FLW 981 "$net_name split halfway by electrical_split_$split"
 }
 foreach pin [dict keys $undriven] {
-  utl::warn FLW 984 "$pin is near a limit on a net that a port, a macro or a clock tree drives"
+  utl::warn FLW 984 "$pin is near a limit on a net that an input port, a macro or a clock tree drives"
 }
 dict for {name master} $left {
   utl::warn FLW 982 "$name ($master) drives a net near a limit and has no stronger kind"

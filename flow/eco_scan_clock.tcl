@@ -43,8 +43,21 @@ foreach port {core_clk stka_clk stkb_clk ring_clk} {
     continue
   }
   incr branches
+
+  # Antenna diodes that routing put on the far half of the branch go with the mux's pin, or the
+  # driver's net still runs to them (1.4 mm with 11 diodes, 0.84 ns of slew at ss).
+  set loads [get_pins [$mux getName]/A1]
+  foreach iterm [$net getITerms] {
+    if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] \
-    -load_pins [get_pins [$mux getName]/A1] \
+    -load_pins $loads \
     -location [clear_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
     -buffer_name scan_clk_branch_$branches -net_name scan_clk_branch_net_$branches
 }
