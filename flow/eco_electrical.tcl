@@ -46,14 +46,28 @@ proc near_limit {args} {
   return [dict keys $pins]
 }
 
+# the output pin that drives an output port, or ""
+proc port_driver_pin {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
 # the cell that drives the net of a pin or output port, or "" for an input port, a macro or a
 # clock net
 # Clock nets are left to the tree and its balancing, which set their latencies.
 proc net_driver {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {![llength $pin]} {
-    set pin [get_ports -quiet $pin_name]
-    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+    set pin [port_driver_pin $pin_name]
+    if {$pin eq ""} {
       return ""
     }
   }
@@ -197,7 +211,7 @@ foreach pin [near_limit] {
   if {[net_driver $pin] ne ""} {
     set object [get_pins -quiet $pin]
     if {![llength $object]} {
-      set object [get_ports $pin]
+      set object [port_driver_pin $pin]
     }
     dict set split_nets [get_full_name [get_nets -of_objects $object]] 1
   }
