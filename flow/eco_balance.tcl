@@ -7,10 +7,12 @@
 # layout, budgets of 0.4 ns on the stacks delayed 33 branches of trees already within 0.42 ns
 # and left gating and hold misses that the repairs, blind to the new nets, did not see.
 set balance_budget [dict create core_clk 0.55 stka_clk 0.45 stkb_clk 0.45]
-# At most this many branches a tree, a few early ones. On the banded layout 80 delay cells in the
-# core tree were followed by a detailed-router abort in guide generation (an assertion in
-# GuideProcessor::genGuides) in the same round.
-set balance_limit 50
+# At most this share of a tree's leaf drivers, and at least 50, a few early ones. On the banded
+# layout 80 delay cells in the core tree were followed by a detailed-router abort in guide
+# generation (an assertion in GuideProcessor::genGuides) in the same round. Gates that drive their
+# registers directly make the core tree's leaf drivers about 3,100 against about 600 before.
+set balance_share 0.05
+set balance_minimum 50
 
 # Delays at ss with a 0.15 ns input slew and one clkbuf_16 input as load, from OpenSTA on the
 # cells alone. The order is the order in which cells are tried.
@@ -159,6 +161,7 @@ dict for {clock budget} $balance_budget {
   # A spread that many branches share is the tree's shape, not a few early branches, and is
   # left for the tree itself.
   set delayed 0
+  set balance_limit [expr {max($balance_minimum, int($balance_share * [dict size $drivers]))}]
   if {[llength $candidates] > $balance_limit} {
     utl::warn FLW 961 [format "%s: %d of %d leaf drivers early, over %d, left unbalanced" \
       $clock [llength $candidates] [dict size $drivers] $balance_limit]
