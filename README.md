@@ -38,7 +38,16 @@ the clock-pin slew to 150 ps at tt, and 658 of 13,353 pins read up to
 now builds the trees by levels with gates and twins that drive at most
 eight registers within 60 um, which read 0.108 ns of clock-pin slew at tt
 at the tree stage, and the flow variant `builder` keeps release 1.2's
-trees. That build's layout has not been signed off.
+trees.
+
+The RTL was then repaired for three faults found by simulation at the pins
+(design review rows 42 to 44): stale event acknowledges that reopened
+blocked ports, a stopped stack that kept a copy withdrawn by a ring reset,
+and a stack reset lost behind parity errors. The figures below are release
+1.2's, on the RTL before those repairs. The first `make signoff` of the
+repaired RTL with the trees by levels (from e91fe10) failed the command's
+electrical check on 13 pins at ss, which the repair stage now mends
+(3a71048, 54ee52c, cf16792); that layout has not been signed off.
 
 ## Targets and results
 
