@@ -47,6 +47,11 @@ violations otherwise.
    trees by levels, one make       a8a6067    GDS, repair stage,     +0.099  0        +0.051    0         0      6.286
    signoff (trees_by_levels,                  SIGNOFF FAIL (clock
    levels_signoff)                            pin slew at tt)
+   repaired RTL, trees by levels   e91fe10    GDS, repair stage,     \-      \-       \-        0         \-     6.286
+   (release_1_3)                              SIGNOFF FAIL
+                                              (electrical), stopped
+   the same, repair stage mended,  cf16792    GDS, repair stage,     +0.124  0        +0.070    0         0      6.286
+   release 1.3 (release_1_3)                  SIGNOFF PASS
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -77,4 +82,8 @@ folder, which rebuilt release 1.1's layout from the committed files; it is
 release 1.2 and the run of record. The row after it is the layout with the
 core and stack trees built by levels, which met every clock target of the
 project's own report and failed the command's clock-pin slew at tt; its
-trees are the flow variant ``levels``.
+trees are the flow variant ``levels``. The last two rows are the repaired RTL
+with the trees by levels as the default: its first ``make signoff`` failed
+the electrical check and was stopped, and ``make signoff`` run again in the
+same build folder from the repair stage, which three fixes had changed,
+ended SIGNOFF PASS; that is release 1.3.
