@@ -323,69 +323,68 @@ The stop/restart results are in the run record Stop and restart of stack A.
 Open items
 ----------
 
-The block is not signed off, because the core clock tree misses its
-insertion delay and skew targets at ss. Releases 1.1 and 1.2 have the same
-layout, and their sign-off command runs ended ``SIGNOFF PASS``, but release
-1.2's ``make signoff``, run once from an empty build folder, ended with exit
-status 2 from ``make clock-report`` (run record Release 1.2). That target
-stands in ``signoff/pending`` with its figures:
+The block is not signed off. Release 1.3's ``make signoff`` ended
+``SIGNOFF PASS`` with every own check passing, but it ran from the repair
+stage in the build folder of an earlier clean-checkout run, and one run
+from a clean checkout of that flow has not been made (run record Release
+1.3). Both stand in ``signoff/pending``:
 
-* The core tree's insertion delay (4.048 ns) and skew (0.708 ns) at ss are
-  over their targets of 3.5 and 0.6 ns. Both stack trees meet theirs, and
-  every tree meets its targets at tt and ff.
+* one ``make signoff`` from a clean checkout of release 1.3's flow;
+* the bench's runs took 44.6 s of simulation together in that sign-off
+  run, over the 40 s that the sign-off command asks for, with its other
+  checks on the machine.
 
 Measured figures
 ----------------
 
-The figures come from release 1.1 (run record Release 1.1), whose layout
-release 1.2 rebuilt with the same figures: the sign-off run
-of ``make signoff`` on the final database (``base_eco/6_final.odb``), ``make
+The figures come from release 1.3 (run record Release 1.3): the sign-off
+run of ``make signoff`` on the final database (``base_eco/6_final.odb``), ``make
 clock-report`` (flow SPEF, no derates) and ``make check-handoff`` on the same
 database. A model margin is how far the model is optimistic against the
 signed-off flat timing at its worst port: for setup, how much later an
 input may arrive or how much earlier an output arrives in the model, and
 for hold the reverse.
 
-.. table:: Figures of release 1.1
+.. table:: Figures of release 1.3
 
    ==============================================  ======================================  ==========================
    Figure                                          Value                                   Run
    ==============================================  ======================================  ==========================
-   core_clk insertion / skew, ss / tt / ff         4.048 / 0.708, 2.299 / 0.391,           ``make clock-report``
-                                                   1.558 / 0.259 ns
-   stka_clk insertion / skew, ss / tt / ff         2.870 / 0.416, 1.604 / 0.226,           ``make clock-report``
-                                                   1.091 / 0.155 ns
-   stkb_clk insertion / skew, ss / tt / ff         2.883 / 0.419, 1.613 / 0.236,           ``make clock-report``
-                                                   1.089 / 0.154 ns
-   ring_clk insertion / skew, ss / tt / ff         2.614 / 0.425, 1.467 / 0.247,           ``make clock-report``
-                                                   0.994 / 0.169 ns
-   setup WNS, all modes and corners                +0.115 ns (func ss)                     ``signoff run``, slack
-   hold WNS, all modes and corners                 +0.051 ns (ff)                          ``signoff run``, slack
-   slew against the 0.75 ns limit, ss              0 pins over, worst 0.726 ns at a core   ``signoff run``, electrical
-                                                   clock leaf buffer's input
-   capacitance against the limits, ss              0 pins over, worst 26.14 fF at an SRAM  ``signoff run``, electrical
+   core_clk insertion / skew, ss / tt / ff         3.379 / 0.532, 1.915 / 0.345,           ``make clock-report``
+                                                   1.302 / 0.254 ns
+   stka_clk insertion / skew, ss / tt / ff         2.055 / 0.265, 1.155 / 0.143,           ``make clock-report``
+                                                   0.791 / 0.112 ns
+   stkb_clk insertion / skew, ss / tt / ff         2.080 / 0.268, 1.172 / 0.137,           ``make clock-report``
+                                                   0.799 / 0.101 ns
+   ring_clk insertion / skew, ss / tt / ff         2.675 / 0.402, 1.507 / 0.238,           ``make clock-report``
+                                                   1.028 / 0.171 ns
+   clock-pin slew, tt                              128.25 ps (at most 150)                 ``signoff run``, clocks
+   setup WNS, all modes and corners                +0.124 ns (func ss)                     ``signoff run``, slack
+   hold WNS, all modes and corners                 +0.070 ns                               ``signoff run``, slack
+   slew against the 0.75 ns limit, ss              0 pins over, worst 0.7095 ns at a       ``signoff run``, electrical
+                                                   repair buffer's input
+   capacitance against the limits, ss              0 pins over, worst 22.26 fF at an SRAM  ``signoff run``, electrical
                                                    ``dout1`` pin (at most 27.56 fF)
-   port skew, ss                                   core_clk 0.361 ns (at most 0.5),        ``signoff run``, clocks
-                                                   scan_clk in shift 1.366 ns (at most
+   port skew, ss                                   core_clk 0.203 ns (at most 0.5),        ``signoff run``, clocks
+                                                   scan_clk in shift 0.779 ns (at most
                                                    1.5)
    mutants caught                                  29 of 30, 19 of 20 in control logic     ``signoff run``, mutants
-   static drop, VDD / VSS                          0.313% / 0.303%, at the port 2 and      ``signoff run``, ir
+   static drop, VDD / VSS                          0.3345% / 0.3244%, at the port 2 and    ``signoff run``, ir
                                                    port 4 SRAMs
-   power, workload window, tt                      110.86 mW (SRAMs 75.5 mW, clock trees   ``signoff run``, power
-                                                   18.3 mW)
-   utilization after routing                       49.8%                                   ``signoff run``, placement
-   model margin, ss, inputs setup / hold           func 0.354 / 0.354, shift 1.296 /       ``make check-handoff``
-                                                   0.490 ns
-   model margin, ss, outputs setup / hold          func 0.258 / 0.398, shift 0.477 /       ``make check-handoff``
-                                                   0.579 ns
-   model margin, tt, inputs setup / hold           func 0.191 / 0.186, shift 0.728 /       ``make check-handoff``
-                                                   0.276 ns
-   model margin, tt, outputs setup / hold          func 0.141 / 0.195, shift 0.271 /       ``make check-handoff``
-                                                   0.322 ns
-   model margin, ff, inputs setup / hold           func 0.127 / 0.122, shift 0.493 /       ``make check-handoff``
-                                                   0.183 ns
-   model margin, ff, outputs setup / hold          func 0.091 / 0.129, shift 0.178 /       ``make check-handoff``
-                                                   0.214 ns
-   output arcs later than flat without derates,    0.121 / 0.074 / 0.054 ns                ``make check-handoff``
+   power, workload window, tt                      125.26 mW                               ``signoff run``, power
+   utilization after routing                       50.7%                                   ``make check-floorplan``
+   model margin, ss, inputs setup / hold           func 0.306 / 0.302, shift 0.798 /       ``make check-handoff``
+                                                   0.458 ns
+   model margin, ss, outputs setup / hold          func 0.229 / 0.369, shift 0.418 /       ``make check-handoff``
+                                                   0.521 ns
+   model margin, tt, inputs setup / hold           func 0.159 / 0.160, shift 0.437 /       ``make check-handoff``
+                                                   0.254 ns
+   model margin, tt, outputs setup / hold          func 0.126 / 0.195, shift 0.239 /       ``make check-handoff``
+                                                   0.289 ns
+   model margin, ff, inputs setup / hold           func 0.105 / 0.107, shift 0.283 /       ``make check-handoff``
+                                                   0.167 ns
+   model margin, ff, outputs setup / hold          func 0.082 / 0.124, shift 0.157 /       ``make check-handoff``
+                                                   0.191 ns
+   output arcs later than flat without derates,    0.122 / 0.073 / 0.053 ns                ``make check-handoff``
    ss / tt / ff, at most
    ==============================================  ======================================  ==========================

@@ -1,8 +1,9 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit the commit that adds this record (its hash is in the README). Its layout is the first built from the
-repaired RTL (the event acknowledges, the stacks' handshake flops under the
+Release 1.3 is commit b18021b, which adds this record up to its own
+checks; later commits add them and the release run. Its layout is the
+first built from the repaired RTL (the event acknowledges, the stacks' handshake flops under the
 ring reset, and the stack reset kept behind parity errors; design review
 rows 42 to 44) and the first with the core and stack clock trees built by
 levels as the flow's default (run record Trees by levels, runs 15 and 16).
@@ -134,8 +135,69 @@ the hold buffers of the trees by levels. The run rewrote
 Own checks
 ----------
 
-``make signoff`` ran the own checks after the command; their results are
-given in the section below once the run has ended.
+``make clock-report`` on the final database with the flow's SPEF, no
+derates, insertion delay / skew in ns (the scan clock's figures in
+``shift`` are counted from ``scan_clk`` through each tree's mux):
+
+=========  =================  =================  =================  =================
+Corner     Core               Stack A            Stack B            Ring
+=========  =================  =================  =================  =================
+ss, func   3.379 / 0.532      2.055 / 0.265      2.080 / 0.268      2.675 / 0.402
+ss, shift  5.517 / 0.532      4.413 / 0.265      4.319 / 0.268      4.568 / 0.402
+tt, func   1.915 / 0.345      1.155 / 0.143      1.172 / 0.137      1.507 / 0.238
+tt, shift  3.166 / 0.345      2.550 / 0.143      2.486 / 0.137      2.623 / 0.238
+ff, func   1.302 / 0.254      0.791 / 0.112      0.799 / 0.101      1.028 / 0.171
+ff, shift  2.162 / 0.254      1.753 / 0.112      1.705 / 0.101      1.798 / 0.171
+=========  =================  =================  =================  =================
+
+The core tree's earliest sink at ss is ``read_credit_port[0]_reg`` (2.846 ns)
+and its latest ``u_ring.core_request_seen_q_reg`` (3.379 ns). The worst
+clock-pin slew is 0.209 ns at ss and 0.130 ns at tt on this SPEF; the
+command read 128.25 ps at tt. Against release 1.2 (4.048 / 0.708, stacks
+2.870 / 0.416 and 2.883 / 0.419, ring 2.614 / 0.425 at ss), the core tree
+is 0.669 ns shorter and its skew 0.176 ns smaller.
+
+The own checks that ``make signoff`` ran after the command took 29 minutes,
+and the invocation ended with exit status 0 after 155 minutes:
+
+==================================  ==============================================================
+Check                               Result
+==================================  ==============================================================
+``make check-floorplan``            pass: every rule, 0 registers outside in each group,
+                                    50.7% utilization
+``make clock-report``               pass at every corner in both modes (table above)
+``make check-scan`` and fault       pass: 16 chains, lengths and contents; the cut netlist fails
+                                    (1 of 16 chains)
+``make check-xprop`` and fault      pass on the RTL, synthesized and final netlists; the bad RTL
+                                    fails
+``make check-handoff`` and fault    pass: GDS, LEF, both netlists, six Liberty views; every
+                                    damaged view fails
+``make check-eco-lengths``          pass
+==================================  ==============================================================
+
+The hand-off models' margins against the signed-off flat timing are in the
+integration notes.
+
+Release run
+-----------
+
+A clean clone of b18021b, the commit that adds this record up to its own
+checks, with its build folder linked to the one above, from 01:27 to 02:06
+while the own checks ran:
+
+.. code-block:: text
+
+   signoff run signoff/chafer_nbr.toml --release --out build/signoff/release
+
+   PASS  drc          3 of 3 items passed, 2309 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS chafer_nbr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed again, and the record check found the figures equal to
+those in ``runs/signoff.csv``. Release 1.3 is commit b18021b. The bench's
+simulation time in the sign-off run was 44.6 s, over the 40 s that the
+command asks for, with its other checks on the machine; it stands in
+``signoff/pending``.
 
 The RTL repairs
 ---------------

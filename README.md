@@ -12,65 +12,56 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, with
 sign-off at ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Chafer-NBR, release 1.1 and 1.2 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/closure_third.png)
+![Chafer-NBR, release 1.3 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/release_1_3.png)
 
-The block is not signed off, because the core clock tree misses its insertion
-delay and skew targets at ss. `make signoff` on commit 64b446e, run once from an
-empty build folder, ended SIGNOFF PASS with 29 checks passed (run record
-Release 1.2). It rebuilt release 1.1's layout (commit 2648e00, run records
-Third closure pass and Release 1.1) from the committed files: the same
-databases, DEF and GDS but for the GDS's date fields. Release 1.2 is commit
-1378ddf, which adds that record; `signoff run --release` on it ended SIGNOFF
-PASS with 30 checks passed and its figures equal to the recorded ones. Its
-`make clock-report` failed on the core tree (4.048 ns and 0.708 ns against
-3.5 and 0.6 ns), so that run ended with exit status 2; both targets stand in
-`signoff/pending`.
+Release 1.3 is commit b18021b (run record Release 1.3). Its layout is built
+from the RTL repaired for three faults found by simulation at the pins
+(design review rows 42 to 44), with the core and stack clock trees built
+by levels above gates and twins that drive at most eight registers within
+60 um (run record Trees by levels) and a buffer tree on `scan_en` after
+global placement (run record Resize step). Its `make signoff` ended
+SIGNOFF PASS with 29 checks passed, and every own check that it ran
+passed, `make clock-report` at every corner in both modes among them, with
+the core tree at 3.379 ns and 0.532 ns at ss against 3.5 and 0.6 ns.
+`signoff run --release` on b18021b, with the same build folder, ended
+SIGNOFF PASS with 30 checks passed and its 34 figures equal to the
+recorded ones.
 
-Commits a8a6067 to 1c7c24e made the default build a new layout, with the
-core and stack clock trees built by levels above gates that drive their
-registers directly, and a buffer tree on `scan_en` after global placement
-(run records Trees by levels and Resize step). Its `make signoff`, run
-once from an empty build folder, met every target of `make clock-report`,
-the core tree at 3.226 ns and 0.503 ns at ss, but ended SIGNOFF FAIL in the
-command's clocks check: sign-off holds
-the clock-pin slew to 150 ps at tt, and 658 of 13,353 pins read up to
-192.68 ps (run record Trees by levels, make signoff). The default build
-now builds the trees by levels with gates and twins that drive at most
-eight registers within 60 um, which read 0.108 ns of clock-pin slew at tt
-at the tree stage, and the flow variant `builder` keeps release 1.2's
-trees.
+The block is not signed off, because that `make signoff` was not one run
+from a clean checkout. A clean clone of e91fe10, with an empty build folder,
+built the layout to GDS and through the repair stage, and its sign-off run
+failed the electrical check on 13 pins at ss. Three fixes to the repair
+stage followed (3a71048, 54ee52c, cf16792), and `make signoff` on cf16792
+in the same build folder kept every database up to GDS, whose inputs were
+unchanged, and ran the repair stage, the hand-off views, the command and
+the own checks again. A run from a clean checkout of cf16792 or later has
+not been made, and stands in `signoff/pending`.
 
-The RTL was then repaired for three faults found by simulation at the pins
-(design review rows 42 to 44): stale event acknowledges that reopened
-blocked ports, a stopped stack that kept a copy withdrawn by a ring reset,
-and a stack reset lost behind parity errors. The figures below are release
-1.2's, on the RTL before those repairs. The first `make signoff` of the
-repaired RTL with the trees by levels (from e91fe10) failed the command's
-electrical check on 13 pins at ss, which the repair stage now mends
-(3a71048, 54ee52c, cf16792); that layout has not been signed off.
+Releases 1.0 to 1.2 have the RTL before the repairs and the tree builder's
+clock trees, which the flow variant `builder` keeps. Release 1.2 (commit
+1378ddf) ended SIGNOFF PASS, and its core tree missed its targets at ss
+(4.048 ns and 0.708 ns against 3.5 and 0.6 ns, run record Release 1.2).
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean clone of 64b446e with an
-empty build folder, run once (run record Release 1.2); apart from the times
-they are the same, to the last digit, as those of release 1.1's layout (run
-record Release 1.1).
+The figures come from release 1.3's `make signoff` (run record Release
+1.3), the command's own run and the own checks that it ran.
 Figures on SRAM paths rest on the
 SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Size | about 36,000 instances | 37,139 cells after synthesis | sign-off `size` |
-| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 49.8% after routing | `make check-floorplan`, sign-off `placement` |
+| Size | about 36,000 instances | 37,402 cells after synthesis | sign-off `size` |
+| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 50.7% after routing | `make check-floorplan`, sign-off `placement` |
 | Floorplan groups | every register in its band | 0 outside in each of 20 groups (the east logic is left to the placer) | `make check-floorplan` |
 | SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
 | Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
-| Setup, every mode and corner | 0 failing | 0 failing; worst +0.115 ns at func ss | sign-off `slack` |
-| Hold, every mode and corner | 0 failing | 0 failing; worst +0.051 ns at ff | sign-off `slack` |
-| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 4.048 ns missed; stack A 2.870 ns, stack B 2.883 ns met | `make clock-report` |
-| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.708 ns missed; stack A 0.416 ns, stack B 0.419 ns met | `make clock-report` |
-| Port skew | the command's limits | core 0.361 ns (at most 0.5), scan clock in shift 1.366 ns (at most 1.5), stacks 0.190 and 0.127 ns (at most 0.909) at ss | sign-off `clocks` |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner; worst slew 0.726 ns (at most 0.75) at a core clock leaf, worst capacitance 26.14 fF at an SRAM `dout1` pin (at most 27.56) | sign-off `electrical` |
+| Setup, every mode and corner | 0 failing | 0 failing; worst +0.124 ns at func ss | sign-off `slack` |
+| Hold, every mode and corner | 0 failing | 0 failing; worst +0.070 ns | sign-off `slack` |
+| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 3.379 ns, stack A 2.055 ns, stack B 2.080 ns; met in both modes, and at tt and ff | `make clock-report` |
+| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.532 ns, stack A 0.265 ns, stack B 0.268 ns; met in both modes, and at tt and ff | `make clock-report` |
+| Port skew | the command's limits | core 0.203 ns (at most 0.5), scan clock in shift 0.779 ns (at most 1.5), stacks 0.165 and 0.169 ns (at most 0.909) at ss | sign-off `clocks` |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner; worst slew 0.7095 ns (at most 0.75) at a repair buffer's input, worst capacitance 22.26 fF at an SRAM `dout1` pin (at most 27.56) | sign-off `electrical` |
 | Global route overflow | 0 | 0 | flow, global route |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
@@ -79,37 +70,36 @@ SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 | Read latency | at most 6 core cycles | 6, fixed by the pipeline registers | Chafer-NBR design specification, Read path |
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20); the two survivors cannot be seen at the ports, and the command proved one of them equivalent | sign-off `mutants` |
-| Bench time | within the command's 40 s | 21.74 s of simulation (25.77 s in release 1.1's run) | sign-off `bench` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20, one more proved equivalent); the two survivors cannot be seen at the ports | sign-off `mutants` |
+| Bench time | within the command's 40 s | 44.6 s of simulation in the sign-off run, with the command's other checks on the machine (31 to 33 s in lighter runs); missed, in `signoff/pending` | sign-off `bench` |
 | Antennas, DRC, LVS | none | none (DRC 0 markers, density not checked) | sign-off `antenna`, `drc`, `lvs` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.313%, VSS 0.303% | sign-off `ir` |
-| Power on the workload | none set | 110.86 mW at tt | sign-off `power` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.3345%, VSS 0.3244% | sign-off `ir` |
+| Power on the workload | none set | 125.26 mW at tt (110.86 mW in release 1.2) | sign-off `power` |
+| Clock-pin slew at tt | the command's 150 ps | 128.25 ps, 0 of 13,398 register and SRAM clock pins over | sign-off `clocks` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 in the release run) | `make signoff`, `signoff run --release` |
 
 ## Status
 
-The RTL changed twice after the freeze at ac466d2, each for a reason named
-in its commit: the read gearbox's one-hot entry select (bdfc516, setup at
-func ss) and `ce_n` held low while a write word is taken (0e1d212, review
-case e). The outline is unchanged. Every open item stands in
-`signoff/pending` with its figure: misses of the project's own scripts
-under keys without a colon. No sign-off item is pending.
+The RTL changed three times after the freeze at ac466d2, each for a reason
+named in its commits: the read gearbox's one-hot entry select (bdfc516,
+setup at func ss), `ce_n` held low while a write word is taken (0e1d212,
+review case e), and the repairs of event acknowledges, of the stacks'
+handshake flops under the ring reset and of a stack reset behind parity
+errors (52a19fa, 9a81c83, 8f73201; design review rows 42 to 44). The
+outline is unchanged. Every open item stands in `signoff/pending` with its
+figure: misses of the project's own scripts under keys without a colon.
+No sign-off item is pending.
 
-Closed in release 1.1, all in the repair stage on the routed database (run
-record Third closure pass): slew and capacitance (a last round that sizes
-the drivers of nets near their limits on the extraction, splits what the
-strongest buffer cannot hold, and moves an SRAM output's load beside its
-pin), the last hold endpoint (hold repaired in that round), the core clock's
-port skew (leaves of early port registers delayed), the scan clock's port
-skew in shift mode (a delay cell at the ring's clock mux), and the grown
-SRAM `dout1` net (only the nets of changed pins routed again). Open: the
-core clock tree's insertion delay and skew at ss, which miss after three
-attempts (run records Closure pass and Second closure pass) and a trial at
-the tree stage (run record Release 1.2). `make check-scan` printed PASS on
-release 1.0 and in release 1.1's run while its length check had failed on
-chain 12, a verdict that its shift run overwrote; with the check fixed, it
-passes on the release 1.1 database (run record Third closure pass) and in
-the run of release 1.2.
+Closed in release 1.3: the core clock tree's insertion delay and skew at
+ss, with the trees built by levels (run records Trees by levels and
+Release 1.3), after three attempts through the tree builder (run records
+Closure pass, Second closure pass and Release 1.2); the clock-pin slew at
+tt that failed the variant's sign-off, with gates and twins driving at
+most eight registers within 60 um; and in the repair stage the antenna
+diodes left behind by the scan clock's branch buffers, the slew at output
+ports, and the clock balancing's limit on a tree of about 3,100 leaf
+drivers. Open: one `make signoff` from a clean checkout of this flow, and
+the bench's time in the sign-off run.
 
 ## Test command
 
@@ -129,14 +119,16 @@ the taps as NOT JUDGED, and the power grid is checked with its fixed
 instances (SRAMs and taps) only. The other rules, the supply nets of every
 cell and the scan chains are judged as on the legalized database.
 `make place` goes on from the same database through resize and detailed
-placement. From an empty build folder it gave `3_3_place_gp.odb`,
+placement. At 64b446e, from an empty build folder, it gave `3_3_place_gp.odb`,
 `3_place.odb` and `3_place.sdc` with the same sha256 as those that
 `make signoff` built at 64b446e (run record Release 1.2).
 
 `bash .ci/run` closes with a line `N passed, N failed`. On a clean clone of the CI
 change (commit a244b8f), with an empty home directory, it ended `2 passed,
 0 failed` in 12 minutes (725 s) on 8 threads, with other jobs on the
-machine, and on a clean clone of ab420d8 in 10 minutes (603 s). The function checks took 4.5 minutes, synthesis 1, the floorplan
+machine, on a clean clone of ab420d8 in 10 minutes (603 s), and on a clean
+clone of bece8fd, with the repaired RTL and the trees by levels, in 13
+minutes (804 s) beside two layout runs. The function checks took 4.5 minutes, synthesis 1, the floorplan
 1, global placement 3.2, the three flow checks 1 and the early sign-off run
 1.4. Before the change CI also ran resize and detailed placement, and took
 56 minutes, 45 to 52 of them in the resize step.
@@ -158,12 +150,12 @@ both modes, macro clock pins counted), `make check-scan` (a pattern through
 every chain, lengths and contents) and `make check-xprop` (four-state reset
 simulation in Icarus), the hand-off view checks (`make check-handoff` and
 its fault target) and `make check-eco-lengths`, each own check with its
-fault target. It fails if any step fails. At 64b446e, from an empty build
-folder on 8 threads, it took 204.5 minutes in one invocation: 110 to GDS
-(placement 55, detailed route 37), 47 for the repair stage, 5 for the
-hand-off views, 24.5 for the sign-off run and 19 for the own checks, and
-ended with exit status 2 from `make clock-report` (run record Release
-1.2).
+fault target. It fails if any step fails. On a clean clone of e91fe10,
+from an empty build folder on 8 threads, it took 76 minutes to GDS
+(placement 6, route 61) and 88 for the repair stage (run record Release
+1.3). Run again from the repair stage on cf16792, it took 86 minutes for
+the repair stage, 10 for the hand-off views, 33 for the sign-off run and
+29 for the own checks, 155 in all, and ended with exit status 0.
 
 `make signoff VARIANT=builder` runs the same on the flow variant `builder`
 (release 1.2's trees, no `scan_en` tree), signs off that variant's own
