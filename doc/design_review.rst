@@ -523,9 +523,9 @@ levels.
      - Gates and twins drive at most eight registers within 60 um, and
        electrical repair runs once the trees stand, for the enables that
        drive the added copies. The worst clock pin reads 0.108 ns at tt at
-       the tree stage.
-     - sign-off clocks check at tt in ``make signoff`` (run record Trees by
-       levels)
+       the tree stage, and 128.25 ps in release 1.3's sign-off run.
+     - sign-off clocks check at tt in ``make signoff`` (run records Trees by
+       levels and Release 1.3)
 
 Findings on resets and acknowledges
 -----------------------------------
