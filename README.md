@@ -128,7 +128,8 @@ change (commit a244b8f), with an empty home directory, it ended `2 passed,
 0 failed` in 12 minutes (725 s) on 8 threads, with other jobs on the
 machine, on a clean clone of ab420d8 in 10 minutes (603 s), and on a clean
 clone of bece8fd, with the repaired RTL and the trees by levels, in 13
-minutes (804 s) beside two layout runs. The function checks took 4.5 minutes, synthesis 1, the floorplan
+minutes (804 s) beside two layout runs, and on a clean clone of 935fff4
+(release 1.3's records) in 13 minutes (784 s). The function checks took 4.5 minutes, synthesis 1, the floorplan
 1, global placement 3.2, the three flow checks 1 and the early sign-off run
 1.4. Before the change CI also ran resize and detailed placement, and took
 56 minutes, 45 to 52 of them in the resize step.
