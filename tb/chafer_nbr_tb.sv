@@ -478,6 +478,7 @@ module chafer_nbr_tb;
     stka_rst_n = 1'b1;
     stkb_rst_n = 1'b1;
     core_reset_pulse(0.0);
+    scoreboard.power_up();
     wait_ready();
   endtask
 
@@ -1999,8 +2000,112 @@ module chafer_nbr_tb;
       $display("case repeat_after_event: ring reset defaults repeat event_ack 0 around the error that brings port 1 to 0");
       repeat_after_event(1);
     end
+    if (events_case inside {"", "ack_composed_before_reset"}) begin
+      $display("case ack_composed_before_reset: event_ack of port 4 composed before a core reset, loaded after a new error");
+      stale_ack_after_core_reset(4, 0);
+    end
+    if (events_case inside {"", "ack_shifted_at_reset"}) begin
+      $display("case ack_shifted_at_reset: event_ack of port 2 in the frame shifted at a core reset, loaded after a new error");
+      stale_ack_after_core_reset(2, 1);
+    end
     drain(100000.0);
     check_credits("end of events");
+  endtask
+
+  // The controller reads an event of port p and writes its event_ack into a frame that a core reset
+  // meets. With shifted = 0 the ack goes into the frame after the one being shifted at the reset, and
+  // the controller resumes the port on the status captured after the reset, with a write burst whose
+  // first word has a parity error, one ring cycle before that frame's load. With shifted = 1 the ack
+  // is in the frame being shifted at the reset, the controller resumes the port on its first write
+  // credits, and the burst with the error follows 9 us after the reset. Either way the port's new
+  // event must keep its flags until the controller acknowledges the number that it reads after it.
+  task automatic stale_ack_after_core_reset(int p, bit shifted);
+    int s = stack_of(p);
+    nbr_config before_read = new();
+    nbr_config after_read = new();
+    nbr_op bad;
+    nbr_op burst;
+    realtime reset_time;
+    realtime stale_load;
+    int number;
+
+    // a core reset first, so that numbers restarted by a reset would give the error after it the same one
+    core_reset_pulse(125.0);
+    wait_ready();
+    bad = scoreboard.make_nop(p);
+    channel.corrupt_words[bad.serial] = 0;
+    channel.enqueue(bad);
+    wait_sent(p);
+    #1000.0;
+
+    // frames back to back: a load that captures the event, the frame that shifts it out
+    ring.halt();
+    before_read.unpack(ring.desired.pack());
+    ring.frame(before_read, 1);
+    ring.frame(before_read, 1);
+    number = ring.status.event_number[p];
+    if (ring.status.error_flag[p] !== 1'b1)
+      scoreboard.fail($sformatf("stale ack: port %0d error_flag %0d after its parity error", p, ring.status.error_flag[p]));
+    after_read.unpack(before_read.pack());
+    after_read.event_ack[p] = number;
+
+    // the core reset falls early in the next frame
+    burst = command_like_write(p);
+    channel.corrupt_words[burst.serial] = 0;
+    fork
+      ring.frame(shifted ? after_read : before_read, 1);
+      begin
+        #2000.0;
+        reset_time = $realtime;
+        core_reset_pulse(125.0);
+        wait_ready();
+        channel.hold[p] = 1;
+        if (shifted) begin
+          #(reset_time + 9000.0 - $realtime);
+          quiet_port = p;
+          quiet_cycles = 0;
+          quiet_strobes = 0;
+          channel.enqueue(burst);
+          channel.hold[p] = 0;
+          while (burst.words_sent < 8) @(negedge core_clk);
+          channel.hold[p] = 1;
+        end
+      end
+    join
+    stale_load = ring.load_time;
+
+    if (shifted) begin
+      // the load is taken within 2 us; the words held back must all be dropped
+      #2000.0;
+      channel.hold[p] = 0;
+      wait_sent(p);
+    end else begin
+      ring.frame(after_read, 1);
+      stale_load = ring.load_time;
+      if (ring.status.reset_flag[p] !== 1'b0 || ring.status.error_flag[p] !== 1'b0)
+        scoreboard.fail($sformatf("stale ack: port %0d flags %0d%0d in the status after the core reset", p,
+                                  ring.status.reset_flag[p], ring.status.error_flag[p]));
+      quiet_port = p;
+      quiet_cycles = 0;
+      quiet_strobes = 0;
+      channel.enqueue(burst);
+      channel.hold[p] = 0;
+      wait_sent(p);
+    end
+    #3000.0;
+    quiet_port = -1;
+
+    ring.desired.unpack(after_read.pack());
+    ring.running = 1;
+    ring.status_since(stale_load + 1000.0);
+    if (ring.status.error_flag[p] !== 1'b1)
+      scoreboard.fail($sformatf("stale ack: port %0d flags cleared by event_ack %0d written before the core reset, event_number %0d",
+                                p, number, ring.status.event_number[p]));
+    if (quiet_cycles > 0)
+      scoreboard.fail($sformatf("stale ack: port %0d ran %0d die cycles, %0d of them strobes, from words sent after its new event",
+                                p, quiet_cycles, quiet_strobes));
+    acknowledge_and_resume(8'h01 << p);
+    drain(200000.0, s == 0 ? 8'h0f : 8'hf0);
   endtask
 
   // words held back after an event are sent once a routine load has repeated the controller's old

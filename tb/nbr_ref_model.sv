@@ -346,6 +346,16 @@ package nbr_ref_pkg;
     bit flag_uncertain[PORTS];
     int die_mismatches;
 
+    // the ring keeps event numbers across a core reset, but an event in the last ring cycles before it
+    // may never reach the number that it keeps, and a core reset that meets a ring reset restarts
+    // them at 0. such a port's number is taken from the next status.
+    bit number_uncertain[PORTS];
+    longint adopted_change[PORTS];
+    realtime adopted_time[PORTS];
+    realtime core_reset_time = -1.0e9;
+    realtime core_release_time = -1.0e9;
+    realtime ring_reset_time = -1.0e9;
+
     // event_ack of the last update the core took, and the latest that the ring holds
     int ack_last[PORTS];
     bit ack_valid;
@@ -650,6 +660,10 @@ package nbr_ref_pkg;
     function void core_reset();
       core_in_reset = 1;
       ack_valid = 0;
+      core_reset_time = $realtime;
+      for (int p = 0; p < PORTS; p++) begin
+        if (event_time[p] > $realtime - 800.0 || ring_reset_time > $realtime - 2000.0) number_uncertain[p] = 1;
+      end
       for (int d = 0; d < 3; d++) copy_lost(d, $realtime);
       for (int p = 0; p < PORTS; p++) begin
         foreach (live[p][i]) live[p][i].state = OP_DEAD;
@@ -659,7 +673,6 @@ package nbr_ref_pkg;
         kill_at[p] = -1.0;
         reset_flag[p] = 0;
         error_flag[p] = 0;
-        event_count[p] = 0;
         ack_unresolved[p] = 0;
         parity_count[p] = 0;
         dropped_lo[p] = 0;
@@ -674,8 +687,17 @@ package nbr_ref_pkg;
 
     // the stack levels stay high in the core until the flush after the core reset, so every port drains.
     // the ring sends its configuration again, which the core takes as its first update.
+    // resets that overlap from power-up start every event number at 0
+    function void power_up();
+      for (int p = 0; p < PORTS; p++) begin
+        event_count[p] = 0;
+        number_uncertain[p] = 0;
+      end
+    endfunction
+
     function void core_release();
       core_in_reset = 0;
+      core_release_time = $realtime;
       ack_valid = 1;
       for (int p = 0; p < PORTS; p++) begin
         ack_last[p] = ring_ack[p];
@@ -697,7 +719,7 @@ package nbr_ref_pkg;
     // one taken can clear the flags.
     function void acknowledge(int port, int ack, realtime now);
       bit changed;
-      flag_uncertain[port] = 0;
+      flag_uncertain[port] = number_uncertain[port] && (reset_flag[port] || error_flag[port]);
       if (core_in_reset) return;
       // an acknowledge next to its event was taken after it, so the flags are clear by now
       if (ack_unresolved[port]) begin
@@ -1001,6 +1023,20 @@ package nbr_ref_pkg;
     function void check_status(nbr_status status, nbr_prediction early, nbr_prediction late, string where);
       if (early.core_in_reset || late.core_in_reset) return;
       for (int p = 0; p < PORTS; p++) begin
+        if (number_uncertain[p]) begin
+          if (early.time_taken > core_release_time + 1000.0 && early.time_taken > ring_reset_time + 2000.0 &&
+              early.event_count[p] == late.event_count[p]) begin
+            adopted_change[p] = longint'(4'(late.event_count[p] - longint'(status.event_number[p])));
+            adopted_time[p] = $realtime;
+            event_count[p] -= adopted_change[p];
+            number_uncertain[p] = 0;
+          end
+          continue;
+        end
+        // predictions made before the number was taken from a status count from the old one
+        if (early.time_taken < adopted_time[p]) early.event_count[p] -= adopted_change[p];
+        if (late.time_taken < adopted_time[p]) late.event_count[p] -= adopted_change[p];
+        adopted_time[p] = -1.0;
         if (flag_uncertain[p]) continue;
         if (early.reset_flag[p] != 2 && late.reset_flag[p] != 2 && status.reset_flag[p] != early.reset_flag[p] &&
             status.reset_flag[p] != late.reset_flag[p])
@@ -1068,6 +1104,10 @@ package nbr_ref_pkg;
     // the defaults that a ring reset sends carry event_ack 0 for every port
     function void ring_reset(realtime now);
       update_event(now);
+      ring_reset_time = now;
+      if (core_in_reset || core_release_time > now - 2000.0) begin
+        for (int p = 0; p < PORTS; p++) number_uncertain[p] = 1;
+      end
       for (int s = 0; s < 2; s++) stop_loaded(s, 0);
       for (int p = 0; p < PORTS; p++) ring_ack[p] = 0;
       if (available[0]) begin
