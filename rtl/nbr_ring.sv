@@ -232,7 +232,10 @@ module nbr_ring (
     .q    (valid_sync[STACK_B])
   );
 
-  assign send = ~request_q & ~acknowledge_sync & (dirty_q | ~valid_sync);
+  logic event_hold;
+
+  // the core's copy waits for the event number base, so that its event_ack is translated by the final one
+  assign send = ~request_q & ~acknowledge_sync & (dirty_q | ~valid_sync) & {2'b11, ~event_hold};
   assign update_pending = dirty_q | (request_q & ~acknowledge_sync) | ~valid_sync;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -242,6 +245,77 @@ module nbr_ring (
     end else begin
       request_q <= send | (request_q & ~acknowledge_sync);
       dirty_q <= load_q ? '1 : dirty_q & ~send;
+    end
+  end
+
+  // event numbers across a core reset
+  // The shown number is the core's count plus a base that takes the last number shown when the core
+  // resets, so an event_ack still on its way from before the reset cannot match a later event. The
+  // count is delayed two cycles and the number held while the core is seen in reset, because a count
+  // that the reset clears can arrive torn a cycle before the level. The base has no reset, so a ring
+  // reset alone keeps it, and it is cleared while both resets overlap.
+  logic            core_running_q;
+  logic            core_live_sync;
+  logic [3:0]      core_live_q;
+  logic            number_valid_q;
+  logic [7:0][3:0] event_count;
+  logic [7:0][3:0] event_count_q1;
+  logic [7:0][3:0] event_count_q2;
+  logic [7:0][3:0] event_base_q;
+  logic [7:0][3:0] event_number_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_running_q <= 1'b0;
+    end else begin
+      core_running_q <= 1'b1;
+    end
+  end
+
+  nbr_sync #(
+    .WIDTH(1)
+  ) u_core_live_sync (
+    .clk  (ring_clk),
+    .rst_n(1'b1),
+    .d    (core_running_q),
+    .q    (core_live_sync)
+  );
+
+  assign event_hold = ~(core_live_sync & (&core_live_q));
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      event_count[p] = gray_to_binary_short(event_sync[p]);
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      core_live_q <= '0;
+      number_valid_q <= 1'b0;
+      event_count_q1 <= '0;
+      event_count_q2 <= '0;
+      event_number_q <= '0;
+    end else begin
+      core_live_q <= {core_live_q[2:0], core_live_sync};
+      event_count_q1 <= event_count;
+      event_count_q2 <= event_count_q1;
+      if (!event_hold) begin
+        number_valid_q <= 1'b1;
+        for (int p = 0; p < 8; p++) begin
+          event_number_q[p] <= event_base_q[p] + event_count_q2[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!number_valid_q) begin
+      if (!core_live_sync) begin
+        event_base_q <= '0;
+      end
+    end else if (event_hold) begin
+      event_base_q <= event_number_q;
     end
   end
 
@@ -255,7 +329,7 @@ module nbr_ring (
       gray_to_binary(parity_sync[p]),
       gray_to_binary(dropped_sync[p]),
       gray_to_binary(aborted_sync[p]),
-      gray_to_binary_short(event_sync[p]),
+      event_number_q[p],
       error_flag_sync[p],
       reset_flag_sync[p]
     };
@@ -293,7 +367,7 @@ module nbr_ring (
     for (int p = 0; p < 8; p++) begin
       if (send[CORE]) begin
         core_weight_held[p] <= config_q[18*p+10 +: 4];
-        core_event_ack_held[p] <= config_q[18*p+14 +: 4];
+        core_event_ack_held[p] <= config_q[18*p+14 +: 4] - event_base_q[p];
       end
     end
     for (int p = 0; p < 4; p++) begin
