@@ -210,7 +210,9 @@ Controller
   repeats the last one the core took acknowledges nothing. A ring reset
   sends the default ``event_ack`` of 0, which acknowledges a port whose
   event number is 0, so the controller reads the status again after a ring
-  reset.
+  reset. A core reset keeps the event numbers, so an ``event_ack`` written
+  before it, in any frame, acknowledges no event counted after it, and the
+  controller keeps the same rule across a core reset.
 * ``aborted_bursts`` counts bursts of which at least one word reached the
   core. A read that was still waiting for ready/busy, or whose bytes had not
   yet formed a word, is lost without being counted, so the controller

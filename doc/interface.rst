@@ -389,7 +389,9 @@ Bit    Field                  Meaning
 
 Status counters and flags are held in the domains that make them and reach
 the ring through synchronizers, so a status bit can lag its cause by up to
-4 ring cycles. Counters and flags are cleared by the core reset only.
+4 ring cycles, and event_number by up to 6. Counters and flags are cleared
+by the core reset only. Event numbers are not cleared by it (see Events
+and their acknowledge).
 
 Updates
 ~~~~~~~
@@ -447,6 +449,19 @@ captured the single cycle before such a step. The default event_ack of 0
 that a ring reset sends acknowledges a port whose event_number is 0 when
 the last event_ack taken was not 0.
 
+A core reset clears the flags but not the event numbers. Each port's
+event_number stays at the last value that the status showed before the
+reset, and the first event after it shows the next number. An event_ack
+written before a core reset, whether it is held in the ring, in the frame
+being shifted or in a frame that the controller composed before it read a
+status taken after the reset, therefore acknowledges no event counted after
+the reset, unless 16 events have been counted since the one that it names,
+as without a reset. An event counted in the last 6 ring cycles before a
+core reset may never be shown, and its number is then given to the next
+event. The controller keeps the same rule as without a reset and writes
+the event_number that it read. Event numbers return to 0 only when a core
+reset and a ring reset overlap, as at power-up.
+
 The port can still drop words after the flags clear: while its stack is in
 reset or has not finished its flush, and while its sequencer has not
 finished discarding the words of an abort, which needs the stack clock to
@@ -468,10 +483,10 @@ time of each reset pin is given below. Shorter pulses are not allowed.
 Pin             Minimum   What the reset does alone
 ==============  ========  ==============================================
 ``core_rst_n``  125 ns    resets the core domain, both stack domains and
-                          every gearbox. Status counters, flags and event
-                          numbers return to 0, configuration copies to
-                          their defaults. The ring domain keeps its
-                          configuration and sends it again, and that
+                          every gearbox. Status counters and flags return
+                          to 0, configuration copies to their defaults.
+                          Event numbers are kept. The ring domain keeps
+                          its configuration and sends it again, and that
                           first update clears no flag.
 ``stka_rst_n``  125 ns    resets stack A's sequencers and the stack-side
                           control of its gearboxes (never a gearbox
@@ -496,7 +511,10 @@ from the assertion of ``core_rst_n``. The controller starts sending words only
 after it has received the first write credit. Read credits count from the
 third core edge after ``core_rst_n`` rises. The die ports are idle throughout. The
 credits issued after the core reset are the only credits that the
-controller may hold for each port at the start.
+controller may hold for each port at the start. The controller may resume
+every port on those credits. An event_ack that it wrote before the reset
+acknowledges none of the events counted after it, because event numbers
+are kept (see Events and their acknowledge).
 
 Stack reset
 ~~~~~~~~~~~
@@ -572,5 +590,6 @@ one cycle                                               that cycle and the reset
                                                         cycle is counted with the first.
 a stack reset while its clock is stopped                the die outputs go idle at once; the flush and the
                                                         end of the reset take effect when the clock runs
-core reset together with a stack or ring reset          the core reset decides; no port event is counted
+core reset together with a stack or ring reset          the core reset decides; no port event is counted.
+                                                        With a ring reset, event numbers return to 0
 ======================================================  =====================================================

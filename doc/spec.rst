@@ -555,7 +555,9 @@ and status synchronizers
 Stack B is reset as stack A, through ``u_stkb_reset``,
 ``u_stkb_handshake_reset`` and ``u_stkb_pointer_reset``. Each synchronizer
 runs on the clock of the logic it resets. Gearbox entries, SRAM read
-registers, held configuration copies and SRAM contents have no reset. In
+registers, held configuration copies, the ring's event number bases, the
+ring's synchronizer of the core running level and SRAM contents have no
+reset. In
 ``test_mode`` every reset synchronizer is bypassed and its pin drives the
 resets directly.
 
@@ -732,10 +734,27 @@ the core takes an update while ``ack_valid_q`` is 1 and the port's
 moment. An event in the same cycle wins. While a flag is set and
 ``ack_valid_q`` is 1, an event number equal to ``ack_q`` steps once more
 in the next cycle without an event. So a number that has come back to an
-old acknowledge (after 16 events, or after a core reset while the ring
-repeats the controller's last ``event_ack``) is never taken as
-acknowledged, and the controller can always acknowledge the number that
-it reads.
+old acknowledge after 16 events is never taken as acknowledged, and the
+controller can always acknowledge the number that it reads.
+
+The core's event counters restart at 0 with the core reset, but the
+numbers that the status shows do not. The ring adds a base of 4 bits a
+port (``event_base_q``) to each synchronized count and subtracts it from
+every ``event_ack`` that it sends to the core, so the core compares in its
+own count. While the ring sees the core in reset (``core_running_q`` at 0
+through ``u_core_live_sync``) and for four ring cycles after it, the shown number (``event_number_q``) is
+held and the base takes its value, so the numbers go on from the last one
+shown. The count is delayed two ring cycles after its synchronizer,
+because a counter that the reset clears can reach the ring torn one cycle
+before the level. The core's update waits until the hold is over, so each
+``event_ack`` that the core takes is translated by the final base. An
+``event_ack`` written for an event before the reset, in any frame, names a
+number that the ring does not show again for 16 events.
+
+The base has no reset, so a ring reset alone leaves it and the shown
+numbers resume once the ring's synchronizers have refilled. While the ring
+is in reset or refilling and sees the core in reset, the base is cleared,
+so overlapping resets (as at power-up) start the numbers at 0.
 
 A flag aborts its port through a four-phase handshake with the port's
 sequencer. The core raises ``abort_request`` with either flag. After the
@@ -921,6 +940,8 @@ held copies, 64, 41 and 41 bits           ring, dest.   held data        qualifi
 reset and error flags, per port           core, ring    level            ``nbr_ring``
 event, aborted, dropped and parity        core, ring    Gray counter     ``nbr_ring``
 counters, per port
+core running level (``core_running_q``,   core, ring    level            ``u_core_live_sync``, no reset
+0 while the core is in reset)
 ``core_rst_n``                            pin, all      reset            ``u_core_reset``, pointer and stack
                                                                          reset synchronizers
 ``stka_rst_n``, ``stkb_rst_n``            pin, stack    reset            ``u_stka_reset``, ``u_stkb_reset``
