@@ -531,8 +531,9 @@ Findings on resets and acknowledges
 -----------------------------------
 
 Simulation at the pins of release 1.2's RTL, at gearbox depths 16 and 8,
-showed three faults that the rows above had not closed. Each case below
-failed on that RTL and passes on the repaired one.
+showed three faults that the rows above had not closed (rows 42 to 44),
+and the same on release 1.3's RTL showed a fourth (row 45). Each case
+below failed on the RTL it was found on and passes on the repaired one.
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +579,18 @@ failed on that RTL and passes on the repaired one.
      - A flop for each port keeps the deferred reset until a cycle without
        a parity error of the port.
      - ``events`` case ``reset_behind_errors``
+   * - 45
+     - An ``event_ack`` written for an event before a core reset cleared
+       the flags of a new event after it. The event numbers restarted at 0,
+       and the ``event_ack`` reached the core after the first update, in
+       the frame being shifted at the reset or in one that the controller
+       had composed before it read a status taken after the reset. The
+       port reopened and data words of a write burst ran on the die as
+       operations.
+     - high
+     - The ring keeps the event numbers across a core reset. It shows each
+       count plus a base that takes the last number shown when the core
+       resets, and subtracts the base from every ``event_ack`` it sends to
+       the core.
+     - ``events`` cases ``ack_composed_before_reset`` and
+       ``ack_shifted_at_reset``
