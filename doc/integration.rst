@@ -325,21 +325,23 @@ The stop/restart results are in the run record Stop and restart of stack A.
 Open items
 ----------
 
-The block is not signed off. Release 1.3's ``make signoff`` ended
-``SIGNOFF PASS`` with every own check passing, but it ran from the repair
-stage in the build folder of an earlier clean-checkout run, and one run
-from a clean checkout of that flow has not been made (run record Release
-1.3). Both stand in ``signoff/pending``:
+The block is not signed off. Release 1.4's ``make signoff``, one run from
+a clean checkout with an empty build folder, ended ``SIGNOFF PASS`` in the
+command's run, and every own check passed but one: the repair stage left
+one short net at over twice its routed length, which ``make
+check-eco-lengths`` fails (run record Release 1.4). Both open items stand
+in ``signoff/pending``:
 
-* one ``make signoff`` from a clean checkout of release 1.3's flow;
-* the bench's runs took 44.6 s of simulation together in that sign-off
+* the repair stage routed net ``_15931_`` (a ``nor2_1`` to one input of an
+  ``o311ai_2``) at 29.96 um against 4.14 um before it;
+* the bench's runs took 48.4 s of simulation together in that sign-off
   run, over the 40 s that the sign-off command asks for, with its other
   checks on the machine.
 
 Measured figures
 ----------------
 
-The figures come from release 1.3 (run record Release 1.3): the sign-off
+The figures come from release 1.4 (run record Release 1.4): the sign-off
 run of ``make signoff`` on the final database (``base_eco/6_final.odb``), ``make
 clock-report`` (flow SPEF, no derates) and ``make check-handoff`` on the same
 database. A model margin is how far the model is optimistic against the
@@ -347,46 +349,46 @@ signed-off flat timing at its worst port: for setup, how much later an
 input may arrive or how much earlier an output arrives in the model, and
 for hold the reverse.
 
-.. table:: Figures of release 1.3
+.. table:: Figures of release 1.4
 
    ==============================================  ======================================  ==========================
    Figure                                          Value                                   Run
    ==============================================  ======================================  ==========================
-   core_clk insertion / skew, ss / tt / ff         3.379 / 0.532, 1.915 / 0.345,           ``make clock-report``
-                                                   1.302 / 0.254 ns
-   stka_clk insertion / skew, ss / tt / ff         2.055 / 0.265, 1.155 / 0.143,           ``make clock-report``
-                                                   0.791 / 0.112 ns
-   stkb_clk insertion / skew, ss / tt / ff         2.080 / 0.268, 1.172 / 0.137,           ``make clock-report``
-                                                   0.799 / 0.101 ns
-   ring_clk insertion / skew, ss / tt / ff         2.675 / 0.402, 1.507 / 0.238,           ``make clock-report``
-                                                   1.028 / 0.171 ns
-   clock-pin slew, tt                              128.25 ps (at most 150)                 ``signoff run``, clocks
-   setup WNS, all modes and corners                +0.124 ns (func ss)                     ``signoff run``, slack
-   hold WNS, all modes and corners                 +0.070 ns                               ``signoff run``, slack
-   slew against the 0.75 ns limit, ss              0 pins over, worst 0.7095 ns at a       ``signoff run``, electrical
-                                                   repair buffer's input
-   capacitance against the limits, ss              0 pins over, worst 22.26 fF at an SRAM  ``signoff run``, electrical
+   core_clk insertion / skew, ss / tt / ff         3.337 / 0.462, 1.908 / 0.324,           ``make clock-report``
+                                                   1.307 / 0.248 ns
+   stka_clk insertion / skew, ss / tt / ff         2.084 / 0.314, 1.171 / 0.162,           ``make clock-report``
+                                                   0.798 / 0.117 ns
+   stkb_clk insertion / skew, ss / tt / ff         2.083 / 0.288, 1.173 / 0.150,           ``make clock-report``
+                                                   0.801 / 0.109 ns
+   ring_clk insertion / skew, ss / tt / ff         2.893 / 0.453, 1.625 / 0.269,           ``make clock-report``
+                                                   1.102 / 0.188 ns
+   clock-pin slew, tt                              109.35 ps (at most 150)                 ``signoff run``, clocks
+   setup WNS, all modes and corners                +0.111 ns (func ss)                     ``signoff run``, slack
+   hold WNS, all modes and corners                 +0.054 ns                               ``signoff run``, slack
+   slew against the 0.75 ns limit, ss              0 pins over, worst 0.6846 ns at a       ``signoff run``, electrical
+                                                   core clock buffer's input
+   capacitance against the limits, ss              0 pins over, worst 20.43 fF at an SRAM  ``signoff run``, electrical
                                                    ``dout1`` pin (at most 27.56 fF)
-   port skew, ss                                   core_clk 0.203 ns (at most 0.5),        ``signoff run``, clocks
-                                                   scan_clk in shift 0.779 ns (at most
+   port skew, ss                                   core_clk 0.167 ns (at most 0.5),        ``signoff run``, clocks
+                                                   scan_clk in shift 0.786 ns (at most
                                                    1.5)
    mutants caught                                  29 of 30, 19 of 20 in control logic     ``signoff run``, mutants
-   static drop, VDD / VSS                          0.3345% / 0.3244%, at the port 2 and    ``signoff run``, ir
+   static drop, VDD / VSS                          0.3396% / 0.3298%, at the port 2 and    ``signoff run``, ir
                                                    port 4 SRAMs
-   power, workload window, tt                      125.26 mW                               ``signoff run``, power
-   utilization after routing                       50.7%                                   ``make check-floorplan``
-   model margin, ss, inputs setup / hold           func 0.306 / 0.302, shift 0.798 /       ``make check-handoff``
-                                                   0.458 ns
-   model margin, ss, outputs setup / hold          func 0.229 / 0.369, shift 0.418 /       ``make check-handoff``
-                                                   0.521 ns
-   model margin, tt, inputs setup / hold           func 0.159 / 0.160, shift 0.437 /       ``make check-handoff``
-                                                   0.254 ns
-   model margin, tt, outputs setup / hold          func 0.126 / 0.195, shift 0.239 /       ``make check-handoff``
-                                                   0.289 ns
-   model margin, ff, inputs setup / hold           func 0.105 / 0.107, shift 0.283 /       ``make check-handoff``
-                                                   0.167 ns
-   model margin, ff, outputs setup / hold          func 0.082 / 0.124, shift 0.157 /       ``make check-handoff``
-                                                   0.191 ns
-   output arcs later than flat without derates,    0.122 / 0.073 / 0.053 ns                ``make check-handoff``
+   power, workload window, tt                      126.90 mW                               ``signoff run``, power
+   utilization after routing                       50.8%                                   ``make check-floorplan``
+   model margin, ss, inputs setup / hold           func 0.320 / 0.309, shift 0.652 /       ``make check-handoff``
+                                                   0.435 ns
+   model margin, ss, outputs setup / hold          func 0.211 / 0.355, shift 0.425 /       ``make check-handoff``
+                                                   0.525 ns
+   model margin, tt, inputs setup / hold           func 0.167 / 0.167, shift 0.408 /       ``make check-handoff``
+                                                   0.241 ns
+   model margin, tt, outputs setup / hold          func 0.114 / 0.190, shift 0.231 /       ``make check-handoff``
+                                                   0.290 ns
+   model margin, ff, inputs setup / hold           func 0.110 / 0.111, shift 0.266 /       ``make check-handoff``
+                                                   0.159 ns
+   model margin, ff, outputs setup / hold          func 0.074 / 0.126, shift 0.156 /       ``make check-handoff``
+                                                   0.193 ns
+   output arcs later than flat without derates,    0.122 / 0.072 / 0.053 ns                ``make check-handoff``
    ss / tt / ff, at most
    ==============================================  ======================================  ==========================

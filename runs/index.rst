@@ -52,6 +52,10 @@ violations otherwise.
                                               (electrical), stopped
    the same, repair stage mended,  cf16792    GDS, repair stage,     +0.124  0        +0.070    0         0      6.286
    release 1.3 (release_1_3)                  SIGNOFF PASS
+   event numbers kept across a     2e41e67    GDS, repair stage,     +0.111  0        +0.054    0         0      6.286
+   core reset, one make signoff               SIGNOFF PASS, own
+   from an empty build folder,                check eco-lengths
+   release 1.4 (release_1_4)                  FAIL
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
@@ -86,4 +90,8 @@ trees are the flow variant ``levels``. The last two rows are the repaired RTL
 with the trees by levels as the default: its first ``make signoff`` failed
 the electrical check and was stopped, and ``make signoff`` run again in the
 same build folder from the repair stage, which three fixes had changed,
-ended SIGNOFF PASS; that is release 1.3.
+ended SIGNOFF PASS; that is release 1.3. The last row is the RTL that keeps
+the event numbers across a core reset, built by one ``make signoff`` from
+a clean checkout with an empty build folder. Its command run ended SIGNOFF
+PASS and one own check failed on a net that the repair stage left at over
+twice its length; it is release 1.4.

@@ -12,56 +12,65 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, with
 sign-off at ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Chafer-NBR, release 1.3 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/release_1_3.png)
+![Chafer-NBR, release 1.4 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/release_1_4.png)
 
-Release 1.3 is commit b18021b (run record Release 1.3). Its layout is built
-from the RTL repaired for three faults found by simulation at the pins
-(design review rows 42 to 44), with the core and stack clock trees built
-by levels above gates and twins that drive at most eight registers within
-60 um (run record Trees by levels) and a buffer tree on `scan_en` after
-global placement (run record Resize step). Its `make signoff` ended
-SIGNOFF PASS with 29 checks passed, and every own check that it ran
-passed, `make clock-report` at every corner in both modes among them, with
-the core tree at 3.379 ns and 0.532 ns at ss against 3.5 and 0.6 ns.
-`signoff run --release` on b18021b, with the same build folder, ended
-SIGNOFF PASS with 30 checks passed and its 34 figures equal to the
-recorded ones.
+Release 1.4 is the layout of commit 2e41e67 (run record Release 1.4). Its
+RTL keeps the event numbers across a core reset, so that an `event_ack`
+written before the reset acknowledges no event after it (design review
+row 45). One `make signoff` from a clean checkout of 2e41e67, with an
+empty build folder, built the layout to GDS, ran the repair stage, the
+hand-off views, the command and every own check, and ended with exit
+status 2 after 224 minutes. The command's run ended SIGNOFF PASS with 28
+checks passed, and every own check passed but `make check-eco-lengths`,
+`make clock-report` at every corner in both modes among them, with the
+core tree at 3.337 ns and 0.462 ns at ss against 3.5 and 0.6 ns. In that
+run the lock check was not applicable, because the clone lay where the
+command finds no locked limits to compare with. `signoff run --release` on
+f3adf1d, from a clean clone beside them with the same build folder,
+compared them and ended SIGNOFF PASS with 30 checks passed and its 34
+figures equal to the recorded ones.
 
-The block is not signed off, because that `make signoff` was not one run
-from a clean checkout. A clean clone of e91fe10, with an empty build folder,
-built the layout to GDS and through the repair stage, and its sign-off run
-failed the electrical check on 13 pins at ss. Three fixes to the repair
-stage followed (3a71048, 54ee52c, cf16792), and `make signoff` on cf16792
-in the same build folder kept every database up to GDS, whose inputs were
-unchanged, and ran the repair stage, the hand-off views, the command and
-the own checks again. A run from a clean checkout of cf16792 or later has
-not been made, and stands in `signoff/pending`.
+The block is not signed off, because `make check-eco-lengths` failed in
+that run. The repair stage left one net, `_15931_` (a `nor2_1` driving one
+input of an `o311ai_2` in the band of gearbox 0), routed at 29.96 um
+against 4.14 um before it, over the check's bounds of twice the length and
+25 um more. The repair stage had sized the gate up and legalization had
+moved it 9.2 um, and the rerouting of grown nets left the detour in
+place. The item stands in `signoff/pending`. A change to the repair stage
+would need another `make signoff` from a clean checkout, which takes 3 h
+44 min on this machine, and has not been made.
 
-Releases 1.0 to 1.2 have the RTL before the repairs and the tree builder's
-clock trees, which the flow variant `builder` keeps. Release 1.2 (commit
-1378ddf) ended SIGNOFF PASS, and its core tree missed its targets at ss
-(4.048 ns and 0.708 ns against 3.5 and 0.6 ns, run record Release 1.2).
+The layout is a new run of the flow from the changed RTL. No ECO or metal
+change was made on release 1.3's routed database, so no ECO script or
+patch is kept for it.
+
+Release 1.3 (commit b18021b) had the RTL before this change and ended
+SIGNOFF PASS in a `make signoff` that restarted from the repair stage in
+the build folder of an earlier clean-checkout run (run record Release
+1.3). Releases 1.0 to 1.2 have the RTL before the repairs of design review
+rows 42 to 44 and the tree builder's clock trees, which the flow variant
+`builder` keeps.
 
 ## Targets and results
 
-The figures come from release 1.3's `make signoff` (run record Release
-1.3), the command's own run and the own checks that it ran.
+The figures come from release 1.4's `make signoff` (run record Release
+1.4), the command's own run and the own checks that it ran.
 Figures on SRAM paths rest on the
 SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Size | about 36,000 instances | 37,402 cells after synthesis | sign-off `size` |
-| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 50.7% after routing | `make check-floorplan`, sign-off `placement` |
+| Size | about 36,000 instances | 37,994 cells after synthesis | sign-off `size` |
+| Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 50.8% after routing | `make check-floorplan`, sign-off `placement` |
 | Floorplan groups | every register in its band | 0 outside in each of 20 groups (the east logic is left to the placer) | `make check-floorplan` |
 | SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
 | Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
-| Setup, every mode and corner | 0 failing | 0 failing; worst +0.124 ns at func ss | sign-off `slack` |
-| Hold, every mode and corner | 0 failing | 0 failing; worst +0.070 ns | sign-off `slack` |
-| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 3.379 ns, stack A 2.055 ns, stack B 2.080 ns; met in both modes, and at tt and ff | `make clock-report` |
-| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.532 ns, stack A 0.265 ns, stack B 0.268 ns; met in both modes, and at tt and ff | `make clock-report` |
-| Port skew | the command's limits | core 0.203 ns (at most 0.5), scan clock in shift 0.779 ns (at most 1.5), stacks 0.165 and 0.169 ns (at most 0.909) at ss | sign-off `clocks` |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner; worst slew 0.7095 ns (at most 0.75) at a repair buffer's input, worst capacitance 22.26 fF at an SRAM `dout1` pin (at most 27.56) | sign-off `electrical` |
+| Setup, every mode and corner | 0 failing | 0 failing; worst +0.111 ns at func ss | sign-off `slack` |
+| Hold, every mode and corner | 0 failing | 0 failing; worst +0.054 ns | sign-off `slack` |
+| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 3.337 ns, stack A 2.084 ns, stack B 2.083 ns; met in both modes, and at tt and ff | `make clock-report` |
+| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.462 ns, stack A 0.314 ns, stack B 0.288 ns; met in both modes, and at tt and ff | `make clock-report` |
+| Port skew | the command's limits | core 0.167 ns (at most 0.5), scan clock in shift 0.786 ns (at most 1.5), stacks 0.170 and 0.172 ns (at most 0.909) at ss | sign-off `clocks` |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner; worst slew 0.6846 ns (at most 0.75) at a core clock buffer's input, worst capacitance 20.43 fF at an SRAM `dout1` pin (at most 27.56) | sign-off `electrical` |
 | Global route overflow | 0 | 0 | flow, global route |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
@@ -71,35 +80,31 @@ SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20, one more proved equivalent); the two survivors cannot be seen at the ports | sign-off `mutants` |
-| Bench time | within the command's 40 s | 44.6 s of simulation in the sign-off run, with the command's other checks on the machine (31 to 33 s in lighter runs); missed, in `signoff/pending` | sign-off `bench` |
+| Bench time | within the command's 40 s | 48.4 s of simulation in the sign-off run, with the command's other checks on the machine (44.6 s in release 1.3's); missed, in `signoff/pending` | sign-off `bench` |
 | Antennas, DRC, LVS | none | none (DRC 0 markers, density not checked) | sign-off `antenna`, `drc`, `lvs` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.3345%, VSS 0.3244% | sign-off `ir` |
-| Power on the workload | none set | 125.26 mW at tt (110.86 mW in release 1.2) | sign-off `power` |
-| Clock-pin slew at tt | the command's 150 ps | 128.25 ps, 0 of 13,398 register and SRAM clock pins over | sign-off `clocks` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 in the release run) | `make signoff`, `signoff run --release` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.3396%, VSS 0.3298% | sign-off `ir` |
+| Power on the workload | none set | 126.90 mW at tt (125.26 mW in release 1.3) | sign-off `power` |
+| Clock-pin slew at tt | the command's 150 ps | 109.35 ps, 0 of 13,534 register and SRAM clock pins over | sign-off `clocks` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock not compared (30, the lock among them, in the release run) | `make signoff`, `signoff run --release` |
 
 ## Status
 
-The RTL changed three times after the freeze at ac466d2, each for a reason
+The RTL changed four times after the freeze at ac466d2, each for a reason
 named in its commits: the read gearbox's one-hot entry select (bdfc516,
 setup at func ss), `ce_n` held low while a write word is taken (0e1d212,
-review case e), and the repairs of event acknowledges, of the stacks'
+review case e), the repairs of event acknowledges, of the stacks'
 handshake flops under the ring reset and of a stack reset behind parity
-errors (52a19fa, 9a81c83, 8f73201; design review rows 42 to 44). The
-outline is unchanged. Every open item stands in `signoff/pending` with its
-figure: misses of the project's own scripts under keys without a colon.
-No sign-off item is pending.
+errors (52a19fa, 9a81c83, 8f73201; design review rows 42 to 44), and the
+event numbers kept across a core reset (2928523, design review row 45).
+The outline is unchanged. Every open item stands in `signoff/pending`
+with its figure: misses of the project's own scripts under keys without a
+colon. No item of the command is pending.
 
-Closed in release 1.3: the core clock tree's insertion delay and skew at
-ss, with the trees built by levels (run records Trees by levels and
-Release 1.3), after three attempts through the tree builder (run records
-Closure pass, Second closure pass and Release 1.2); the clock-pin slew at
-tt that failed the variant's sign-off, with gates and twins driving at
-most eight registers within 60 um; and in the repair stage the antenna
-diodes left behind by the scan clock's branch buffers, the slew at output
-ports, and the clock balancing's limit on a tree of about 3,100 leaf
-drivers. Open: one `make signoff` from a clean checkout of this flow, and
-the bench's time in the sign-off run.
+Closed in release 1.4: the stale `event_ack` across a core reset, and one
+`make signoff` from a clean checkout with an empty build folder, whose
+command run ended SIGNOFF PASS. Open: the net that the repair stage left
+at over twice its length in that run (`make check-eco-lengths`), and the
+bench's time in the sign-off run.
 
 ## Test command
 
@@ -128,8 +133,10 @@ change (commit a244b8f), with an empty home directory, it ended `2 passed,
 0 failed` in 12 minutes (725 s) on 8 threads, with other jobs on the
 machine, on a clean clone of ab420d8 in 10 minutes (603 s), and on a clean
 clone of bece8fd, with the repaired RTL and the trees by levels, in 13
-minutes (804 s) beside two layout runs, and on a clean clone of 935fff4
-(release 1.3's records) in 13 minutes (784 s). The function checks took 4.5 minutes, synthesis 1, the floorplan
+minutes (804 s) beside two layout runs, on a clean clone of 935fff4
+(release 1.3's records) in 13 minutes (784 s), and on a clean clone of
+b2ce3a2 (release 1.4's RTL and bench) in 11 minutes (669 s) beside
+`make signoff`. The function checks took 4.5 minutes, synthesis 1, the floorplan
 1, global placement 3.2, the three flow checks 1 and the early sign-off run
 1.4. Before the change CI also ran resize and detailed placement, and took
 56 minutes, 45 to 52 of them in the resize step.
@@ -151,12 +158,12 @@ both modes, macro clock pins counted), `make check-scan` (a pattern through
 every chain, lengths and contents) and `make check-xprop` (four-state reset
 simulation in Icarus), the hand-off view checks (`make check-handoff` and
 its fault target) and `make check-eco-lengths`, each own check with its
-fault target. It fails if any step fails. On a clean clone of e91fe10,
-from an empty build folder on 8 threads, it took 76 minutes to GDS
-(placement 6, route 61) and 88 for the repair stage (run record Release
-1.3). Run again from the repair stage on cf16792, it took 86 minutes for
-the repair stage, 10 for the hand-off views, 33 for the sign-off run and
-29 for the own checks, 155 in all, and ended with exit status 0.
+fault target. It fails if any step fails. On a clean clone of 2e41e67,
+from an empty build folder on 8 threads, it took 95 minutes to GDS
+(placement 10, route 64), 72 for the repair stage, 6 for the hand-off
+views, 29 for the sign-off run and 23 for the own checks, 224 in all, and
+ended with exit status 2 on `make check-eco-lengths` (run record Release
+1.4).
 
 `make signoff VARIANT=builder` runs the same on the flow variant `builder`
 (release 1.2's trees, no `scan_en` tree), signs off that variant's own
