@@ -102,6 +102,7 @@ proc instance_state {inst} {
 # capacitance are repaired again on the routed database, then hold.
 foreach inst [$block getInsts] {
   set before([$inst getName]) [instance_state $inst]
+  set orient([$inst getName]) [$inst getOrient]
 }
 # On release 1.0, 13 of the 17 drivers of nets over the limits after the stage were clkbuf_2
 # repeaters that a round had added, each driving about 1 mm of wire that ran round the SRAMs, so
@@ -147,6 +148,45 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# A cell that a repair round sized and legalization moved far keeps its old master and place. On
+# release 1.4's layout the first round sized _33426_ from o311ai_1 to o311ai_2, the legalizer moved
+# it 9.2 um, and its 4 um input net came back from routing at 30 um. The next round's extraction
+# and repairs see the kept cells as they are. The last round's sizes mend nets over their limits,
+# so they stand wherever they were placed. A kept cell can push a sized neighbour far when the
+# cells are legalized again, so the check is repeated until a pass keeps no cell.
+set size_move_limit 5.0
+set sized_cells [expr {$final_round ? {} : [$block getInsts]}]
+set kept 0
+while 1 {
+  set previous $kept
+  foreach inst $sized_cells {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign [lindex $before($name) 1] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [dbu_to_um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$moved <= $size_move_limit} {
+      continue
+    }
+    set master [[ord::get_db] findMaster [lindex $before($name) 0]]
+    utl::info FLW 977 [format "%s kept as %s at its place: as %s it was moved %.1f um" \
+      $name [$master getName] [[$inst getMaster] getName] $moved]
+    $inst swapMaster $master
+    $inst setOrient $orient($name)
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr kept
+  }
+  if {$kept == $previous} {
+    break
+  }
+  detailed_placement
+}
+utl::info FLW 978 "$kept sized cells kept at their place"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
