@@ -256,11 +256,14 @@ module chafer_nbr #(
   logic stkb_domain_rst_n;
   logic stka_handshake_rst_n;
   logic stkb_handshake_rst_n;
+  logic number_rst_n;
+  logic number_reset_n;
 
   assign stka_domain_rst_n = stka_rst_n & core_rst_n;
   assign stkb_domain_rst_n = stkb_rst_n & core_rst_n;
   assign stka_handshake_rst_n = stka_domain_rst_n & ring_rst_n;
   assign stkb_handshake_rst_n = stkb_domain_rst_n & ring_rst_n;
+  assign number_rst_n = core_rst_n | ring_rst_n;
 
   nbr_reset_sync u_core_reset (
     .clk       (core_clock),
@@ -317,6 +320,14 @@ module chafer_nbr #(
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
     .rst_sync_n(ring_reset_n)
+  );
+
+  // the ring's event numbers return to 0 only while the core and ring resets overlap
+  nbr_reset_sync u_number_reset (
+    .clk       (ring_clock),
+    .rst_n     (number_rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(number_reset_n)
   );
 
   // channel input
@@ -563,6 +574,7 @@ module chafer_nbr #(
   nbr_ring u_ring (
     .ring_clk         (ring_clock),
     .ring_rst_n       (ring_reset_n),
+    .number_rst_n     (number_reset_n),
     .ring_in          (ring_in),
     .ring_load        (ring_load),
     .ring_out         (ring_out),

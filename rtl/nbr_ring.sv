@@ -1,6 +1,7 @@
 module nbr_ring (
   input  logic            ring_clk,
   input  logic            ring_rst_n,
+  input  logic            number_rst_n,
   input  logic            ring_in,
   input  logic            ring_load,
   output logic            ring_out,
@@ -127,7 +128,7 @@ module nbr_ring (
       .WIDTH(4)
     ) u_event_sync (
       .clk  (ring_clk),
-      .rst_n(ring_rst_n),
+      .rst_n(number_rst_n),
       .d    (event_gray[p]),
       .q    (event_sync[p])
     );
@@ -248,21 +249,20 @@ module nbr_ring (
     end
   end
 
-  // event numbers across a core reset
-  // The shown number is the core's count plus a base that takes the last number shown when the core
-  // resets, so an event_ack still on its way from before the reset cannot match a later event. The
-  // count is delayed two cycles and the number held while the core is seen in reset, because a count
-  // that the reset clears can arrive torn a cycle before the level. The base has no reset, so a ring
-  // reset alone keeps it, and it is cleared while both resets overlap.
+  // event numbers across resets
+  // The shown number is the core's count plus a base that takes the last number shown while the
+  // ring sees the core in reset, so an event_ack still on its way from before the reset cannot match
+  // a later event. This logic is reset only while the core and ring resets overlap, so a ring reset
+  // alone leaves it running. A count that the core reset clears can arrive torn one cycle before
+  // the level, so the count is delayed one cycle and the number held while the core is seen in reset.
   logic            core_running_q;
   logic            core_live_sync;
   logic [3:0]      core_live_q;
-  logic            number_valid_q;
   logic [7:0][3:0] event_count;
-  logic [7:0][3:0] event_count_q1;
-  logic [7:0][3:0] event_count_q2;
+  logic [7:0][3:0] event_count_q;
   logic [7:0][3:0] event_base_q;
   logic [7:0][3:0] event_number_q;
+  logic [7:0][3:0] event_number;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -289,33 +289,25 @@ module nbr_ring (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      core_live_q <= '0;
-      number_valid_q <= 1'b0;
-      event_count_q1 <= '0;
-      event_count_q2 <= '0;
-      event_number_q <= '0;
-    end else begin
-      core_live_q <= {core_live_q[2:0], core_live_sync};
-      event_count_q1 <= event_count;
-      event_count_q2 <= event_count_q1;
-      if (!event_hold) begin
-        number_valid_q <= 1'b1;
-        for (int p = 0; p < 8; p++) begin
-          event_number_q[p] <= event_base_q[p] + event_count_q2[p];
-        end
-      end
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      event_number[p] = event_hold ? event_number_q[p] : event_base_q[p] + event_count_q[p];
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (!number_valid_q) begin
+  always_ff @(posedge ring_clk or negedge number_rst_n) begin
+    if (!number_rst_n) begin
+      core_live_q <= '0;
+      event_count_q <= '0;
+      event_number_q <= '0;
+      event_base_q <= '0;
+    end else begin
+      core_live_q <= {core_live_q[2:0], core_live_sync};
+      event_count_q <= event_count;
+      event_number_q <= event_number;
       if (!core_live_sync) begin
-        event_base_q <= '0;
+        event_base_q <= event_number_q;
       end
-    end else if (event_hold) begin
-      event_base_q <= event_number_q;
     end
   end
 
@@ -329,7 +321,7 @@ module nbr_ring (
       gray_to_binary(parity_sync[p]),
       gray_to_binary(dropped_sync[p]),
       gray_to_binary(aborted_sync[p]),
-      event_number_q[p],
+      event_number[p],
       error_flag_sync[p],
       reset_flag_sync[p]
     };

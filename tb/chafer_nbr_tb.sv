@@ -5,6 +5,8 @@ module chafer_nbr_tb;
   real stack_half = 15.15;
   string test_name = "workload";
   string events_case = "";
+  real events_gap = 60.0;
+  int events_lead = 3;
   int seed = 1;
 
   // clocks
@@ -276,6 +278,11 @@ module chafer_nbr_tb;
     update_domains();
   endfunction
 
+  // core and ring resets that overlap at the pins start the event numbers again
+  always @(negedge core_rst_n or negedge ring_rst_n) begin
+    if (core_rst_n === 1'b0 && ring_rst_n === 1'b0) scoreboard.numbers_cleared();
+  end
+
   always @(posedge stka_clk or negedge stka_rst_n or negedge core_rst_n) stack_tick(0);
   always @(posedge stkb_clk or negedge stkb_rst_n or negedge core_rst_n) stack_tick(1);
 
@@ -478,7 +485,7 @@ module chafer_nbr_tb;
     stka_rst_n = 1'b1;
     stkb_rst_n = 1'b1;
     core_reset_pulse(0.0);
-    scoreboard.power_up();
+    scoreboard.numbers_cleared();
     wait_ready();
   endtask
 
@@ -2008,6 +2015,18 @@ module chafer_nbr_tb;
       $display("case ack_shifted_at_reset: event_ack of port 2 in the frame shifted at a core reset, loaded after a new error");
       stale_ack_after_core_reset(2, 1);
     end
+    if (events_case inside {"", "ring_then_core_reset"}) begin
+      $display("case ring_then_core_reset: ring reset, then a core reset %0.0f ns after its synchronizer released, port 6 kept at its event_number", events_gap);
+      stale_ack_across_resets(6, 1, events_gap);
+    end
+    if (events_case inside {"", "core_then_ring_reset"}) begin
+      $display("case core_then_ring_reset: core reset, then a ring reset %0.0f ns after its synchronizer released, port 3 kept at its event_number", events_gap);
+      stale_ack_across_resets(3, 0, events_gap);
+    end
+    if (events_case inside {"", "event_number_lag"}) begin
+      $display("case event_number_lag: stack B reset %0d ring cycles before a load", events_lead);
+      event_number_lag(1, events_lead);
+    end
     drain(100000.0);
     check_credits("end of events");
   endtask
@@ -2106,6 +2125,120 @@ module chafer_nbr_tb;
                                 p, quiet_cycles, quiet_strobes));
     acknowledge_and_resume(8'h01 << p);
     drain(200000.0, s == 0 ? 8'h0f : 8'hf0);
+  endtask
+
+  // Port p takes an event, which the controller acknowledges. A ring reset and a core reset follow,
+  // apart by the gap after the release of the first one's synchronizer, in either order. The numbers
+  // must be kept, so the status after the resets shows the same event_number. The controller then
+  // streams a write burst whose first word has a parity error, and loads its configuration again
+  // with the event_ack that it read before the resets, which must acknowledge nothing.
+  task automatic stale_ack_across_resets(int p, bit ring_first, real gap);
+    string name = ring_first ? "ring_then_core_reset" : "core_then_ring_reset";
+    int s = stack_of(p);
+    nbr_config settings = new();
+    nbr_config defaults = new();
+    nbr_op bad;
+    nbr_op burst;
+    realtime stale_load;
+    int number;
+
+    // an event, read and acknowledged
+    bad = scoreboard.make_nop(p);
+    channel.corrupt_words[bad.serial] = 0;
+    channel.enqueue(bad);
+    wait_sent(p);
+    #1000.0;
+    acknowledge_and_resume(8'h01 << p);
+    ring.halt();
+    settings.unpack(ring.desired.pack());
+    ring.frame(settings, 1);
+    ring.frame(settings, 1);
+    number = ring.status.event_number[p];
+    if (ring.status.reset_flag[p] !== 1'b0 || ring.status.error_flag[p] !== 1'b0 || settings.event_ack[p] != number)
+      scoreboard.fail($sformatf("%s: port %0d flags %0d%0d, event_number %0d, event_ack %0d before the resets", name, p,
+                                ring.status.reset_flag[p], ring.status.error_flag[p], number, settings.event_ack[p]));
+
+    // the resets, with every port idle
+    if (ring_first) begin
+      ring_reset_pulse();
+      repeat (2) @(posedge ring_clk);
+      #(gap);
+      core_reset_pulse(125.0);
+    end else begin
+      core_reset_pulse(125.0);
+      repeat (2) @(posedge core_clk);
+      #(gap);
+      ring_reset_pulse();
+    end
+    wait_ready();
+    channel.hold[p] = 1;
+    #2000.0;
+
+    // the first status after both resets
+    ring.frame(defaults, 1);
+    ring.frame(defaults, 1);
+    if (ring.status.event_number[p] != number || ring.status.reset_flag[p] !== 1'b0 ||
+        ring.status.error_flag[p] !== 1'b0)
+      scoreboard.fail($sformatf("%s: port %0d event_number %0d, flags %0d%0d after the resets (expected %0d, 00)",
+                                name, p, ring.status.event_number[p], ring.status.reset_flag[p],
+                                ring.status.error_flag[p], number));
+
+    // a new event, then the configuration again with the old event_ack
+    burst = command_like_write(p);
+    channel.corrupt_words[burst.serial] = 0;
+    quiet_port = p;
+    quiet_cycles = 0;
+    quiet_strobes = 0;
+    channel.enqueue(burst);
+    channel.hold[p] = 0;
+    wait_sent(p);
+    #3000.0;
+    ring.desired.unpack(settings.pack());
+    ring.running = 1;
+    ring.next_load(stale_load);
+    ring.status_since(stale_load + 1000.0);
+    quiet_port = -1;
+    if (ring.status.error_flag[p] !== 1'b1 || ring.status.event_number[p] != (number + 1) % 16)
+      scoreboard.fail($sformatf("%s: port %0d error_flag %0d, event_number %0d after event_ack %0d read before the resets (expected 1 and %0d)",
+                                name, p, ring.status.error_flag[p], ring.status.event_number[p], number,
+                                (number + 1) % 16));
+    if (quiet_cycles > 0)
+      scoreboard.fail($sformatf("%s: port %0d ran %0d die cycles, %0d of them strobes, from words sent after its new event",
+                                name, p, quiet_cycles, quiet_strobes));
+    acknowledge_and_resume(8'h01 << p);
+    drain(200000.0, s == 0 ? 8'h0f : 8'hf0);
+  endtask
+
+  // A stack reset starts the given number of ring cycles before the load of a frame. The status that
+  // the load captures must show the reset's event in event_number as well as in reset_flag.
+  task automatic event_number_lag(int s, int lead);
+    bit [PORTS-1:0] ports = s == 0 ? 8'h0f : 8'hf0;
+    nbr_config settings = new();
+    int previous[PORTS];
+
+    ring.halt();
+    settings.unpack(ring.desired.pack());
+    ring.frame(settings, 1);
+    ring.frame(settings, 1);
+    for (int p = 0; p < PORTS; p++) previous[p] = ring.status.event_number[p];
+    fork
+      ring.frame(settings, 1);
+      begin
+        do @(ring.bit_read); while (ring.shifted_bits != FRAME_BITS - lead);
+        stack_reset_pulse(s, 200.0);
+      end
+    join
+    ring.frame(settings, 1);
+    for (int p = 4 * s; p < 4 * s + 4; p++) begin
+      if (ring.status.reset_flag[p] !== 1'b1 || ring.status.event_number[p] != (previous[p] + 1) % 16)
+        scoreboard.fail($sformatf("event_number_lag: port %0d reset_flag %0d, event_number %0d for a stack reset %0d ring cycles before the load (expected 1 and %0d)",
+                                  p, ring.status.reset_flag[p], ring.status.event_number[p], lead,
+                                  (previous[p] + 1) % 16));
+    end
+    ring.running = 1;
+    wait_ready();
+    acknowledge_and_resume(ports);
+    drain(200000.0, ports);
   endtask
 
   // words held back after an event are sent once a routine load has repeated the controller's old
@@ -2565,6 +2698,8 @@ module chafer_nbr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", events_case));
+    void'($value$plusargs("gap=%f", events_gap));
+    void'($value$plusargs("lead=%d", events_lead));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     stack_phase[0] = $urandom_range(0, 30000) / 1000.0;
@@ -2577,10 +2712,10 @@ module chafer_nbr_tb;
     finish();
   end
 
-  // half the rounds of the aborts run wait for a ring frame
+  // half the rounds of the aborts run wait for a ring frame, and the events run holds many resets
   initial begin
     #1.0;
-    if (test_name == "aborts") watchdog_ns = 6.0e6;
+    if (test_name inside {"aborts", "events"}) watchdog_ns = 6.0e6;
     #(watchdog_ns - 1.0);
     scoreboard.fail($sformatf("watchdog: test %s still running at %0.1f us", test_name, watchdog_ns / 1000.0));
     finish();

@@ -347,8 +347,7 @@ package nbr_ref_pkg;
     int die_mismatches;
 
     // the ring keeps event numbers across a core reset, but an event in the last ring cycles before it
-    // may never reach the number that it keeps, and a core reset that meets a ring reset restarts
-    // them at 0. such a port's number is taken from the next status.
+    // may never reach the number that it keeps. such a port's number is taken from the next status.
     bit number_uncertain[PORTS];
     longint adopted_change[PORTS];
     realtime adopted_time[PORTS];
@@ -662,7 +661,7 @@ package nbr_ref_pkg;
       ack_valid = 0;
       core_reset_time = $realtime;
       for (int p = 0; p < PORTS; p++) begin
-        if (event_time[p] > $realtime - 800.0 || ring_reset_time > $realtime - 2000.0) number_uncertain[p] = 1;
+        if (event_time[p] > $realtime - 800.0) number_uncertain[p] = 1;
       end
       for (int d = 0; d < 3; d++) copy_lost(d, $realtime);
       for (int p = 0; p < PORTS; p++) begin
@@ -687,8 +686,8 @@ package nbr_ref_pkg;
 
     // the stack levels stay high in the core until the flush after the core reset, so every port drains.
     // the ring sends its configuration again, which the core takes as its first update.
-    // resets that overlap from power-up start every event number at 0
-    function void power_up();
+    // core and ring resets that overlap, as at power-up, start every event number at 0
+    function void numbers_cleared();
       for (int p = 0; p < PORTS; p++) begin
         event_count[p] = 0;
         number_uncertain[p] = 0;
@@ -1105,9 +1104,6 @@ package nbr_ref_pkg;
     function void ring_reset(realtime now);
       update_event(now);
       ring_reset_time = now;
-      if (core_in_reset || core_release_time > now - 2000.0) begin
-        for (int p = 0; p < PORTS; p++) number_uncertain[p] = 1;
-      end
       for (int s = 0; s < 2; s++) stop_loaded(s, 0);
       for (int p = 0; p < PORTS; p++) ring_ack[p] = 0;
       if (available[0]) begin
