@@ -109,8 +109,9 @@ Pin             Minimum     Use
 ==============  ==========  ===============================================================
 
 At power-up all four resets are held low together, with ``core_clk`` and
-``ring_clk`` running, and they may be released in any order. The channel
-accepts nothing until the bridge has issued its first write credit, and a
+``ring_clk`` running, and they may be released in any order. The
+controller sends to a port only after a status captured after the core
+reset shows both of the port's flags at 0, and a
 stack starts no operation until it holds its configuration (its
 ``update_pending`` bit is 0). A stack reset is used as follows.
 
@@ -189,8 +190,9 @@ Controller
 ----------
 
 * After the core reset the bridge issues ``GEARBOX_DEPTH`` (16) write
-  credits for every port, once. The controller starts from these, sends a
-  word to a port only while it holds a credit for it, and keeps its own
+  credits for every port, once. The controller sends to a port only after
+  a status captured after the core reset shows both of the port's flags at
+  0, and then only while it holds a credit for the port. It keeps its own
   counts across stack resets, since no credit is issued when a stack
   leaves reset.
 * The controller sends a read credit for each word that it can take, up to
@@ -209,10 +211,13 @@ Controller
   for each later status that still shows a flag. An ``event_ack`` that
   repeats the last one the core took acknowledges nothing. A ring reset
   sends the default ``event_ack`` of 0, which acknowledges a port whose
-  event number is 0, so the controller reads the status again after a ring
-  reset. A core reset keeps the event numbers, so an ``event_ack`` written
-  before it, in any frame, acknowledges no event counted after it, and the
-  controller keeps the same rule across a core reset.
+  event number is 0. After a ring reset the controller writes each port's
+  ``event_ack`` only from a status captured after that reset, because a
+  ring reset that overlaps a core reset returns the event numbers to 0. A
+  core reset alone, or one that does not overlap a ring reset, keeps the
+  event numbers, so an ``event_ack`` written before it, in any frame,
+  acknowledges no event counted after it, and the controller keeps the same
+  rule across a core reset.
 * ``aborted_bursts`` counts bursts of which at least one word reached the
   core. A read that was still waiting for ready/busy, or whose bytes had not
   yet formed a word, is lost without being counted, so the controller

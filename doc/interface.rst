@@ -388,8 +388,8 @@ Bit    Field                  Meaning
 =====  =====================  ===========================================
 
 Status counters and flags are held in the domains that make them and reach
-the ring through synchronizers, so a status bit can lag its cause by up to
-4 ring cycles, and event_number by up to 6. Counters and flags are cleared
+the ring through synchronizers, so a status bit, event_number among them,
+can lag its cause by up to 4 ring cycles. Counters and flags are cleared
 by the core reset only. Event numbers are not cleared by it (see Events
 and their acknowledge).
 
@@ -456,11 +456,17 @@ written before a core reset, whether it is held in the ring, in the frame
 being shifted or in a frame that the controller composed before it read a
 status taken after the reset, therefore acknowledges no event counted after
 the reset, unless 16 events have been counted since the one that it names,
-as without a reset. An event counted in the last 6 ring cycles before a
+as without a reset. An event counted in the last 4 ring cycles before a
 core reset may never be shown, and its number is then given to the next
 event. The controller keeps the same rule as without a reset and writes
-the event_number that it read. Event numbers return to 0 only when a core
-reset and a ring reset overlap, as at power-up.
+the event_number that it read.
+
+Event numbers return to 0 only when ``core_rst_n`` and ``ring_rst_n`` are
+low at the same time, as at power-up. A ring reset alone keeps them, and
+so do a ring reset and a core reset that do not overlap, however close
+together. After a ring reset the controller writes each port's event_ack
+only from a status captured after that reset, never one read before it,
+so that numbers that returned to 0 are acknowledged correctly.
 
 The port can still drop words after the flags clear: while its stack is in
 reset or has not finished its flush, and while its sequencer has not
@@ -496,9 +502,10 @@ Pin             Minimum   What the reset does alone
                           configuration to the defaults and sends the
                           defaults to every destination as an ordinary
                           update. Status held in the other domains is
-                          unchanged. An update in progress is either
-                          taken or withdrawn, so every destination holds
-                          a complete copy until it takes the defaults.
+                          unchanged, and event numbers are kept. An
+                          update in progress is either taken or
+                          withdrawn, so every destination holds a
+                          complete copy until it takes the defaults.
 ==============  ========  ==============================================
 
 Core reset
@@ -507,12 +514,12 @@ Core reset
 While the core is in reset and during the two core edges of its
 synchronizer, the channel accepts nothing: words and read credits are
 ignored and use no credit. ``ch_tx_valid`` and ``ch_tx_credit_valid`` are 0
-from the assertion of ``core_rst_n``. The controller starts sending words only
-after it has received the first write credit. Read credits count from the
+from the assertion of ``core_rst_n``. Read credits count from the
 third core edge after ``core_rst_n`` rises. The die ports are idle throughout. The
 credits issued after the core reset are the only credits that the
-controller may hold for each port at the start. The controller may resume
-every port on those credits. An event_ack that it wrote before the reset
+controller may hold for each port at the start. The controller sends to a
+port only after a status captured after the core reset shows both of the
+port's flags at 0. An event_ack that it wrote before the reset
 acknowledges none of the events counted after it, because event numbers
 are kept (see Events and their acknowledge).
 
@@ -591,5 +598,6 @@ one cycle                                               that cycle and the reset
 a stack reset while its clock is stopped                the die outputs go idle at once; the flush and the
                                                         end of the reset take effect when the clock runs
 core reset together with a stack or ring reset          the core reset decides; no port event is counted.
-                                                        With a ring reset, event numbers return to 0
+                                                        With a ring reset that overlaps it at the pins,
+                                                        event numbers return to 0
 ======================================================  =====================================================

@@ -550,14 +550,17 @@ ring input registers, shift register,        ``ring_rst_n``                  ``u
 configuration registers, update requests
 and pending flags, acknowledge, copy-valid
 and status synchronizers
+the ring's event numbers, bases, count       ``core_rst_n`` and              ``u_number_reset``
+synchronizers and count registers            ``ring_rst_n`` together
 ===========================================  ==============================  ==========================
 
 Stack B is reset as stack A, through ``u_stkb_reset``,
 ``u_stkb_handshake_reset`` and ``u_stkb_pointer_reset``. Each synchronizer
 runs on the clock of the logic it resets. Gearbox entries, SRAM read
-registers, held configuration copies, the ring's event number bases, the
-ring's synchronizer of the core running level and SRAM contents have no
-reset. In
+registers, held configuration copies, the ring's synchronizer of the core
+running level and SRAM contents have no reset. ``u_number_reset`` is reset
+by the OR of ``core_rst_n`` and ``ring_rst_n``, so it is asserted only
+while both pins are low. In
 ``test_mode`` every reset synchronizer is bypassed and its pin drives the
 resets directly.
 
@@ -741,20 +744,26 @@ The core's event counters restart at 0 with the core reset, but the
 numbers that the status shows do not. The ring adds a base of 4 bits a
 port (``event_base_q``) to each synchronized count and subtracts it from
 every ``event_ack`` that it sends to the core, so the core compares in its
-own count. While the ring sees the core in reset (``core_running_q`` at 0
-through ``u_core_live_sync``) and for four ring cycles after it, the shown number (``event_number_q``) is
-held and the base takes its value, so the numbers go on from the last one
-shown. The count is delayed two ring cycles after its synchronizer,
-because a counter that the reset clears can reach the ring torn one cycle
-before the level. The core's update waits until the hold is over, so each
-``event_ack`` that the core takes is translated by the final base. An
+own count. The count is registered once after its synchronizer
+(``event_count_q``), because a counter that the core reset clears can
+reach the ring torn one cycle before the level. The status shows the base
+plus that count, and the last number shown is kept in ``event_number_q``.
+While the ring sees the core in reset (``core_running_q`` at 0 through
+``u_core_live_sync``) and for four ring cycles after it, the status shows
+``event_number_q`` and the base takes its value, so the numbers go on from
+the last one shown. The core's update waits until the hold is over, so
+each ``event_ack`` that the core takes is translated by the final base. An
 ``event_ack`` written for an event before the reset, in any frame, names a
-number that the ring does not show again for 16 events.
+number that the ring does not show again for 16 events. A change of the
+count reaches the status in at most 4 ring cycles, as the other status
+bits do.
 
-The base has no reset, so a ring reset alone leaves it and the shown
-numbers resume once the ring's synchronizers have refilled. While the ring
-is in reset or refilling and sees the core in reset, the base is cleared,
-so overlapping resets (as at power-up) start the numbers at 0.
+The numbers, bases, count synchronizers and count registers are reset
+through ``u_number_reset``, which is asserted only while ``core_rst_n``
+and ``ring_rst_n`` are both low. A ring reset alone leaves them running,
+so the numbers are kept through every ring reset and core reset that do
+not overlap, however close together, and overlapping resets (as at
+power-up) start them at 0.
 
 A flag aborts its port through a four-phase handshake with the port's
 sequencer. The core raises ``abort_request`` with either flag. After the
@@ -943,10 +952,10 @@ counters, per port
 core running level (``core_running_q``,   core, ring    level            ``u_core_live_sync``, no reset
 0 while the core is in reset)
 ``core_rst_n``                            pin, all      reset            ``u_core_reset``, pointer and stack
-                                                                         reset synchronizers
+                                                                         reset synchronizers, ``u_number_reset``
 ``stka_rst_n``, ``stkb_rst_n``            pin, stack    reset            ``u_stka_reset``, ``u_stkb_reset``
 ``ring_rst_n``                            pin, ring,    reset            ``u_ring_reset``, the stacks' handshake
-                                          stack                          reset synchronizers
+                                          stack                          reset synchronizers, ``u_number_reset``
 ========================================  ============  ===============  ====================================
 
 The die inputs are not crossings. The die-side PHY drives them on the stack
