@@ -532,8 +532,9 @@ Findings on resets and acknowledges
 
 Simulation at the pins of release 1.2's RTL, at gearbox depths 16 and 8,
 showed three faults that the rows above had not closed (rows 42 to 44),
-and the same on release 1.3's RTL showed a fourth (row 45). Each case
-below failed on the RTL it was found on and passes on the repaired one.
+and the same on release 1.3's RTL showed a fourth (row 45), and on
+release 1.4's RTL two more (rows 46 and 47). Each case below failed on the
+RTL it was found on and passes on the repaired one.
 
 .. list-table::
    :header-rows: 1
@@ -594,3 +595,26 @@ below failed on the RTL it was found on and passes on the repaired one.
        the core.
      - ``events`` cases ``ack_composed_before_reset`` and
        ``ack_shifted_at_reset``
+   * - 46
+     - A ring reset and a core reset close together but not overlapping
+       returned the event numbers to 0. The base took the shown number
+       only after the ring's refill, so a core reset seen during a ring
+       reset or its refill, or one not yet seen when a ring reset began,
+       restarted the counters without moving the base. An ``event_ack``
+       read before the resets then cleared the flags of the first event
+       after them.
+     - high
+     - The event number logic is reset only while ``core_rst_n`` and
+       ``ring_rst_n`` are both low (``u_number_reset``), so a ring reset
+       alone leaves it running, and the base takes the last number shown
+       whenever the ring sees the core in reset.
+     - ``events`` cases ``ring_then_core_reset`` and
+       ``core_then_ring_reset``
+   * - 47
+     - ``event_number`` lagged its cause by up to 6 ring cycles, so a
+       status could show ``reset_flag`` at 1 with the number before the
+       reset.
+     - low
+     - The count is registered once after its synchronizer and shown
+       without a further register outside the hold, 4 ring cycles at most.
+     - ``events`` case ``event_number_lag``
