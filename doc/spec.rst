@@ -439,19 +439,19 @@ below are those of the path to the latest core register at the tree stage,
 on placement estimates at ss (run record Trees by levels, eight registers
 a gate). The pad is on other branches.
 
-=================  ==================  ==========================================  ============  =============
-Level              Cell                Drives                                      Load at ss    Delay at ss
-=================  ==================  ==========================================  ============  =============
-pin and mux        ``mux2_4``          the driver and its copy                     0.045 pF      0.41
-driver             ``buf_16``          the trunk's first segment, its pads and     0.37 pF       0.55
-                                       top buffers
-trunk repeater     ``buf_16``          the next segment, at most 1.2 mm            0.33 pF       0.68
-pad                ``clkdlybuf4s15_2`` one top buffer                              0.016 pF      0.54
-top buffer         ``buf_16``          level-1 buffers                             at most 0.30  0.61
-level 1            ``buf_16``          gates and twins within 500 um               at most 0.25  0.48
-gate or twin       ``sdlclkp_4``,      up to 8 registers within 60 um              0.018 pF      0.40
+=================  ===================  ==========================================  ============  =============
+Level              Cell                 Drives                                      Load at ss    Delay at ss
+=================  ===================  ==========================================  ============  =============
+pin and mux        ``mux2_4``           the driver and its copy                     0.045 pF      0.41
+driver             ``buf_16``           the trunk's first segment, its pads and     0.37 pF       0.55
+                                        top buffers
+trunk repeater     ``buf_16``           the next segment, at most 1.2 mm            0.33 pF       0.68
+pad                ``clkdlybuf4s15_2``  one top buffer                              0.016 pF      0.54
+top buffer         ``buf_16``           level-1 buffers                             at most 0.30  0.61
+level 1            ``buf_16``           gates and twins within 500 um               at most 0.25  0.48
+gate or twin       ``sdlclkp_4``,       up to 8 registers within 60 um              0.018 pF      0.40
                    ``clkbuf_4``
-=================  ==================  ==========================================  ============  =============
+=================  ===================  ==========================================  ============  =============
 
 Spans are the width plus the height of a group's bounding box. Loads count
 the pins and the wire as the flow estimates it, on met3 (0.215 fF per um).
