@@ -226,18 +226,18 @@ stack reset until a cycle without a parity error. The bench's new run
 ``event_ack`` in the cycle before the step; each case failed on release
 1.2's RTL at both depths and passes on the repaired RTL:
 
-===========================  ===================================================================
-Case                         Release 1.2's RTL
-===========================  ===================================================================
-``ack_after_core_reset``     port 0: command cycle (byte ce) with no operation pending, 1434
-                             errors (1458 at depth 8)
-``sixteen_errors``           port 5 error_flag 0, model 1; command cycle (byte d2) with no
-                             operation pending, 1535 errors
-``repeat_after_event``       port 1: command cycle (byte 77) with no operation pending
-``ring_reset_stopped_stack`` stack B update_pending 0 with its clock stopped since the ring
-                             reset; cycle 348 of port 4's read burst saw write data, 2136 errors
-``reset_behind_errors``      port 3 reset_flag 0, event_number 8 (expected 1 and 9), 28 errors
-===========================  ===================================================================
+============================  ===================================================================
+Case                          Release 1.2's RTL
+============================  ===================================================================
+``ack_after_core_reset``      port 0: command cycle (byte ce) with no operation pending, 1434
+                              errors (1458 at depth 8)
+``sixteen_errors``            port 5 error_flag 0, model 1; command cycle (byte d2) with no
+                              operation pending, 1535 errors
+``repeat_after_event``        port 1: command cycle (byte 77) with no operation pending
+``ring_reset_stopped_stack``  stack B update_pending 0 with its clock stopped since the ring
+                              reset; cycle 348 of port 4's read burst saw write data, 2136 errors
+``reset_behind_errors``       port 3 reset_flag 0, event_number 8 (expected 1 and 9), 28 errors
+============================  ===================================================================
 
 The ``aborts`` run acknowledged every round by the defaults of a ring
 reset after exactly 16 errors, which the new rule no longer allows; its
