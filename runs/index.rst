@@ -56,6 +56,10 @@ violations otherwise.
    core reset, one make signoff               SIGNOFF PASS, own
    from an empty build folder,                check eco-lengths
    release 1.4 (release_1_4)                  FAIL
+   event numbers kept through      bca2e47    GDS, repair stage,     +0.125  0        +0.053    0         0      6.286
+   resets that do not overlap,                SIGNOFF PASS, every
+   one make signoff, release 1.5              own check passed
+   (release_1_5)
    ==============================  =========  =====================  ======  =======  ========  ========  =====  ==========
 
 The first three rows are placements only. The depth-8 pass ran in a flow
