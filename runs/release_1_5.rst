@@ -186,6 +186,11 @@ The bench's runs took 42 s of simulation in all, over the 40 s that the
 command asks for (own pending row ``bench_time``). The run rewrote
 ``runs/signoff.csv`` with these figures.
 
+``signoff run --release`` on 14c6b54, which adds these records, from a
+clean clone beside the locked limits with the same build folder, ended
+SIGNOFF PASS with 30 checks passed (record 34 of 34 figures equal) in 29
+minutes. Its bench runs took 35.5 s.
+
 Own checks
 ----------
 

@@ -12,39 +12,37 @@ sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, with
 sign-off at ss 1.60 V 100 C. Because it is the only level, the sign-off command's own
 timing is flat timing.
 
-![Chafer-NBR, release 1.4 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/release_1_4.png)
+![Chafer-NBR, release 1.5 layout: SRAMs green, stack A dark blue, stack B light blue, the core side of the gearboxes orange, the ring purple, other core logic red](runs/release_1_5.png)
 
-Release 1.4 is the layout of commit 2e41e67 (run record Release 1.4). Its
-RTL keeps the event numbers across a core reset, so that an `event_ack`
-written before the reset acknowledges no event after it (design review
-row 45). One `make signoff` from a clean checkout of 2e41e67, with an
-empty build folder, built the layout to GDS, ran the repair stage, the
-hand-off views, the command and every own check, and ended with exit
-status 2 after 224 minutes. The command's run ended SIGNOFF PASS with 28
-checks passed, and every own check passed but `make check-eco-lengths`,
-`make clock-report` at every corner in both modes among them, with the
-core tree at 3.337 ns and 0.462 ns at ss against 3.5 and 0.6 ns. In that
-run the lock check was not applicable, because the clone lay where the
-command finds no locked limits to compare with. `signoff run --release` on
-f3adf1d, from a clean clone beside them with the same build folder,
-compared them and ended SIGNOFF PASS with 30 checks passed and its 34
-figures equal to the recorded ones.
-
-The block is not signed off, because `make check-eco-lengths` failed in
-that run. The repair stage left one net, `_15931_` (a `nor2_1` driving one
-input of an `o311ai_2` in the band of gearbox 0), routed at 29.96 um
-against 4.14 um before it, over the check's bounds of twice the length and
-25 um more. The repair stage had sized the gate up and legalization had
-moved it 9.2 um, and the rerouting of grown nets left the detour in
-place. The item stands in `signoff/pending`. A change to the repair stage
-would need another `make signoff` from a clean checkout, which takes 3 h
-44 min on this machine, and has not been made.
+Release 1.5 is the layout of commit bca2e47 (run record Release 1.5), and
+the block is signed off. Its RTL resets the ring's event number logic only
+while `core_rst_n` and `ring_rst_n` are both low, so the numbers are kept
+through a ring reset and a core reset that do not overlap, however close
+together, and `event_number` lags its cause by at most 4 ring cycles
+(design review rows 46 and 47). Its repair stage keeps a cell that a
+repair round sized at its old size and place when legalization moved it
+over 5 um. One `make signoff` from a clean checkout of bca2e47 beside the
+locked limits, with an empty build folder, built the layout to GDS, ran
+the repair stage, the hand-off views, the command and every own check, and
+ended with exit status 0 after 197 minutes. The command's run ended
+SIGNOFF PASS with 29 checks passed, the lock among them, and every own
+check passed, `make check-eco-lengths` and `make clock-report` at every
+corner in both modes among them. `signoff run --release` on 14c6b54
+(these records), from a clean clone beside the lock with the same build
+folder, ended SIGNOFF PASS with 30 checks passed and its 34 figures equal
+to the recorded ones. The bench's runs took 42 s in the `make signoff` run
+and 35.5 s in the release run, against the 40 s that the command asks
+for, so the miss stays open in `signoff/pending`.
 
 The layout is a new run of the flow from the changed RTL. No ECO or metal
-change was made on release 1.3's routed database, so no ECO script or
+change was made on release 1.4's routed database, so no ECO script or
 patch is kept for it.
 
-Release 1.3 (commit b18021b) had the RTL before this change and ended
+Release 1.4 (commit 2e41e67) had the RTL before this change, kept the
+event numbers across a core reset alone, and was not signed off, because
+`make check-eco-lengths` failed on one net in its `make signoff` (run
+record Release 1.4). Release 1.3 (commit b18021b) had the RTL before that
+and ended
 SIGNOFF PASS in a `make signoff` that restarted from the repair stage in
 the build folder of an earlier clean-checkout run (run record Release
 1.3). Releases 1.0 to 1.2 have the RTL before the repairs of design review
@@ -53,24 +51,24 @@ rows 42 to 44 and the tree builder's clock trees, which the flow variant
 
 ## Targets and results
 
-The figures come from release 1.4's `make signoff` (run record Release
-1.4), the command's own run and the own checks that it ran.
+The figures come from release 1.5's `make signoff` (run record Release
+1.5), the command's own run and the own checks that it ran.
 Figures on SRAM paths rest on the
 SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Size | about 36,000 instances | 37,994 cells after synthesis | sign-off `size` |
+| Size | about 36,000 instances | 37,701 cells after synthesis | sign-off `size` |
 | Outline | 1.3 : 1, 45% at first placement, fixed at RTL freeze | die 2887.88 x 2228.08 um (6,434,428 um2), core 2860.28 x 2197.76 um; 50.8% after routing | `make check-floorplan`, sign-off `placement` |
 | Floorplan groups | every register in its band | 0 outside in each of 20 groups (the east logic is left to the placer) | `make check-floorplan` |
 | SRAM row pitch and offset | 510.6 um, tops on one grid offset | 510.6 um, 1.20 um above the 6.9 um grid on all eight | `make check-floorplan` |
 | Layers | met1 to met4 for signals, met4 and met5 for the grid | as targeted | sign-off `routing` |
-| Setup, every mode and corner | 0 failing | 0 failing; worst +0.111 ns at func ss | sign-off `slack` |
-| Hold, every mode and corner | 0 failing | 0 failing; worst +0.054 ns | sign-off `slack` |
-| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 3.337 ns, stack A 2.084 ns, stack B 2.083 ns; met in both modes, and at tt and ff | `make clock-report` |
-| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.462 ns, stack A 0.314 ns, stack B 0.288 ns; met in both modes, and at tt and ff | `make clock-report` |
-| Port skew | the command's limits | core 0.167 ns (at most 0.5), scan clock in shift 0.786 ns (at most 1.5), stacks 0.170 and 0.172 ns (at most 0.909) at ss | sign-off `clocks` |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner; worst slew 0.6846 ns (at most 0.75) at a core clock buffer's input, worst capacitance 20.43 fF at an SRAM `dout1` pin (at most 27.56) | sign-off `electrical` |
+| Setup, every mode and corner | 0 failing | 0 failing; worst +0.125 ns at func ss | sign-off `slack` |
+| Hold, every mode and corner | 0 failing | 0 failing; worst +0.053 ns | sign-off `slack` |
+| Insertion delay at ss | core 3.5 ns, each stack 3.0 ns | core 3.392 ns, stack A 2.063 ns, stack B 2.100 ns; met in both modes, and at tt and ff | `make clock-report` |
+| Skew at ss | core 0.6 ns, each stack 0.5 ns | core 0.494 ns, stack A 0.233 ns, stack B 0.264 ns; met in both modes, and at tt and ff | `make clock-report` |
+| Port skew | the command's limits | core 0.185 ns (at most 0.5), scan clock in shift 0.773 ns (at most 1.5), stacks 0.129 and 0.143 ns (at most 0.909) at ss | sign-off `clocks` |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at every corner; worst slew 0.7241 ns (at most 0.75) at a clock gate's `GATE` input, worst capacitance 19.35 fF at an SRAM `dout1` pin (at most 27.56) | sign-off `electrical` |
 | Global route overflow | 0 | 0 | flow, global route |
 | Read slots, eight ports at 33 MB/s | at least 82.0% | 82.52% | bench `workload` |
 | Die-bus pauses in the workload | 0 | 0 (also 0 at weights 15 and 1) | bench `workload`, `workload_weighted` |
@@ -80,31 +78,36 @@ SRAM's typical-only Liberty with a 10% derate, so they are estimates.
 | Write latency | at most 4 core cycles | 3, fixed by the pipeline registers | Chafer-NBR interface specification, Write direction |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20, one more proved equivalent); the two survivors cannot be seen at the ports | sign-off `mutants` |
-| Bench time | within the command's 40 s | 48.4 s of simulation in the sign-off run, with the command's other checks on the machine (44.6 s in release 1.3's); missed, in `signoff/pending` | sign-off `bench` |
+| Bench time | within the command's 40 s | 42 s of simulation in the sign-off run, with the command's other checks on the machine (35.5 s in the release run, 48.4 s in release 1.4's); missed, in `signoff/pending` | sign-off `bench` |
 | Antennas, DRC, LVS | none | none (DRC 0 markers, density not checked) | sign-off `antenna`, `drc`, `lvs` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.3396%, VSS 0.3298% | sign-off `ir` |
-| Power on the workload | none set | 126.90 mW at tt (125.26 mW in release 1.3) | sign-off `power` |
-| Clock-pin slew at tt | the command's 150 ps | 109.35 ps, 0 of 13,534 register and SRAM clock pins over | sign-off `clocks` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the lock not compared (30, the lock among them, in the release run) | `make signoff`, `signoff run --release` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | VDD 0.3346%, VSS 0.3248% | sign-off `ir` |
+| Power on the workload | none set | 125.96 mW at tt (126.90 mW in release 1.4) | sign-off `power` |
+| Clock-pin slew at tt | the command's 150 ps | 114.94 ps, 0 of 13,503 register and SRAM clock pins over | sign-off `clocks` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the lock among them, and every own check passed (30, the record among them, in the release run) | `make signoff`, `signoff run --release` |
 
 ## Status
 
-The RTL changed four times after the freeze at ac466d2, each for a reason
+The RTL changed five times after the freeze at ac466d2, each for a reason
 named in its commits: the read gearbox's one-hot entry select (bdfc516,
 setup at func ss), `ce_n` held low while a write word is taken (0e1d212,
 review case e), the repairs of event acknowledges, of the stacks'
 handshake flops under the ring reset and of a stack reset behind parity
 errors (52a19fa, 9a81c83, 8f73201; design review rows 42 to 44), and the
-event numbers kept across a core reset (2928523, design review row 45).
-The outline is unchanged. Every open item stands in `signoff/pending`
+event numbers kept across a core reset (2928523, design review row 45),
+and the event number logic reset only by overlapping core and ring resets,
+with event_number's lag of 4 ring cycles (572e535, design review rows 46
+and 47). The outline is unchanged. Every open item stands in `signoff/pending`
 with its figure: misses of the project's own scripts under keys without a
 colon. No item of the command is pending.
 
-Closed in release 1.4: the stale `event_ack` across a core reset, and one
-`make signoff` from a clean checkout with an empty build folder, whose
-command run ended SIGNOFF PASS. Open: the net that the repair stage left
-at over twice its length in that run (`make check-eco-lengths`), and the
-bench's time in the sign-off run.
+Closed in release 1.5: the event numbers returned to 0 by a ring reset
+and a core reset close together, event_number's lag of 6 ring cycles, the
+net that release 1.4's repair stage left at over twice its length, and one
+`make signoff` from a clean checkout that passed every step. Open: the
+bench's time in the sign-off run (42 s against 40), and the model's
+`update_pending` check for a stack reset 5 or 6 ring cycles before a
+load, which a probe found and which looks too strict rather than the
+design wrong (`signoff/pending`).
 
 ## Test command
 
@@ -136,8 +139,10 @@ clone of bece8fd, with the repaired RTL and the trees by levels, in 13
 minutes (804 s) beside two layout runs, on a clean clone of 935fff4
 (release 1.3's records) in 13 minutes (784 s), and on a clean clone of
 b2ce3a2 (release 1.4's RTL and bench) in 11 minutes (669 s) beside
-`make signoff`, and on a clean clone of 697a02f (release 1.4's records)
-in 15 minutes (900 s). The function checks took 4.5 minutes, synthesis 1, the floorplan
+`make signoff`, on a clean clone of 697a02f (release 1.4's records)
+in 15 minutes (900 s), and on a clean clone of bca2e47 (release 1.5's RTL,
+bench and documents) in 11 minutes (635 s) beside `make signoff`. The
+function checks took 4.5 minutes, synthesis 1, the floorplan
 1, global placement 3.2, the three flow checks 1 and the early sign-off run
 1.4. Before the change CI also ran resize and detailed placement, and took
 56 minutes, 45 to 52 of them in the resize step.
@@ -159,12 +164,13 @@ both modes, macro clock pins counted), `make check-scan` (a pattern through
 every chain, lengths and contents) and `make check-xprop` (four-state reset
 simulation in Icarus), the hand-off view checks (`make check-handoff` and
 its fault target) and `make check-eco-lengths`, each own check with its
-fault target. It fails if any step fails. On a clean clone of 2e41e67,
-from an empty build folder on 8 threads, it took 95 minutes to GDS
-(placement 10, route 64), 72 for the repair stage, 6 for the hand-off
-views, 29 for the sign-off run and 23 for the own checks, 224 in all, and
-ended with exit status 2 on `make check-eco-lengths` (run record Release
-1.4).
+fault target. It fails if any step fails. On a clean clone of bca2e47,
+from an empty build folder on 8 threads, it took 72 minutes to GDS
+(placement 8, route 54), 71 for the repair stage, 5 for the hand-off
+views, 28 for the sign-off run and 21 for the own checks, 197 in all, and
+ended with exit status 0 (run record Release 1.5). The repair stage keeps
+a cell that its first two rounds sized at its old size and place when
+legalization moved it over 5 um (the `FLW-0977` lines that say `kept as` in each round's `eco.log`).
 
 `make signoff VARIANT=builder` runs the same on the flow variant `builder`
 (release 1.2's trees, no `scan_en` tree), signs off that variant's own
