@@ -140,8 +140,9 @@ minutes (804 s) beside two layout runs, on a clean clone of 935fff4
 (release 1.3's records) in 13 minutes (784 s), and on a clean clone of
 b2ce3a2 (release 1.4's RTL and bench) in 11 minutes (669 s) beside
 `make signoff`, on a clean clone of 697a02f (release 1.4's records)
-in 15 minutes (900 s), and on a clean clone of bca2e47 (release 1.5's RTL,
-bench and documents) in 11 minutes (635 s) beside `make signoff`. The
+in 15 minutes (900 s), on a clean clone of bca2e47 (release 1.5's RTL,
+bench and documents) in 11 minutes (635 s) beside `make signoff`, and on
+a clean clone of 112551e (release 1.5's records) in 11 minutes (671 s). The
 function checks took 4.5 minutes, synthesis 1, the floorplan
 1, global placement 3.2, the three flow checks 1 and the early sign-off run
 1.4. Before the change CI also ran resize and detailed placement, and took
